@@ -1,0 +1,27 @@
+// Behavioural model of the 64x256 staging macro
+module fakeram7_64x256 (
+    output reg  [255:0] rd_out,
+    input  wire [5:0]   addr_in,
+    input  wire         we_in,
+    input  wire [255:0] wd_in,
+    input  wire         clk,
+    input  wire         ce_in
+);
+
+    reg [255:0] mem [0:63];
+
+    // Read data lasts one cycle; unknown after a cycle without ce_in or with a write
+    always @(posedge clk) begin
+        if (ce_in) begin
+            if (we_in) begin
+                mem[addr_in] <= wd_in;
+                rd_out <= 'x;
+            end else begin
+                rd_out <= mem[addr_in];
+            end
+        end else begin
+            rd_out <= 'x;
+        end
+    end
+
+endmodule

@@ -191,8 +191,8 @@ East ports
 
 Messages of one channel leave in the order of their slots and flits. The two M2S
 channels are independent, and their relative order is free. ``m2s_rwd_be`` is all ones
-for a MemWr. ``s2m_ndr_ready`` and ``s2m_drs_ready`` are registered. An S2M message is
-sent at the earliest in the sixth cycle after its transfer.
+for a MemWr. ``s2m_ndr_ready`` and ``s2m_drs_ready`` are registered. An S2M message
+transferred at edge ``e`` reaches the west pins after edge ``e+7`` at the earliest.
 
 Registers
 ---------

@@ -57,13 +57,13 @@ transmit path runs from the east pins to the west pins and owns all nine macros.
      - one-cycle decision (flit kind, message counts, credits, replay space), then flit assembly
    * - ``replay_buffer``
      - clk_ll
-     - 256 entries by sequence number, SEC-DED per macro, replay read pipeline
+     - 256 entries by sequence number, acks received, SEC-DED per macro, replay read pipeline
    * - ``retry_ctrl``
      - clk_ll
      - local retry (RETRY.Req out) and remote retry (RETRY.Ack out and replay)
    * - ``credit_tracker``
      - clk_ll
-     - S2M credits held, M2S credits and acks to return, acks received
+     - S2M credits held, M2S credits and acks to return
    * - ``tx_output``
      - clk_ll
      - control flits with their own CRC, transmit mux, west port register with a one-entry skid
@@ -451,9 +451,9 @@ Receive
    * - stage
      - register at the end of the stage
    * - R1
-     - west port register (``rx_frontend``)
+     - west port register (``rx_frontend``), and beside it the CRC first half, fed from the pins
    * - R2
-     - CRC first half, slot formats decoded for both readings (header flit and all-data)
+     - CRC second half, slot formats decoded for both readings (header flit and all-data)
    * - R3
      - CRC compare, classification, acceptance, message extraction and chunk assignment; decoder state commits here only with a good CRC
    * - R4
@@ -465,6 +465,11 @@ the number of edges from the one that samples the flit that completes a message 
 one at which the east port first sees that message valid, for a message that finds its
 channel's queue empty and its ready high. A flit's messages of one channel leave one per
 cycle, so four Req from one flit give 4, 5, 6 and 7. The bound is 7.
+
+The CRC first half is fed from the pins rather than from the R1 register, so that the
+compare falls in R3 and the decoder state can commit there. This costs a 64-input XOR
+on the west input paths, inside their 45% budget. The decoder state (``owed``, the owed
+RwD headers, ``eseq``, ``inseq``) is the receive side's single-cycle loop in R3.
 
 A bad CRC changes no decoder state: ``owed``, the owed RwD headers, ``eseq`` and
 ``inseq`` keep their values and no message is released.
@@ -490,7 +495,7 @@ Transmit
    * - T5
      - west port register
 
-The decision loop in T0 is the only single-cycle loop: it reads the queue counts, the
+The decision loop in T0 is the widest single-cycle loop: it reads the queue counts, the
 credits, the replay space and the count of committed all-data flits, and updates them all
 in the same cycle. A flit decided in cycle ``c`` is written to the replay buffer at the
 edge ending cycle ``c+4`` and is at the west pins after edge ``c+5``.
@@ -522,10 +527,14 @@ DRS data is written in arrival order into 128 slots, slot ``k`` in bank ``k[0]``
 address ``k[6:1]``. Each bank is two 64x256 macros side by side. A write and a read in
 one cycle meet only when they fall in the same bank. The read wins, and the write waits
 in a one-entry write buffer that drains in the next cycle whose read uses the other bank
-or no bank. ``s2m_drs_ready`` is registered and is low while the write buffer is full,
-the DRS header queue has no room, or the slots are all in use, so an accepted DRS is
-never lost. A DRS header becomes visible to the packer only when its line is in a macro.
-Every header flit is a cycle without a read, so the write buffer drains there.
+or no bank. ``s2m_drs_ready`` is registered and is low while the write buffer is full or the DRS
+header queue has no room, so an accepted DRS is never lost. At most
+``2 x HDR_QUEUE_DEPTH + 1`` slots are ever in use, so the 128 slots never run out and
+need no count. A DRS header becomes visible to the packer once its line is in a macro
+or in the write buffer. That is safe because every header flit is a cycle without a
+read, so the write buffer drains in the cycle that names its line. While the transmit
+pipeline is stalled, only the bank whose read waits for capture keeps ``ce_in`` high at
+its address; the other bank stays free for writes.
 
 Replay buffer
 ~~~~~~~~~~~~~

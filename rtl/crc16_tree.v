@@ -14,21 +14,19 @@ module crc16_tree (
     // Masks of the body bits behind each CRC bit, from the serial definition
     function [16*512-1:0] body_masks;
         input integer unused;
-        reg [511:0] mask [0:15];
+        reg [16*512-1:0] mask;
         reg [511:0] feedback;
         integer i, j;
         begin
-            for (j = 0; j < 16; j = j + 1)
-                mask[j] = 512'd0;
+            mask = {16*512{1'b0}};
             for (i = 0; i < 512; i = i + 1) begin
-                feedback = mask[15];
+                feedback = mask[512*15 +: 512];
                 feedback[i] = ~feedback[i];
                 for (j = 15; j > 0; j = j - 1)
-                    mask[j] = mask[j-1] ^ (POLY[j] ? feedback : 512'd0);
-                mask[0] = POLY[0] ? feedback : 512'd0;
+                    mask[512*j +: 512] = mask[512*(j-1) +: 512] ^ (POLY[j] ? feedback : 512'd0);
+                mask[0 +: 512] = POLY[0] ? feedback : 512'd0;
             end
-            for (j = 0; j < 16; j = j + 1)
-                body_masks[512*j +: 512] = mask[j];
+            body_masks = mask;
         end
     endfunction
 

@@ -15,6 +15,8 @@ What the top must hold
      - requirement
    * - outside credit loop
      - from a flit at our west pins through the ARB/MUX, the PHY, the link and the host's link layer back to our west pins, at most 16 ``clk_ll`` cycles at rate A; ``RX_CREDITS`` is sized from it (specification, Sizing ``RX_CREDITS``)
+   * - lost flits
+     - the ARB/MUX and PHY never drop a flit silently; a damaged or lost flit arrives with a bad CRC, because sequence numbers are implicit
    * - rate switch
      - no receive flit from a change of ``phy_rate_sel`` until ``phy_rate_ack`` equals it; ``phy_rate_sel`` stable while ``rst_ll_n`` is low and for 16 cycles after
    * - rate clocks

@@ -222,7 +222,7 @@ other size, and any unmapped address, ends with ERROR. Reserved bits read 0.
    * - 0x00C
      - ERROR
      - RW1C
-     - sticky: bit 0 CRC, bit 1 ECC_CORRECTED, bit 2 ECC_UNCORRECTABLE, bit 3 SEQUENCE, bit 4 PROTOCOL, bit 5 CREDIT, bit 6 LINK_DOWN
+     - sticky: bit 0 CRC, bit 1 ECC_CORRECTED, bit 2 ECC_UNCORRECTABLE (also set by a sequence mismatch), bit 3 SEQUENCE, bit 4 PROTOCOL, bit 5 CREDIT, bit 6 LINK_DOWN
    * - 0x010
      - CRC_ERRORS
      - RW

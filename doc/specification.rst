@@ -423,7 +423,7 @@ Credits
 The host grants S2M NDR credits in RspCrd and S2M DRS credits in DataCrd. We start with
 none and use one per message sent. We grant M2S Req credits in ReqCrd and M2S RwD credits
 in DataCrd, ``RX_CREDITS`` per channel, all owed to the host at reset. A credit is owed
-again when its message leaves the east port. A credit returned in cycle ``t`` can be
+again in the cycle after its message leaves the east port. A credit returned in cycle ``t`` can be
 used from cycle ``t+1``. A credit used and one returned in the same cycle both count.
 
 Sizing ``RX_CREDITS``
@@ -512,7 +512,10 @@ Each cycle the packer picks, in this order:
 #. nothing (``tx_flit_valid`` stays low).
 
 A header flit with ``d`` DRS reserves ``1 + d`` replay entries, and two entries are kept
-for LLCRDs, so acks still flow when the buffer is otherwise full.
+for LLCRDs, so acks still flow when the buffer is otherwise full. Any header flit, an
+NDR-only one too, therefore needs at least ``3 + d`` free entries. The LLCRD threshold
+of 8 owed acks must stay below the 253 flits that header flits may leave unacknowledged,
+or leftover owed acks would block header flits.
 
 ``tx_flit_ready`` is used directly only by the west port register and its one-entry
 skid. Every other stage stalls on a registered copy, so it moves one step more after
@@ -557,8 +560,10 @@ Retry
 
 **Local retry.** A flit with a bad CRC, in the normal state, moves the receiver to
 retry-wait and asks for a RETRY.Req carrying ``eseq``. In retry-wait every flit but a
-RETRY flit is dropped. A RETRY.Ack sets ``inseq`` to its sequence number and returns
-the receiver to normal. If no RETRY.Ack comes within 256 cycles the RETRY.Req is sent
+RETRY flit is dropped. Every good RETRY.Ack, in either state, sets ``inseq`` to its
+sequence number, and in retry-wait it also returns the receiver to normal. A stale
+RETRY.Ack after a resent RETRY.Req is followed by a second replay, whose copies the
+``inseq`` rule then drops. If no RETRY.Ack comes within 256 cycles the RETRY.Req is sent
 again. After 4 sends without one the link is down: ``STATUS.LINK_DOWN`` is set, nothing
 more is sent or accepted, and only ``rst_ll_n`` restores it.
 
@@ -567,11 +572,17 @@ equal to the next number, is honoured in every state. The packer stops, even bet
 committed all-data flits, and keeps their count. Flits already decided finish and are
 written. Then a RETRY.Ack for ``s`` is sent (Empty when ``s`` is the next number),
 and the entries from ``s`` up to the last written are read and sent in order with the
-CRC they were stored with. After the last one, committed all-data flits go first, then
-new decisions. A RETRY.Req during a replay stops it at the next flit boundary; flits
+CRC they were stored with. After the last replayed flit has passed the transmit mux, committed all-data flits go
+first, then new decisions. A RETRY.Req during a replay stops it at the next flit boundary; flits
 still in the read pipeline are dropped and the sequence starts again with a RETRY.Ack
 for the new number. A RETRY.Req outside the window is ignored and counted as a protocol
 error.
+
+Because sequence numbers are implicit, the link below us must never drop a flit
+silently: a dropped retryable flit would make the next one be taken in its place. The
+ARB/MUX and PHY must deliver a damaged or lost flit as a flit with a bad CRC. The
+protocol model (Steatite-LL protocol model) shows the failure, and the integration notes
+carry the rule.
 
 The RETRY.Req is decided in R3, in the third cycle after it reaches the west pins. The
 last flit decided before the stop is written by the seventh. The read then takes
@@ -582,16 +593,21 @@ is immediate, so this holds for any flit that the request meets. The bound is 14
 Rate switch
 -----------
 
-``phy_rate_sel`` selects rate B when high. The PHY changes it at any time, and from
-that change until ``phy_rate_ack`` equals it the ARB/MUX sends no receive flit and
-ignores the transmit port. We then close the ports: ``tx_flit_valid``,
+``phy_rate_sel`` selects rate B when high. Once the PHY changes it, the PHY holds the
+new value until ``phy_rate_ack`` equals it, and every level lasts at least one
+``clk_rb`` period. From the change until ``phy_rate_ack`` equals it the ARB/MUX sends
+no receive flit and ignores the transmit port. A one-bit acknowledge cannot tell a
+change back from a completed switch, hence the first rule. We then close the ports: ``tx_flit_valid``,
 ``m2s_req_valid``, ``m2s_rwd_valid``, ``s2m_ndr_ready`` and ``s2m_drs_ready`` are forced
 low and the transmit pipeline holds as if ``tx_flit_ready`` were low. After 8 cycles,
 so that flits in the receive pipeline reach their queues, the select of the clock mux
 changes. The mux closes the old branch, opens the new one once the old branch's
 disable is seen, and ``clk_ll`` restarts on the new rate clock. When the new branch's
 enable has been seen in ``clk_ll`` and 4 more cycles have passed, ``phy_rate_ack``
-takes the new value and the ports open. No flit is lost or repeated, and the
+takes the new value and the ports open. ``clk_ll`` stops for about 7.5 ns on a switch
+to rate A and about 9.3 ns to rate B, and ``phy_rate_ack`` follows the change of
+``phy_rate_sel`` by about 35 ns. If ``phy_rate_sel`` returns before the mux select
+has changed, the ports reopen with no switch. No flit is lost or repeated, and the
 transmit stream resumes at the flit that was held.
 
 Clocks
@@ -626,10 +642,13 @@ Clocks
      - every flop in scan shift
 
 The rate mux gates each rate clock with an ICG cell and joins the two gated clocks with
-one OR gate. A branch's enable rises only after the other branch's enable has been seen
-low through a two-flop synchronizer on its own clock, and the ICG latch takes it while
-the clock is low, so the output never carries a pulse shorter than the faster clock's
-half period. The test mux after it is an AO22 (ASAP7 has no clock mux cell) that selects
+one OR gate. A branch's enable rises only after its own select and the other branch's
+disable have been seen through two-flop synchronizers on its own clock for a window of
+6 (A) or 3 (B) samples in a row, and the ICG latch takes it while the clock is low, so
+the output never carries a pulse shorter than the faster clock's half period. The window
+(5.3 ns) is longer than the branch's own period plus two periods of the other clock,
+which covers a select that changes while both branches are closed, as it may while the
+link layer is in reset (the select then follows ``phy_rate_sel`` directly). The test mux after it is an AO22 (ASAP7 has no clock mux cell) that selects
 ``clk_scan`` while ``test_mode`` is high. ``test_mode`` changes only with all clocks
 stopped. ``clk_fab`` has its own AO22 test mux. All root cells are LVT or SLVT and stand
 next to the clock pins, with identical cells in the two rate branches.
@@ -676,9 +695,12 @@ The 16 ns of ``rst_ll_n`` covers two edges of ``clk_rb`` for the branch reset
 synchronizers, two ``clk_fab`` edges for the AHB side to see the reset, and a full
 ``clk_rb`` period of margin. The 8 ns of ``rst_fab_n`` covers two edges of the slower
 ``clk_ll`` (rate B), which the handshake's link-layer side needs to see it, and two
-``clk_fab`` edges. After release the mux needs two edges for its reset synchronizer,
-two for the other branch's disable and one to open, then two ``clk_ll`` edges release the
-link layer. The AHB side's copy of the link reset is taken from the link layer's own
+``clk_fab`` edges. After release the mux needs two edges for its reset synchronizer and its opening
+window, so the first ``clk_ll`` edge comes about 7.2 ns (rate A) or 9 to 10.4 ns
+(rate B) after release, and two ``clk_ll`` edges later the link layer leaves reset.
+``rst_fab_n`` may come while ``clk_ll`` is stopped for a switch (up to 9.6 ns); the
+link-layer side of the handshake then clears on the first edges after the restart, and
+the AHB side stays busy until it does, so no access is served after the reset. The AHB side's copy of the link reset is taken from the link layer's own
 reset synchronizer, so it ends only after ``clk_ll`` has run and cleared the
 handshake.
 

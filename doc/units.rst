@@ -64,7 +64,7 @@ Receive group
      - error events
    * - ``m2s_req_fire``, ``m2s_rwd_fire``
      - out
-     - a message left the east port; its credit is owed again
+     - a message left the east port in the cycle before (registered); its credit is owed again
    * - ``link_down``
      - in
      - stop accepting flits

@@ -1,5 +1,7 @@
 // CRC-16 (0x1F053) over the 512-bit flit body in two register stages
-module crc16_tree (
+module crc16_tree #(
+    parameter STAGE1_REGISTERED = 1
+) (
     input  wire         clk,
     input  wire         advance,
     input  wire [511:0] body,
@@ -48,15 +50,32 @@ module crc16_tree (
 
     // stage 1: partial sums per group
     reg [15:0] partial [0:GROUPS-1];
+    reg [15:0] partial_next [0:GROUPS-1];
     integer g, o;
 
-    always @(posedge clk) begin
-        if (advance) begin
-            for (g = 0; g < GROUPS; g = g + 1)
-                for (o = 0; o < 16; o = o + 1)
-                    partial[g][o] <= ^(body[GROUP_BITS*g +: GROUP_BITS] & MASKS[512*o + GROUP_BITS*g +: GROUP_BITS]);
-        end
+    always @(*) begin
+        for (g = 0; g < GROUPS; g = g + 1)
+            for (o = 0; o < 16; o = o + 1)
+                partial_next[g][o] = ^(body[GROUP_BITS*g +: GROUP_BITS] & MASKS[512*o + GROUP_BITS*g +: GROUP_BITS]);
     end
+
+    // The receive side feeds a register's output here and takes the whole tree in
+    // one cycle, so its first stage is not registered.
+    generate
+        if (STAGE1_REGISTERED) begin : stage1
+            always @(posedge clk) begin
+                if (advance) begin
+                    for (g = 0; g < GROUPS; g = g + 1)
+                        partial[g] <= partial_next[g];
+                end
+            end
+        end else begin : stage1
+            always @(*) begin
+                for (g = 0; g < GROUPS; g = g + 1)
+                    partial[g] = partial_next[g];
+            end
+        end
+    endgenerate
 
     // stage 2: combine
     reg [15:0] combined;

@@ -6,6 +6,7 @@
 module replay_buffer (
     input  wire         clk,
     input  wire         rst_n,
+    input  wire         test_mode,
 
     // sequence numbers and acks
     input  wire         stamp,
@@ -88,14 +89,21 @@ module replay_buffer (
         end
     end
 
+    // The addresses and every macro's capture register load on the read advance.
     reg [7:0] macro_address;
     reg [7:0] capture_address;
+    wire      read_clk;
 
-    always @(posedge clk) begin
-        if (replay_advance) begin
-            macro_address <= read_address;
-            capture_address <= macro_address;
-        end
+    clock_gate u_read_gate (
+        .clk         (clk),
+        .enable      (replay_advance),
+        .test_enable (test_mode),
+        .gated_clk   (read_clk)
+    );
+
+    always @(posedge read_clk) begin
+        macro_address <= read_address;
+        capture_address <= macro_address;
     end
 
     assign replay_valid = capture_valid;
@@ -136,8 +144,8 @@ module replay_buffer (
             );
 
             secded_decode u_decode (
-                .clk           (clk),
-                .capture       (replay_advance),
+                .clk           (read_clk),
+                .capture       (1'b1),
                 .code          (read_code),
                 .data          (read_entry[120*m +: 120]),
                 .corrected     (corrected[m]),

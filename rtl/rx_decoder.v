@@ -7,6 +7,7 @@
 module rx_decoder (
     input  wire         clk,
     input  wire         rst_n,
+    input  wire         test_mode,
 
     input  wire [511:0] r1_body,
     input  wire         flit_accept,
@@ -145,9 +146,9 @@ module rx_decoder (
     reg [1:0]  pending_read;
     reg [1:0]  pending_write;
     reg [2:0]  pending_count;
-    reg [347:0] pending_header;
-    reg [3:0]  pending_partial;
-    reg [3:0]  pending_keep;
+    wire [347:0] pending_header;
+    wire [3:0]  pending_partial;
+    wire [3:0]  pending_keep;
 
     assign all_data_due = (owed[4:2] != 3'd0);
 
@@ -255,15 +256,33 @@ module rx_decoder (
         end
     end
 
-    always @(posedge clk) begin
-        for (b = 0; b < 4; b = b + 1) begin
-            if (commit & entry_write[b]) begin
-                pending_header[87*b +: 87] <= entry_header[87*b +: 87];
-                pending_partial[b] <= entry_partial[b];
-                pending_keep[b] <= entry_keep[b];
+    // list entries, one clock gate each
+    genvar g;
+    generate
+        for (g = 0; g < 4; g = g + 1) begin : pending
+            wire        entry_clk;
+            reg  [86:0] held_header;
+            reg         held_partial;
+            reg         held_keep;
+
+            clock_gate u_gate (
+                .clk         (clk),
+                .enable      (commit & entry_write[g]),
+                .test_enable (test_mode),
+                .gated_clk   (entry_clk)
+            );
+
+            always @(posedge entry_clk) begin
+                held_header <= entry_header[87*g +: 87];
+                held_partial <= entry_partial[g];
+                held_keep <= entry_keep[g];
             end
+
+            assign pending_header[87*g +: 87] = held_header;
+            assign pending_partial[g] = held_partial;
+            assign pending_keep[g] = held_keep;
         end
-    end
+    endgenerate
 
     // messages beyond the credit room are dropped
     reg [3:0]  req_keep;
@@ -364,16 +383,39 @@ module rx_decoder (
     // Only the oldest RwD can be part way through its chunks, so one line buffer is
     // enough. A flit that finishes one line and starts the next writes disjoint fields,
     // and the finished line is read before the new chunks land.
-    reg [511:0] line_data;
-    reg [63:0]  line_enable;
+    wire [511:0] line_data;
+    wire         enable_clk;
+    reg  [63:0]  line_enable;
 
-    always @(posedge clk) begin
-        for (k = 0; k < 4; k = k + 1)
-            if (r3_field_write[k])
-                line_data[128*k +: 128] <= field_data[128*k +: 128];
-        if (r3_field_write[4])
-            line_enable <= enable_data;
-    end
+    generate
+        for (g = 0; g < 4; g = g + 1) begin : line
+            wire         chunk_clk;
+            reg  [127:0] chunk;
+
+            clock_gate u_gate (
+                .clk         (clk),
+                .enable      (r3_field_write[g]),
+                .test_enable (test_mode),
+                .gated_clk   (chunk_clk)
+            );
+
+            always @(posedge chunk_clk)
+                chunk <= field_data[128*g +: 128];
+
+            assign line_data[128*g +: 128] = chunk;
+        end
+    endgenerate
+
+    // byte enables
+    clock_gate u_enable_gate (
+        .clk         (clk),
+        .enable      (r3_field_write[4]),
+        .test_enable (test_mode),
+        .gated_clk   (enable_clk)
+    );
+
+    always @(posedge enable_clk)
+        line_enable <= enable_data;
 
     // finished line
     reg [511:0] merged_data;

@@ -4,6 +4,7 @@ module rx_path #(
 ) (
     input  wire         clk,
     input  wire         rst_n,
+    input  wire         test_mode,
     input  wire         ports_closed,
     input  wire         link_down,
 
@@ -56,12 +57,14 @@ module rx_path #(
     wire [662:0] rwd_data;
     wire [662:0] rwd_head;
 
-    // The CRC tree takes the flit from the pins, beside R1, so that its result is
+    // The whole CRC tree runs in R2 from the port register, so that its result is
     // registered with R2 and the compare falls in R3.
-    crc16_tree u_crc (
+    crc16_tree #(
+        .STAGE1_REGISTERED (0)
+    ) u_crc (
         .clk     (clk),
         .advance (1'b1),
-        .body    (rx_flit_data[511:0]),
+        .body    (r1_body),
         .crc     (crc)
     );
 
@@ -91,6 +94,7 @@ module rx_path #(
     rx_decoder u_decoder (
         .clk          (clk),
         .rst_n        (rst_n),
+        .test_mode    (test_mode),
         .r1_body      (r1_body),
         .flit_accept  (flit_accept),
         .all_data_due (all_data_due),
@@ -113,6 +117,7 @@ module rx_path #(
     ) u_req_queue (
         .clk          (clk),
         .rst_n        (rst_n),
+        .test_mode    (test_mode),
         .ports_closed (ports_closed),
         .reserve      (req_reserve),
         .room         (req_room),
@@ -132,6 +137,7 @@ module rx_path #(
     ) u_rwd_queue (
         .clk          (clk),
         .rst_n        (rst_n),
+        .test_mode    (test_mode),
         .ports_closed (ports_closed),
         .reserve      (rwd_reserve),
         .room         (rwd_room),

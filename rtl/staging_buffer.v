@@ -7,6 +7,7 @@
 module staging_buffer (
     input  wire         clk,
     input  wire         rst_n,
+    input  wire         test_mode,
 
     // DRS line at the east port, accepted with the DRS queue's ready
     input  wire         in_valid,
@@ -113,18 +114,39 @@ module staging_buffer (
     // data
     always @(posedge clk) begin
         port_line <= in_line;
-        if (park) begin
-            buf_line <= port_line;
-            buf_slot <= write_slot;
-        end
         if (read)
             held_slot <= read_slot;
-
-        // The capture register loads zero after any other flit, because the
-        // packer ORs it into the flit body.
-        if (pipe_advance)
-            line <= ({512{held & held_slot[0]}} & bank_rdata[1023:512])
-                  | ({512{held & ~held_slot[0]}} & bank_rdata[511:0]);
     end
+
+    // write buffer line
+    wire park_clk;
+
+    clock_gate u_park_gate (
+        .clk         (clk),
+        .enable      (park),
+        .test_enable (test_mode),
+        .gated_clk   (park_clk)
+    );
+
+    always @(posedge park_clk) begin
+        buf_line <= port_line;
+        buf_slot <= write_slot;
+    end
+
+    // capture
+    wire capture_clk;
+
+    clock_gate u_capture_gate (
+        .clk         (clk),
+        .enable      (pipe_advance),
+        .test_enable (test_mode),
+        .gated_clk   (capture_clk)
+    );
+
+    // The capture register loads zero after any other flit, because the
+    // packer ORs it into the flit body.
+    always @(posedge capture_clk)
+        line <= ({512{held & held_slot[0]}} & bank_rdata[1023:512])
+              | ({512{held & ~held_slot[0]}} & bank_rdata[511:0]);
 
 endmodule

@@ -309,6 +309,7 @@ module steatite_ll #(
     ) u_rx (
         .clk              (clk_ll),
         .rst_n            (rst_ll_sync_n),
+        .test_mode        (test_mode),
         .ports_closed     (ports_closed),
         .link_down        (link_down),
         .rx_flit_data     (rx_flit_data),
@@ -375,6 +376,7 @@ module steatite_ll #(
     staging_buffer u_staging (
         .clk          (clk_ll),
         .rst_n        (rst_ll_sync_n),
+        .test_mode    (test_mode),
         .in_valid     (s2m_drs_valid),
         .in_ready     (s2m_drs_ready),
         .in_line      (s2m_drs_data),
@@ -414,6 +416,7 @@ module steatite_ll #(
     ) u_packer (
         .clk             (clk_ll),
         .rst_n           (rst_ll_sync_n),
+        .test_mode       (test_mode),
         .pipe_advance    (pipe_advance),
         .packer_stop     (packer_stop),
         .ports_closed    (ports_closed),
@@ -446,6 +449,7 @@ module steatite_ll #(
     tx_output u_tx_output (
         .clk             (clk_ll),
         .rst_n           (rst_ll_sync_n),
+        .test_mode       (test_mode),
         .ports_closed    (ports_closed),
         .link_down       (link_down),
         .tx_flit_data    (tx_flit_data),
@@ -478,6 +482,7 @@ module steatite_ll #(
     replay_buffer u_replay (
         .clk                  (clk_ll),
         .rst_n                (rst_ll_sync_n),
+        .test_mode            (test_mode),
         .stamp                (stamp),
         .write_pointer        (write_pointer),
         .ack_pointer          (ack_pointer),

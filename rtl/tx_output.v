@@ -6,6 +6,7 @@
 module tx_output (
     input  wire         clk,
     input  wire         rst_n,
+    input  wire         test_mode,
     input  wire         ports_closed,
     input  wire         link_down,
 
@@ -85,20 +86,28 @@ module tx_output (
         end
     end
 
-    always @(posedge clk) begin
-        if (pipe_advance) begin
-            t2_inject <= asm_inject;
-            t2_seq <= write_pointer;
-            t2_body <= asm_body;
-            t3_inject <= t2_inject;
-            write_seq <= t2_seq;
-            write_body <= t2_body;
-        end
+    wire pipe_clk;
+
+    clock_gate u_pipe_gate (
+        .clk         (clk),
+        .enable      (pipe_advance),
+        .test_enable (test_mode),
+        .gated_clk   (pipe_clk)
+    );
+
+    always @(posedge pipe_clk) begin
+        t2_inject <= asm_inject;
+        t2_seq <= write_pointer;
+        t2_body <= asm_body;
+        t3_inject <= t2_inject;
+        write_seq <= t2_seq;
+        write_body <= t2_body;
     end
 
+    // The CRC halves load with T2 and T3 on the gated clock, so advance is tied high.
     crc16_tree u_crc (
-        .clk     (clk),
-        .advance (pipe_advance),
+        .clk     (pipe_clk),
+        .advance (1'b1),
         .body    (asm_body),
         .crc     (write_crc)
     );
@@ -182,12 +191,31 @@ module tx_output (
         end
     end
 
-    always @(posedge clk) begin
-        if (port_free)
-            tx_flit_data <= skid_valid ? skid_data : next_flit;
-        if (advance)
-            skid_data <= next_flit;
-    end
+    // The port register loads through a clock gate, so tx_flit_ready reaches one
+    // enable pin instead of a mux on every bit.
+    wire port_clk;
+
+    clock_gate u_port_gate (
+        .clk         (clk),
+        .enable      (port_free),
+        .test_enable (test_mode),
+        .gated_clk   (port_clk)
+    );
+
+    always @(posedge port_clk)
+        tx_flit_data <= skid_valid ? skid_data : next_flit;
+
+    wire skid_clk;
+
+    clock_gate u_skid_gate (
+        .clk         (clk),
+        .enable      (advance),
+        .test_enable (test_mode),
+        .gated_clk   (skid_clk)
+    );
+
+    always @(posedge skid_clk)
+        skid_data <= next_flit;
 
     assign tx_flit_valid = port_valid && rst_n && !ports_closed;
 

@@ -9,6 +9,7 @@ module tx_packer #(
 ) (
     input  wire                clk,
     input  wire                rst_n,
+    input  wire                test_mode,
 
     // output side
     input  wire                pipe_advance,
@@ -155,19 +156,27 @@ module tx_packer #(
             dec_valid <= pick_data | pick_hdr | pick_llcrd;
     end
 
-    always @(posedge clk) begin
-        if (pipe_advance) begin
-            dec_data <= pick_data;
-            dec_llcrd <= pick_llcrd;
-            dec_inject <= mark;
-            dec_drs <= drs_take;
-            dec_ndr <= ndr_take;
-            dec_drs_hdr <= drs_window;
-            dec_ndr_hdr <= ndr_window;
-            dec_ack <= ack_return;
-            dec_req <= req_return;
-            dec_rwd <= rwd_return;
-        end
+    // T0 and T1 data registers share one clock gate
+    wire pipe_clk;
+
+    clock_gate u_pipe_gate (
+        .clk         (clk),
+        .enable      (pipe_advance),
+        .test_enable (test_mode),
+        .gated_clk   (pipe_clk)
+    );
+
+    always @(posedge pipe_clk) begin
+        dec_data <= pick_data;
+        dec_llcrd <= pick_llcrd;
+        dec_inject <= mark;
+        dec_drs <= drs_take;
+        dec_ndr <= ndr_take;
+        dec_drs_hdr <= drs_window;
+        dec_ndr_hdr <= ndr_window;
+        dec_ack <= ack_return;
+        dec_req <= req_return;
+        dec_rwd <= rwd_return;
     end
 
     // slot formats (T1)
@@ -266,12 +275,10 @@ module tx_packer #(
             asm_valid <= dec_valid;
     end
 
-    always @(posedge clk) begin
-        if (pipe_advance) begin
-            asm_header <= ~dec_llcrd;
-            asm_inject <= dec_inject;
-            hdr_body <= flit;
-        end
+    always @(posedge pipe_clk) begin
+        asm_header <= ~dec_llcrd;
+        asm_inject <= dec_inject;
+        hdr_body <= flit;
     end
 
     assign asm_body = hdr_body | stage_line;

@@ -29,3 +29,84 @@ model = ["tb/models/fakeram7_64x256.sv"]
 
 [power]
 workload = "test=workload"
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are inserted by the layout flow"
+
+# Ports that the specification's port table leaves out: clocks, resets and the
+# rate handshake, scan pins outside shift, and functional pins in shift
+[[timing.port]]
+name = ["clk_ra", "clk_rb", "clk_fab", "clk_scan", "phy_rate_sel", "rst_ll_n", "rst_fab_n"]
+driver = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name = ["phy_rate_ack"]
+output_pct = [0, 55]
+load_ff = 4.0
+
+[[timing.port]]
+name = ["scan_in*"]
+modes = ["rate_a", "rate_b"]
+input_pct = [0, 50]
+driver = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["rate_a", "rate_b"]
+output_pct = [0, 50]
+load_ff = 4.0
+
+[[timing.port]]
+name = ["rx_flit_*", "tx_flit_*"]
+modes = ["scan_shift"]
+input_pct = [0, 55]
+output_pct = [0, 55]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = ["m2s_*", "s2m_*"]
+modes = ["scan_shift"]
+input_pct = [0, 60]
+output_pct = [0, 60]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = ["ahb_*"]
+modes = ["scan_shift"]
+input_pct = [0, 45]
+output_pct = [0, 45]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+# Crossings
+[[crossing]]
+scheme = "other"
+from = ["phy_rate_sel", "u_rate_ctrl.select_reg", "u_rate_ctrl.running", "u_reset_ll.stage2_reg"]
+to = ["u_clock_mux.u_sync_select_a.stage1_reg", "u_clock_mux.u_sync_select_b.stage1_reg"]
+reason = "the mux select follows phy_rate_sel while the link layer is in reset and select_reg after it; the two are equal at the hand-over, since the top holds phy_rate_sel stable in reset and for 16 cycles after (integration notes)"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_ll_n", "rst_fab_n", "u_reset_ll.stage2_reg"]
+modes = ["rate_a", "rate_b"]
+reason = "asserted at once, released through a reset synchronizer on each receiving clock"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["phy_rate_sel", "u_cdc_handshake.request_reg", "u_cdc_handshake.acknowledge_reg", "u_clock_mux.enable_a", "u_clock_mux.enable_b"]
+reason = "the PHY's rate select, the four-phase request and acknowledge, and each mux branch's enable, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb_regs.index_reg", "u_ahb_regs.wdata_reg", "u_ahb_regs.write_reg", "u_cdc_handshake.response_reg"]
+reason = "request words held while the request is high and taken once it is seen, the response held until the acknowledge is seen"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_htrans[0]", "ahb_hwdata"]
+reason = "AHB-Lite carries SEQ and NONSEQ alike, and no register holds more than seven writable bits"

@@ -1,0 +1,2007 @@
+// Steatite-LL self-checking top-level testbench
+module steatite_ll_tb;
+    timeunit 1ns;
+    timeprecision 1ps;
+
+    import steatite_ref_pkg::*;
+    import steatite_host_pkg::*;
+
+    // Register map
+    localparam bit [11:0] REG_ID                = 12'h000;
+    localparam bit [11:0] REG_CTRL              = 12'h004;
+    localparam bit [11:0] REG_STATUS            = 12'h008;
+    localparam bit [11:0] REG_ERROR             = 12'h00C;
+    localparam bit [11:0] REG_CRC_ERRORS        = 12'h010;
+    localparam bit [11:0] REG_RETRY_SENT        = 12'h014;
+    localparam bit [11:0] REG_REPLAYS           = 12'h018;
+    localparam bit [11:0] REG_ECC_CORRECTED     = 12'h01C;
+    localparam bit [11:0] REG_ECC_UNCORRECTABLE = 12'h020;
+    localparam bit [11:0] REG_TX_FLITS          = 12'h024;
+    localparam bit [11:0] REG_RX_FLITS          = 12'h028;
+    localparam bit [31:0] ID_VALUE              = 32'h5354_4C4C;
+
+    localparam int ERR_CRC       = 0;
+    localparam int ERR_ECC_FIXED = 1;
+    localparam int ERR_ECC_BAD   = 2;
+    localparam int ERR_SEQUENCE  = 3;
+    localparam int ERR_PROTOCOL  = 4;
+    localparam int ERR_CREDIT    = 5;
+    localparam int ERR_LINK_DOWN = 6;
+
+    localparam int  RX_CREDITS           = 24;
+    localparam int  RX_LATENCY_BOUND     = 7;
+    localparam int  REPLAY_LATENCY_BOUND = 14;
+    localparam int  THROUGHPUT_FLOOR     = 990;
+    localparam real FAB_PERIOD           = 1.25;
+    localparam real LL_RESET_NS          = 16.0;
+    localparam real FAB_RESET_NS         = 8.0;
+
+    // Rate clocks from +period_ns (clk_ra), clk_rb at half its rate
+    real period_a = 0.8889;
+    real period_b = 1.7778;
+
+    logic         clk_ra = 0;
+    logic         clk_rb = 0;
+    logic         clk_fab = 0;
+    logic         clk_scan = 0;
+    logic         phy_rate_sel = 0;
+    wire          phy_rate_ack;
+    logic [527:0] rx_flit_data = '0;
+    logic         rx_flit_valid = 0;
+    wire  [527:0] tx_flit_data;
+    wire          tx_flit_valid;
+    logic         tx_flit_ready = 0;
+    wire          m2s_req_valid;
+    logic         m2s_req_ready = 0;
+    wire  [86:0]  m2s_req_hdr;
+    wire          m2s_rwd_valid;
+    logic         m2s_rwd_ready = 0;
+    wire  [86:0]  m2s_rwd_hdr;
+    wire  [511:0] m2s_rwd_data;
+    wire  [63:0]  m2s_rwd_be;
+    logic         s2m_ndr_valid = 0;
+    wire          s2m_ndr_ready;
+    logic [29:0]  s2m_ndr_hdr = '0;
+    logic         s2m_drs_valid = 0;
+    wire          s2m_drs_ready;
+    logic [39:0]  s2m_drs_hdr = '0;
+    logic [511:0] s2m_drs_data = '0;
+    logic         ahb_hsel = 0;
+    logic [11:0]  ahb_haddr = '0;
+    logic [1:0]   ahb_htrans = '0;
+    logic         ahb_hwrite = 0;
+    logic [2:0]   ahb_hsize = 3'd2;
+    logic [31:0]  ahb_hwdata = '0;
+    wire          ahb_hready;
+    wire  [31:0]  ahb_hrdata;
+    wire          ahb_hreadyout;
+    wire          ahb_hresp;
+    logic         test_mode = 0;
+    logic         scan_en = 0;
+    logic [39:0]  scan_in = '0;
+    wire  [39:0]  scan_out;
+    logic         rst_ll_n = 1;
+    logic         rst_fab_n = 1;
+
+    // One slave on the bus
+    assign ahb_hready = ahb_hreadyout;
+
+    steatite_ll dut (
+        .clk_ra        (clk_ra),
+        .clk_rb        (clk_rb),
+        .phy_rate_sel  (phy_rate_sel),
+        .phy_rate_ack  (phy_rate_ack),
+        .rx_flit_data  (rx_flit_data),
+        .rx_flit_valid (rx_flit_valid),
+        .tx_flit_data  (tx_flit_data),
+        .tx_flit_valid (tx_flit_valid),
+        .tx_flit_ready (tx_flit_ready),
+        .m2s_req_valid (m2s_req_valid),
+        .m2s_req_ready (m2s_req_ready),
+        .m2s_req_hdr   (m2s_req_hdr),
+        .m2s_rwd_valid (m2s_rwd_valid),
+        .m2s_rwd_ready (m2s_rwd_ready),
+        .m2s_rwd_hdr   (m2s_rwd_hdr),
+        .m2s_rwd_data  (m2s_rwd_data),
+        .m2s_rwd_be    (m2s_rwd_be),
+        .s2m_ndr_valid (s2m_ndr_valid),
+        .s2m_ndr_ready (s2m_ndr_ready),
+        .s2m_ndr_hdr   (s2m_ndr_hdr),
+        .s2m_drs_valid (s2m_drs_valid),
+        .s2m_drs_ready (s2m_drs_ready),
+        .s2m_drs_hdr   (s2m_drs_hdr),
+        .s2m_drs_data  (s2m_drs_data),
+        .clk_fab       (clk_fab),
+        .ahb_hsel      (ahb_hsel),
+        .ahb_haddr     (ahb_haddr),
+        .ahb_htrans    (ahb_htrans),
+        .ahb_hwrite    (ahb_hwrite),
+        .ahb_hsize     (ahb_hsize),
+        .ahb_hwdata    (ahb_hwdata),
+        .ahb_hready    (ahb_hready),
+        .ahb_hrdata    (ahb_hrdata),
+        .ahb_hreadyout (ahb_hreadyout),
+        .ahb_hresp     (ahb_hresp),
+        .clk_scan      (clk_scan),
+        .test_mode     (test_mode),
+        .scan_en       (scan_en),
+        .scan_in       (scan_in),
+        .scan_out      (scan_out),
+        .rst_ll_n      (rst_ll_n),
+        .rst_fab_n     (rst_fab_n)
+    );
+
+    // Bench state
+    string  test_name = "workload";
+    int     seed = 1;
+    bit     judge = 0;
+    bit     models_on = 0;
+    bit     ll_in_reset = 1;
+    bit     fab_in_reset = 1;
+    bit     random_inputs = 0;
+    bit     switching = 0;
+    bit     switch_request = 0;
+    bit     switch_target = 0;
+    longint switch_start = 0;
+    longint disturb_cycle = 0;
+    bit     bench_rate_b = 0;
+    longint last_flit_cycle = 0;
+    longint last_tx_cycle = 0;
+    event   cycle_done;
+
+    link_host  host;
+    rx_shadow  shadow;
+    tx_monitor monitor;
+
+    // Outside loop: flits to and from the host are delayed
+    host_flit_t rx_line [$];
+    longint     rx_due [$];
+    flit_t      tx_line [$];
+    longint     tx_due [$];
+    int         delay_in = 8;
+    int         delay_out = 7;
+    host_flit_t rx_now;
+    bit         rx_now_valid = 0;
+
+    // Controller at the east port
+    drs_message_t drs_pending [$];
+    bit [29:0]    ndr_pending [$];
+    bit           drs_offered = 0;
+    bit           ndr_offered = 0;
+    bit           s2m_hold = 0;
+    int           s2m_gap_percent = 0;
+    int           req_ready_percent = 100;
+    int           rwd_ready_percent = 100;
+    int           tx_ready_percent = 100;
+    bit           east_hold = 0;
+    int           east_stall = 0;
+    bit           next_tx_ready = 1;
+    bit           next_req_ready = 1;
+    bit           next_rwd_ready = 1;
+    int           tag_counter = 0;
+
+    // Traffic from the host
+    bit traffic_on = 0;
+    int partial_percent = 0;
+
+    // Corruption on the outside link
+    int     rx_corrupt_kind = 0;
+    int     rx_corrupt_count = 0;
+    int     rx_corrupt_per_mille = 0;
+    int     tx_corrupt_kind = 0;
+    int     tx_corrupt_count = 0;
+    int     tx_corrupt_per_mille = 0;
+    int     retry_per_mille = 0;
+    longint rx_corrupted = 0;
+    longint tx_corrupted = 0;
+    localparam int CORRUPT_ANY       = 1;
+    localparam int CORRUPT_RWD_START = 2;
+    localparam int CORRUPT_DATA      = 3;
+    localparam int CORRUPT_CHUNK     = 4;
+    localparam int CORRUPT_DRS_HEAD  = 5;
+
+    // East port tracking for the receive latency
+    longint req_first_valid = -1;
+    longint rwd_first_valid = -1;
+    longint ready_low_cycle [2] = '{0, 0};
+    longint prev_accept [2] = '{-100, -100};
+    longint prev_transfer [2] = '{-100, -100};
+    bit     prev_eligible [2] = '{0, 0};
+    longint tx_ready_low_cycle = 0;
+    bit     last_tx_valid = 0;
+    bit     last_tx_ready = 0;
+    flit_t  last_tx_data = '0;
+    bit     last_req_valid = 0;
+    bit     last_req_ready = 0;
+    bit [86:0] last_req_hdr = '0;
+    bit     last_rwd_valid = 0;
+    bit     last_rwd_ready = 0;
+    bit [86:0] last_rwd_hdr = '0;
+    bit [511:0] last_rwd_data = '0;
+    bit [63:0]  last_rwd_be = '0;
+
+    // Figures
+    int     rx_latency_worst = -1;
+    longint rx_latency_count = 0;
+    int     replay_latency_worst = -1;
+    longint replay_latency_count = 0;
+    int     flit_latencies [$];
+    bit     record_flit_latencies = 0;
+    longint rx_window_flits = 0;
+    bit     rx_window_open = 0;
+    longint req_delivered = 0;
+    longint rwd_delivered = 0;
+
+    // Expected register contents
+    bit [6:0] error_expected = '0;
+    longint   counter_base [11];
+    longint   ecc_corrected_expected = 0;
+
+    // Clocks
+
+    task automatic run_clocks();
+        fork
+            forever #(period_a / 2.0) clk_ra = !clk_ra;
+            begin
+                #(period_a * 0.3);
+                forever #(period_b / 2.0) clk_rb = !clk_rb;
+            end
+            begin
+                #0.17;
+                forever #(FAB_PERIOD / 2.0) clk_fab = !clk_fab;
+            end
+        join_none
+    endtask
+
+    function automatic real ll_period();
+        return bench_rate_b ? period_b : period_a;
+    endfunction
+
+    // Message generators
+
+    function automatic bit [511:0] random_line();
+        bit [511:0] line;
+        for (int word = 0; word < 16; word++)
+            line[32*word +: 32] = $urandom;
+        return line;
+    endfunction
+
+    function automatic m2s_message_t new_req();
+        m2s_message_t message = '0;
+        message.header[0] = 1'b1;
+        message.header[4:1] = 4'($urandom);
+        message.header[7:5] = 3'($urandom);
+        message.header[11:8] = 4'($urandom);
+        message.header[27:12] = 16'(tag_counter);
+        message.header[74:28] = 47'({$urandom, $urandom});
+        message.header[78:75] = 4'($urandom);
+        message.header[86:85] = 2'($urandom);
+        tag_counter++;
+        return message;
+    endfunction
+
+    function automatic m2s_message_t new_rwd(bit partial);
+        m2s_message_t message = '0;
+        message.is_rwd = 1;
+        message.header[0] = 1'b1;
+        message.header[4:1] = partial ? OP_MEMWRPTL : OP_MEMWR;
+        message.header[7:5] = 3'($urandom);
+        message.header[11:8] = 4'($urandom);
+        message.header[27:12] = 16'(tag_counter);
+        message.header[73:28] = 46'({$urandom, $urandom});
+        message.header[74] = $urandom_range(0, 7) == 0;
+        message.header[78:75] = 4'($urandom);
+        message.header[86:85] = 2'($urandom);
+        message.data = random_line();
+        message.enables = partial ? {$urandom, $urandom} : '1;
+        tag_counter++;
+        return message;
+    endfunction
+
+    function automatic drs_message_t make_drs(bit [86:0] request);
+        drs_message_t message;
+        message.header = '0;
+        message.header[0] = 1'b1;
+        message.header[7:4] = 4'($urandom);
+        message.header[23:8] = request[27:12];
+        message.header[24] = $urandom_range(0, 15) == 0;
+        message.header[28:25] = request[78:75];
+        message.header[30:29] = 2'($urandom);
+        message.data = random_line();
+        return message;
+    endfunction
+
+    function automatic bit [29:0] make_ndr(bit [86:0] request);
+        bit [29:0] message = '0;
+        message[0] = 1'b1;
+        message[7:4] = 4'($urandom);
+        message[23:8] = request[27:12];
+        message[27:24] = request[78:75];
+        message[29:28] = 2'($urandom);
+        return message;
+    endfunction
+
+    function automatic void controller_send(int ndr_count, int drs_count);
+        for (int i = 0; i < ndr_count; i++) begin
+            ndr_pending.push_back(make_ndr(new_req().header));
+        end
+        for (int i = 0; i < drs_count; i++)
+            drs_pending.push_back(make_drs(new_req().header));
+    endfunction
+
+    // Cycle engine: drive a quarter period after the rate clock edge, sample before the next
+
+    function automatic bit percent(int value);
+        return value >= 100 || int'($urandom_range(0, 99)) < value;
+    endfunction
+
+    function automatic int flip_position();
+        return int'($urandom_range(0, 527));
+    endfunction
+
+    function automatic bit rx_corrupt_match(host_flit_t item);
+        body_t body = item.flit[511:0];
+        bit header = !item.data_flit && !body[0];
+        bit rwd_start = header && (field_h(body) == H_RWD || field_g(body, 1) == G_RWD
+                                   || field_g(body, 2) == G_RWD || field_g(body, 3) == G_RWD);
+        bit chunk = header && (field_g(body, 1) == G_DATA || field_g(body, 2) == G_DATA
+                               || field_g(body, 3) == G_DATA);
+        if (!item.retryable)
+            return 0;
+        case (rx_corrupt_kind)
+            CORRUPT_ANY: return 1;
+            CORRUPT_RWD_START: return rwd_start;
+            CORRUPT_DATA: return item.data_flit;
+            CORRUPT_CHUNK: return chunk;
+            default: return 0;
+        endcase
+    endfunction
+
+    function automatic void drive_step();
+        steatite_host_pkg::cycle++;
+        rx_now_valid = 0;
+        if (random_inputs) begin
+            rx_flit_valid = $urandom_range(0, 1);
+            rx_flit_data = {16'($urandom), random_line()};
+            tx_flit_ready = $urandom_range(0, 1);
+            m2s_req_ready = $urandom_range(0, 1);
+            m2s_rwd_ready = $urandom_range(0, 1);
+            s2m_ndr_valid = $urandom_range(0, 1);
+            s2m_ndr_hdr = 30'($urandom);
+            s2m_drs_valid = $urandom_range(0, 1);
+            s2m_drs_hdr = 40'({$urandom, $urandom});
+            s2m_drs_data = random_line();
+            return;
+        end
+        if (switch_request) begin
+            switch_request = 0;
+            switching = 1;
+            switch_start = steatite_host_pkg::cycle;
+            phy_rate_sel = switch_target;
+            bench_rate_b = switch_target;
+        end
+        if (models_on && !switching && rx_line.size() > 0 && rx_due[0] <= steatite_host_pkg::cycle) begin
+            rx_now = rx_line.pop_front();
+            void'(rx_due.pop_front());
+            if ((rx_corrupt_count > 0 && rx_corrupt_match(rx_now))
+                || (rx_corrupt_per_mille > 0 && rx_now.retryable && int'($urandom_range(0, 999)) < rx_corrupt_per_mille)) begin
+                int position = flip_position();
+                if (rx_corrupt_count > 0 && rx_corrupt_match(rx_now))
+                    rx_corrupt_count--;
+                rx_now.flit[position] = !rx_now.flit[position];
+                rx_corrupted++;
+            end
+            rx_now_valid = 1;
+        end
+        rx_flit_valid = rx_now_valid;
+        rx_flit_data = rx_now_valid ? rx_now.flit : '0;
+        if (switching || !models_on) begin
+            tx_flit_ready = models_on ? 0 : 1;
+            m2s_req_ready = 0;
+            m2s_rwd_ready = 0;
+            s2m_ndr_valid = 0;
+            s2m_drs_valid = 0;
+            return;
+        end
+        tx_flit_ready = next_tx_ready;
+        m2s_req_ready = next_req_ready;
+        m2s_rwd_ready = next_rwd_ready;
+        s2m_ndr_valid = ndr_offered;
+        s2m_ndr_hdr = ndr_offered ? ndr_pending[0] : '0;
+        s2m_drs_valid = drs_offered;
+        s2m_drs_hdr = drs_offered ? drs_pending[0].header : '0;
+        s2m_drs_data = drs_offered ? drs_pending[0].data : '0;
+    endfunction
+
+    function automatic void check_closed_ports(string where);
+        if (tx_flit_valid || m2s_req_valid || m2s_rwd_valid || s2m_ndr_ready || s2m_drs_ready)
+            fail($sformatf("%s: port valid or ready high (tx %0d req %0d rwd %0d ndr_ready %0d drs_ready %0d)", where,
+                           tx_flit_valid, m2s_req_valid, m2s_rwd_valid, s2m_ndr_ready, s2m_drs_ready));
+    endfunction
+
+    function automatic void note_rx_latency(int channel, longint accept, longint first_valid, longint now);
+        bit eligible = accept > disturb_cycle && ready_low_cycle[channel] < accept + 4
+                       && (prev_accept[channel] == accept ? prev_eligible[channel]
+                                                          : prev_transfer[channel] <= accept + 3);
+        if (eligible) begin
+            int latency = int'(first_valid - accept);
+            rx_latency_count++;
+            if (latency > rx_latency_worst)
+                rx_latency_worst = latency;
+            if (record_flit_latencies)
+                flit_latencies.push_back(latency);
+            if (latency > RX_LATENCY_BOUND)
+                fail($sformatf("receive latency %0d cycles for a %s (bound %0d)", latency,
+                               channel == 0 ? "Req" : "RwD", RX_LATENCY_BOUND));
+        end
+        prev_accept[channel] = accept;
+        prev_transfer[channel] = now;
+        prev_eligible[channel] = eligible;
+    endfunction
+
+    function automatic void east_step(bit req_fire, bit rwd_fire);
+        longint now = steatite_host_pkg::cycle;
+        if (m2s_req_valid && req_first_valid < 0)
+            req_first_valid = now;
+        if (m2s_rwd_valid && rwd_first_valid < 0)
+            rwd_first_valid = now;
+        if (req_fire) begin
+            if (shadow.expected_req.size() == 0)
+                fail($sformatf("Req tag %h at the east port that the host never sent", m2s_req_hdr[27:12]));
+            else begin
+                expected_m2s_t expected = shadow.expected_req.pop_front();
+                if (expected.message.header != m2s_req_hdr)
+                    fail($sformatf("Req at the east port is %h, expected %h", m2s_req_hdr, expected.message.header));
+                else
+                    note_rx_latency(0, expected.accept_cycle, req_first_valid, now);
+            end
+            drs_pending.push_back(make_drs(m2s_req_hdr));
+            req_delivered++;
+            req_first_valid = -1;
+        end
+        if (rwd_fire) begin
+            if (shadow.expected_rwd.size() == 0)
+                fail($sformatf("RwD tag %h at the east port that the host never sent", m2s_rwd_hdr[27:12]));
+            else begin
+                expected_m2s_t expected = shadow.expected_rwd.pop_front();
+                if (expected.message.header != m2s_rwd_hdr)
+                    fail($sformatf("RwD at the east port is %h, expected %h", m2s_rwd_hdr, expected.message.header));
+                else if (expected.message.data != m2s_rwd_data)
+                    fail($sformatf("RwD tag %h line differs at the east port", m2s_rwd_hdr[27:12]));
+                else if (expected.message.enables != m2s_rwd_be)
+                    fail($sformatf("RwD tag %h byte enables %h, expected %h", m2s_rwd_hdr[27:12], m2s_rwd_be,
+                                   expected.message.enables));
+                else
+                    note_rx_latency(1, expected.accept_cycle, rwd_first_valid, now);
+            end
+            ndr_pending.push_back(make_ndr(m2s_rwd_hdr));
+            rwd_delivered++;
+            rwd_first_valid = -1;
+        end
+    endfunction
+
+    // Once valid is high it holds, with its data, until the transfer
+    function automatic void check_stable();
+        if (steatite_host_pkg::cycle <= disturb_cycle + 1)
+            return;
+        if (last_tx_valid && !last_tx_ready && (!tx_flit_valid || tx_flit_data != last_tx_data))
+            fail("tx_flit_valid fell or its data changed before the transfer");
+        if (last_req_valid && !last_req_ready && (!m2s_req_valid || m2s_req_hdr != last_req_hdr))
+            fail("m2s_req_valid fell or its header changed before the transfer");
+        if (last_rwd_valid && !last_rwd_ready && (!m2s_rwd_valid || m2s_rwd_hdr != last_rwd_hdr
+                                                  || m2s_rwd_data != last_rwd_data || m2s_rwd_be != last_rwd_be))
+            fail("m2s_rwd_valid fell or its contents changed before the transfer");
+    endfunction
+
+    function automatic void keep_last_outputs();
+        last_tx_valid = tx_flit_valid;
+        last_tx_ready = tx_flit_ready;
+        last_tx_data = tx_flit_data;
+        last_req_valid = m2s_req_valid;
+        last_req_ready = m2s_req_ready;
+        last_req_hdr = m2s_req_hdr;
+        last_rwd_valid = m2s_rwd_valid;
+        last_rwd_ready = m2s_rwd_ready;
+        last_rwd_hdr = m2s_rwd_hdr;
+        last_rwd_data = m2s_rwd_data;
+        last_rwd_be = m2s_rwd_be;
+    endfunction
+
+    function automatic bit tx_corrupt_match();
+        case (tx_corrupt_kind)
+            CORRUPT_ANY: return monitor.last_kind inside {KIND_HEADER, KIND_DATA, KIND_LLCRD, KIND_OTHER};
+            CORRUPT_DRS_HEAD: return monitor.last_kind == KIND_HEADER && monitor.last_drs > 0;
+            CORRUPT_DATA: return monitor.last_kind == KIND_DATA;
+            default: return 0;
+        endcase
+    endfunction
+
+    function automatic void west_transmit_step();
+        longint now = steatite_host_pkg::cycle;
+        flit_t  flit = tx_flit_data;
+        longint inverted_before = monitor.inverted_sent;
+        monitor.observe(flit, shadow, shadow.acks_delivered, now);
+        if (monitor.inverted_sent != inverted_before)
+            error_expected[ERR_ECC_BAD] = 1;
+
+        // Replay latency, from the RETRY.Req at the west pins to the first replayed flit
+        if (monitor.last_replay && !monitor.replay_started) begin
+            longint start = shadow.request_cycle;
+            monitor.replay_started = 1;
+            if (start > disturb_cycle && tx_ready_low_cycle < start - 8 && start > 0) begin
+                int latency = int'(now - start);
+                replay_latency_count++;
+                if (latency > replay_latency_worst)
+                    replay_latency_worst = latency;
+                if (latency > REPLAY_LATENCY_BOUND)
+                    fail($sformatf("first replayed flit %0d cycles after the RETRY.Req (bound %0d)", latency,
+                                   REPLAY_LATENCY_BOUND));
+            end
+        end
+
+        if ((tx_corrupt_count > 0 && tx_corrupt_match())
+            || (tx_corrupt_per_mille > 0 && monitor.last_kind != KIND_RETRY_REQ && monitor.last_kind != KIND_RETRY_ACK
+                && int'($urandom_range(0, 999)) < tx_corrupt_per_mille)) begin
+            int position = flip_position();
+            if (tx_corrupt_count > 0 && tx_corrupt_match())
+                tx_corrupt_count--;
+            flit[position] = !flit[position];
+            tx_corrupted++;
+        end
+        tx_line.push_back(flit);
+        tx_due.push_back(now + delay_in);
+    endfunction
+
+    // Equal reads and writes: the host takes from each channel in turn as credits allow
+    function automatic void top_up_traffic();
+        while (host.req_source.size() < 6)
+            host.req_source.push_back(new_req());
+        while (host.rwd_source.size() < 6)
+            host.rwd_source.push_back(new_rwd(percent(partial_percent)));
+    endfunction
+
+    function automatic void plan_next_cycle();
+        // Controller offers, one message at a time per channel
+        if (!ndr_offered && ndr_pending.size() > 0 && !s2m_hold && (s2m_gap_percent == 0 || !percent(s2m_gap_percent)))
+            ndr_offered = 1;
+        if (!drs_offered && drs_pending.size() > 0 && !s2m_hold && (s2m_gap_percent == 0 || !percent(s2m_gap_percent)))
+            drs_offered = 1;
+
+        // Readies
+        if (east_stall > 0)
+            east_stall--;
+        else if (req_ready_percent < 100 && $urandom_range(0, 299) == 0)
+            east_stall = int'($urandom_range(10, 60));
+        next_req_ready = !east_hold && east_stall == 0 && percent(req_ready_percent);
+        next_rwd_ready = !east_hold && east_stall == 0 && percent(rwd_ready_percent);
+        next_tx_ready = percent(tx_ready_percent);
+    endfunction
+
+    function automatic void sample_step();
+        longint now = steatite_host_pkg::cycle;
+        bit     tx_fire = tx_flit_valid && tx_flit_ready;
+        bit     req_fire = m2s_req_valid && m2s_req_ready;
+        bit     rwd_fire = m2s_rwd_valid && m2s_rwd_ready;
+        bit     ndr_fire = s2m_ndr_valid && s2m_ndr_ready;
+        bit     drs_fire = s2m_drs_valid && s2m_drs_ready;
+        host_flit_t item;
+
+        if (random_inputs || !judge)
+            return;
+        if (ll_in_reset) begin
+            check_closed_ports("rst_ll_n asserted");
+            return;
+        end
+        if (switching) begin
+            if (phy_rate_ack == phy_rate_sel) begin
+                switching = 0;
+                disturb_cycle = now;
+            end else begin
+                if (now - switch_start >= 8)
+                    check_closed_ports("rate switch in progress");
+                if (now - switch_start > 400)
+                    fail("phy_rate_ack did not follow phy_rate_sel");
+                return;
+            end
+        end
+        if (!models_on)
+            return;
+
+        if (!tx_flit_ready)
+            tx_ready_low_cycle = now;
+        if (!m2s_req_ready)
+            ready_low_cycle[0] = now;
+        if (!m2s_rwd_ready)
+            ready_low_cycle[1] = now;
+        check_stable();
+        keep_last_outputs();
+
+        // West receive: the flit driven now is taken at the coming edge
+        if (rx_now_valid) begin
+            void'(shadow.observe(rx_now, host, now));
+            last_flit_cycle = now;
+            if (!crc_good(rx_now.flit))
+                error_expected[ERR_CRC] = 1;
+            if (rx_window_open && rx_now.retryable && !rx_now.replay && (rx_now.data_flit || !rx_now.flit[0]))
+                rx_window_flits++;
+        end
+
+        if (tx_fire) begin
+            west_transmit_step();
+            last_flit_cycle = now;
+            last_tx_cycle = now;
+        end
+
+        east_step(req_fire, rwd_fire);
+        if (ndr_fire) begin
+            host.expected_ndr.push_back(ndr_pending.pop_front());
+            ndr_offered = 0;
+        end
+        if (drs_fire) begin
+            host.expected_drs.push_back(drs_pending.pop_front());
+            drs_offered = 0;
+        end
+
+        // Host
+        while (tx_line.size() > 0 && tx_due[0] <= now) begin
+            host.receive(tx_line.pop_front());
+            void'(tx_due.pop_front());
+        end
+        host.tick();
+        if (retry_per_mille > 0 && !host.waiting && int'($urandom_range(0, 999)) < retry_per_mille)
+            host.force_retry();
+        if (traffic_on)
+            top_up_traffic();
+        if (host.next_flit(item)) begin
+            rx_line.push_back(item);
+            rx_due.push_back(now + 1 + delay_out);
+        end
+
+        plan_next_cycle();
+    endfunction
+
+    task automatic engine();
+        forever begin
+            if (bench_rate_b)
+                @(posedge clk_rb);
+            else
+                @(posedge clk_ra);
+            #(ll_period() * 0.25);
+            drive_step();
+            #(ll_period() * 0.5);
+            sample_step();
+            -> cycle_done;
+        end
+    endtask
+
+    // Model control
+
+    function automatic void set_round_trip(int cycles);
+        delay_in = cycles / 2;
+        delay_out = cycles - delay_in - 1;
+        if (delay_out < 0)
+            delay_out = 0;
+    endfunction
+
+    function automatic void reset_models();
+        host.reset();
+        shadow.reset();
+        monitor.reset();
+        rx_line.delete();
+        rx_due.delete();
+        tx_line.delete();
+        tx_due.delete();
+        rx_now_valid = 0;
+        drs_pending.delete();
+        ndr_pending.delete();
+        drs_offered = 0;
+        ndr_offered = 0;
+        req_first_valid = -1;
+        rwd_first_valid = -1;
+        prev_accept = '{-100, -100};
+        prev_transfer = '{-100, -100};
+        prev_eligible = '{0, 0};
+        last_tx_valid = 0;
+        last_req_valid = 0;
+        last_rwd_valid = 0;
+        error_expected = '0;
+        foreach (counter_base[i])
+            counter_base[i] = 0;
+        ecc_corrected_expected = 0;
+        rx_corrupt_count = 0;
+        tx_corrupt_count = 0;
+        ram_fault_pkg::clear_replay_flips();
+    endfunction
+
+    function automatic void ll_reset_assert();
+        rst_ll_n = 0;
+        ll_in_reset = 1;
+        models_on = 0;
+        rx_flit_valid = 0;
+        reset_models();
+    endfunction
+
+    function automatic void ll_reset_release();
+        rst_ll_n = 1;
+        ll_in_reset = 0;
+        models_on = 1;
+        disturb_cycle = steatite_host_pkg::cycle + 2;
+    endfunction
+
+    task automatic wait_cycles(int count);
+        repeat (count)
+            @(cycle_done);
+    endtask
+
+    function automatic bit link_quiet();
+        return host.idle() && rx_line.size() == 0 && tx_line.size() == 0 && !traffic_on
+            && shadow.expected_req.size() == 0 && shadow.expected_rwd.size() == 0
+            && host.expected_ndr.size() == 0 && host.expected_drs.size() == 0
+            && drs_pending.size() == 0 && ndr_pending.size() == 0 && !drs_offered && !ndr_offered
+            && !monitor.replaying() && !shadow.waiting && steatite_host_pkg::cycle - last_flit_cycle > 24;
+    endfunction
+
+    task automatic wait_quiet(int limit = 3000);
+        longint start = steatite_host_pkg::cycle;
+        while (!link_quiet()) begin
+            if (steatite_host_pkg::cycle - start > limit) begin
+                fail($sformatf("link not quiet after %0d cycles: host idle %0d waiting %0d, Req %0d RwD %0d NDR %0d DRS %0d owed, controller %0d/%0d, replaying %0d, DUT waiting %0d",
+                               limit, host.idle(), host.waiting, shadow.expected_req.size(), shadow.expected_rwd.size(),
+                               host.expected_ndr.size(), host.expected_drs.size(), ndr_pending.size(), drs_pending.size(),
+                               monitor.replaying(), shadow.waiting));
+                return;
+            end
+            @(cycle_done);
+        end
+    endtask
+
+    task automatic wait_link_up(int limit = 600);
+        longint start = steatite_host_pkg::cycle;
+        while (!(host.started && host.req_credits_received >= RX_CREDITS && host.rwd_credits_received >= RX_CREDITS)) begin
+            if (steatite_host_pkg::cycle - start > limit) begin
+                fail($sformatf("link not up %0d cycles after reset (started %0d, credits %0d/%0d)", limit, host.started,
+                               host.req_credits_received, host.rwd_credits_received));
+                return;
+            end
+            @(cycle_done);
+        end
+    endtask
+
+    // Counts that a test can wait for
+    localparam int COUNT_RETRY_ACKS = 0;
+    localparam int COUNT_REPLAYED = 1;
+    localparam int COUNT_RX_CORRUPTED = 2;
+
+    function automatic longint count_of(int which);
+        case (which)
+            COUNT_RETRY_ACKS: return monitor.retry_acks;
+            COUNT_REPLAYED: return monitor.replayed;
+            default: return rx_corrupted;
+        endcase
+    endfunction
+
+    task automatic wait_count(input int which, input longint target, input string what, input int limit = 1500);
+        longint start = steatite_host_pkg::cycle;
+        while (count_of(which) < target) begin
+            if (steatite_host_pkg::cycle - start > limit) begin
+                fail($sformatf("%s did not happen within %0d cycles", what, limit));
+                return;
+            end
+            @(cycle_done);
+        end
+    endtask
+
+    // AHB-Lite master
+
+    typedef enum int {
+        AHB_OKAY,
+        AHB_ERROR,
+        AHB_ABORTED,
+        AHB_HUNG
+    } ahb_result_t;
+
+    longint ahb_start_cycle = 0;
+
+    function automatic void ahb_idle();
+        ahb_hsel = 0;
+        ahb_htrans = 2'b00;
+        ahb_hwrite = 0;
+    endfunction
+
+    // rst_fab_n resets the master too
+    always @(negedge rst_fab_n)
+        ahb_idle();
+
+    // A slave in reset shows an idle bus; looked at mid-cycle, clear of the edges
+    always @(negedge clk_fab)
+        if (judge && fab_in_reset && !rst_fab_n && (!ahb_hreadyout || ahb_hresp))
+            fail("ahb_hreadyout low or ahb_hresp high in clk_fab reset");
+
+    task automatic ahb_access(input bit write, input bit [11:0] address, input bit [31:0] wdata, input bit [2:0] size,
+                              output bit [31:0] rdata, output ahb_result_t result);
+        int waits = 0;
+        bit error_first = 0;
+        rdata = '0;
+        result = AHB_ABORTED;
+        @(posedge clk_fab);
+        #(FAB_PERIOD * 0.25);
+        if (!rst_fab_n)
+            return;
+        ahb_start_cycle = steatite_host_pkg::cycle;
+        ahb_hsel = 1;
+        ahb_htrans = 2'b10;
+        ahb_haddr = address;
+        ahb_hwrite = write;
+        ahb_hsize = size;
+
+        // Address phase
+        forever begin
+            #(FAB_PERIOD * 0.5);
+            if (!rst_fab_n)
+                return;
+            if (ahb_hreadyout)
+                break;
+            waits++;
+            if (waits > 400) begin
+                fail($sformatf("AHB address phase to %h never accepted", address));
+                result = AHB_HUNG;
+                ahb_idle();
+                return;
+            end
+            @(posedge clk_fab);
+            #(FAB_PERIOD * 0.25);
+        end
+        @(posedge clk_fab);
+        #(FAB_PERIOD * 0.25);
+        ahb_idle();
+        ahb_hwdata = wdata;
+
+        // Data phase
+        forever begin
+            #(FAB_PERIOD * 0.5);
+            if (!rst_fab_n)
+                return;
+            if (ahb_hreadyout) begin
+                rdata = ahb_hrdata;
+                if (ahb_hresp && !error_first)
+                    fail($sformatf("AHB ERROR to %h without its first cycle", address));
+                if (!ahb_hresp && error_first)
+                    fail($sformatf("AHB response to %h started as ERROR and ended as OKAY", address));
+                result = ahb_hresp ? AHB_ERROR : AHB_OKAY;
+                break;
+            end
+            error_first = ahb_hresp;
+            waits++;
+            if (waits > 400) begin
+                fail($sformatf("AHB access to %h hung", address));
+                result = AHB_HUNG;
+                return;
+            end
+            @(posedge clk_fab);
+            #(FAB_PERIOD * 0.25);
+        end
+        @(posedge clk_fab);
+    endtask
+
+    task automatic reg_read(input bit [11:0] address, output bit [31:0] value);
+        ahb_result_t result;
+        ahb_access(0, address, '0, 3'd2, value, result);
+        if (result != AHB_OKAY)
+            fail($sformatf("read of %h ended with %s", address, result.name()));
+    endtask
+
+    task automatic reg_write(input bit [11:0] address, input bit [31:0] value);
+        ahb_result_t result;
+        bit [31:0]   unused;
+        ahb_access(1, address, value, 3'd2, unused, result);
+        if (result != AHB_OKAY)
+            fail($sformatf("write of %h ended with %s", address, result.name()));
+    endtask
+
+    task automatic reg_expect(input bit [11:0] address, input bit [31:0] expected, input string what,
+                              input bit [31:0] mask = '1);
+        bit [31:0] value;
+        reg_read(address, value);
+        if ((value & mask) != (expected & mask))
+            fail($sformatf("%s reads %h, expected %h (mask %h)", what, value, expected, mask));
+    endtask
+
+    task automatic access_expect_error(input bit write, input bit [11:0] address, input bit [2:0] size,
+                                       input string what);
+        ahb_result_t result;
+        bit [31:0]   value;
+        ahb_access(write, address, 32'hFFFF_FFFF, size, value, result);
+        if (result != AHB_ERROR)
+            fail($sformatf("%s ended with %s, expected ERROR", what, result.name()));
+    endtask
+
+    // Register expectations
+
+    function automatic longint counter_value(bit [11:0] address);
+        case (address)
+            REG_CRC_ERRORS: return shadow.bad_crc;
+            REG_RETRY_SENT: return monitor.retry_requests;
+            REG_REPLAYS: return monitor.retry_acks;
+            REG_ECC_CORRECTED: return ecc_corrected_expected;
+            REG_ECC_UNCORRECTABLE: return monitor.inverted_sent;
+            REG_TX_FLITS: return monitor.next_number;
+            REG_RX_FLITS: return shadow.accepted;
+            default: return 0;
+        endcase
+    endfunction
+
+    function automatic int counter_index(bit [11:0] address);
+        return int'(address >> 2);
+    endfunction
+
+    function automatic bit [31:0] saturate16(longint value);
+        return value > 65535 ? 32'hFFFF : 32'(value);
+    endfunction
+
+    task automatic clear_counter(bit [11:0] address, bit [31:0] value = 32'h0000_A5A5);
+        reg_write(address, value);
+        counter_base[counter_index(address)] = counter_value(address);
+    endtask
+
+    function automatic bit [31:0] status_expected();
+        longint ndr_held = host.ndr_granted - host.ndr_received;
+        longint drs_held = host.drs_granted - host.drs_received;
+        longint unacked = monitor.next_number - shadow.acks_delivered;
+        bit [31:0] value = '0;
+        value[3] = bench_rate_b;
+        value[15:8] = 8'(unacked);
+        value[23:16] = ndr_held > 255 ? 8'hFF : 8'(ndr_held);
+        value[31:24] = drs_held > 255 ? 8'hFF : 8'(drs_held);
+        return value;
+    endfunction
+
+    // At a quiet link every counter, ERROR and STATUS are known exactly
+    task automatic check_registers(string when);
+        bit [11:0] counters [7] = '{REG_CRC_ERRORS, REG_RETRY_SENT, REG_REPLAYS, REG_ECC_CORRECTED,
+                                    REG_ECC_UNCORRECTABLE, REG_TX_FLITS, REG_RX_FLITS};
+        bit [31:0] value;
+        foreach (counters[i]) begin
+            longint expected = counter_value(counters[i]) - counter_base[counter_index(counters[i])];
+            reg_read(counters[i], value);
+            if (counters[i] == REG_REPLAYS) begin
+                longint low = expected - monitor.empty_acks;
+                if (value < saturate16(low < 0 ? 0 : low) || value > saturate16(expected))
+                    fail($sformatf("%s: REPLAYS reads %0d, expected %0d to %0d", when, value, low, expected));
+            end else if (value != saturate16(expected))
+                fail($sformatf("%s: counter %h reads %0d, expected %0d", when, counters[i], value, expected));
+        end
+        reg_read(REG_ERROR, value);
+        if (value[6:0] != error_expected || value[31:7] != 0)
+            fail($sformatf("%s: ERROR reads %h, expected %h", when, value, error_expected));
+        reg_expect(REG_STATUS, status_expected(), {when, ": STATUS"});
+        reg_expect(REG_CTRL, 32'd0, {when, ": CTRL"});
+        reg_expect(REG_ID, ID_VALUE, {when, ": ID"});
+    endtask
+
+    // Credits all home at a quiet link
+    function automatic void check_credits_home(string when, int req_lost = 0);
+        if (host.req_credits != RX_CREDITS - req_lost || host.rwd_credits != RX_CREDITS)
+            fail($sformatf("%s: host holds %0d Req and %0d RwD credits, expected %0d and %0d", when,
+                           host.req_credits, host.rwd_credits, RX_CREDITS - req_lost, RX_CREDITS));
+    endfunction
+
+    // Resets
+
+    task automatic ll_reset_pulse(real low_ns);
+        ll_reset_assert();
+        #0.01;
+        if (judge)
+            check_closed_ports("at rst_ll_n assertion");
+        #(low_ns - 0.01);
+        ll_reset_release();
+    endtask
+
+    task automatic fab_reset_pulse(real low_ns);
+        rst_fab_n = 0;
+        fab_in_reset = 1;
+        #0.01;
+        if (judge && (!ahb_hreadyout || ahb_hresp))
+            fail("AHB outputs not idle at rst_fab_n assertion");
+        #(low_ns - 0.01);
+        rst_fab_n = 1;
+        fab_in_reset = 0;
+    endtask
+
+    // The slave leaves its reset synchronizer two clk_fab edges after rst_fab_n rises
+    task automatic fab_slave_out_of_reset();
+        @(posedge clk_fab);
+        @(posedge clk_fab);
+    endtask
+
+    task automatic both_reset_pulse(real ll_ns, real fab_ns);
+        fork
+            ll_reset_pulse(ll_ns);
+            fab_reset_pulse(fab_ns);
+        join
+    endtask
+
+    // Power-on: both resets fall just after time 0, so that a random start sees an edge
+    task automatic start_link();
+        #0.1;
+        rst_fab_n = 0;
+        ll_reset_assert();
+        #1.0;
+        judge = 1;
+        #(20.0);
+        rst_fab_n = 1;
+        fab_in_reset = 0;
+        ll_reset_release();
+        wait_link_up();
+    endtask
+
+    // Rate switch. The controller first lets its pending S2M offers go, then the PHY
+    // changes phy_rate_sel and the ARB/MUX and controller hold their side until phy_rate_ack follows.
+    task automatic rate_switch(bit rate_b);
+        longint start = steatite_host_pkg::cycle;
+        s2m_hold = 1;
+        while (ndr_offered || drs_offered) begin
+            @(cycle_done);
+            if (steatite_host_pkg::cycle - start > 500) begin
+                fail("S2M offers not taken before the rate switch");
+                break;
+            end
+        end
+        // Taken at the next drive point, where every bench-side valid and ready goes low
+        switch_target = rate_b;
+        switch_request = 1;
+        @(cycle_done);
+        while (switching)
+            @(cycle_done);
+        s2m_hold = 0;
+    endtask
+
+    // Replay-buffer faults
+
+    function automatic void plant(int macro, bit [7:0] address, bit [127:0] mask);
+        ram_fault_pkg::replay_flip[macro][address] ^= mask;
+    endfunction
+
+    // Tests
+
+    task automatic run_traffic(int cycles);
+        traffic_on = 1;
+        wait_cycles(cycles);
+        traffic_on = 0;
+    endtask
+
+    task automatic test_workload();
+        longint window_cycles = 2000;
+        real    start_ns;
+        int     tx_rate;
+        int     rx_rate;
+        int     round_trip = 16;
+        void'($value$plusargs("round_trip=%d", round_trip));
+        set_round_trip(round_trip);
+        start_link();
+        traffic_on = 1;
+        wait_cycles(400);
+
+        // Steady-state window
+        start_ns = $realtime;
+        monitor.window_header = 0;
+        monitor.window_data = 0;
+        monitor.window_open = 1;
+        rx_window_flits = 0;
+        rx_window_open = 1;
+        wait_cycles(int'(window_cycles));
+        monitor.window_open = 0;
+        rx_window_open = 0;
+        tx_rate = int'((monitor.window_header + monitor.window_data) * 1000 / window_cycles);
+        rx_rate = int'(rx_window_flits * 1000 / window_cycles);
+        $display("FIGURE tx_flits_per_kcycle %0d", tx_rate);
+        $display("FIGURE rx_flits_per_kcycle %0d", rx_rate);
+        $display("FIGURE workload_window_start_ns %0.1f", start_ns);
+        $display("FIGURE workload_window_end_ns %0.1f", $realtime);
+        if (tx_rate < THROUGHPUT_FLOOR)
+            fail($sformatf("transmit throughput %0d protocol flits per 1000 cycles, below %0d", tx_rate, THROUGHPUT_FLOOR));
+        if (rx_rate < THROUGHPUT_FLOOR)
+            fail($sformatf("receive throughput %0d protocol flits per 1000 cycles, below %0d", rx_rate, THROUGHPUT_FLOOR));
+
+        // Replays under full load, for the replay latency
+        for (int i = 0; i < 3; i++) begin
+            host.force_retry();
+            wait_cycles(120);
+        end
+        traffic_on = 0;
+        wait_quiet();
+        check_credits_home("after the workload");
+        check_registers("after the workload");
+    endtask
+
+    // Header flit with three DRS met by a RETRY.Req at every point
+    task automatic retry_position_sweep();
+        bit seen [5] = '{0, 0, 0, 0, 0};
+        longint spare;
+
+        // Use up the DRS credits, keep a few DRS queued
+        host.hold_drs_credits = 1;
+        spare = host.drs_granted - host.drs_announced;
+        controller_send(0, int'(spare) + 4);
+        wait_cycles(200);
+        for (int offset = -7; offset <= 9; offset++) begin
+            longint ack_seen;
+            int     position;
+            if (offset == 0)
+                continue;
+            controller_send(0, 3);
+            wait_cycles(30);
+            monitor.group_length = 0;
+            monitor.group_sent = 0;
+            ack_seen = monitor.retry_acks;
+            if (offset < 0) begin
+                host.force_retry();
+                wait_cycles(-offset);
+                host.drs_credits_owed = 3;
+                host.hold_drs_credits = 0;
+            end else begin
+                host.drs_credits_owed = 3;
+                host.hold_drs_credits = 0;
+                wait_cycles(offset);
+                host.force_retry();
+            end
+            wait_cycles(1);
+            host.hold_drs_credits = 1;
+            wait_count(COUNT_RETRY_ACKS, ack_seen + 1, "RETRY.Ack in the position sweep");
+            position = monitor.group_length == 0 ? 0 : monitor.group_sent;
+            if (position > 4)
+                position = 4;
+            seen[position] = 1;
+            wait_cycles(60);
+        end
+        for (int position = 0; position < 5; position++)
+            if (!seen[position])
+                fail($sformatf("no RETRY.Req met the header-and-three-data group at point %0d", position));
+        host.hold_drs_credits = 0;
+        host.drs_credits_owed += 32;
+        wait_quiet();
+    endtask
+
+    task automatic test_retry();
+        bit [31:0] value;
+        set_round_trip(2);
+        partial_percent = 25;
+        start_link();
+        run_traffic(200);
+
+        // Host flits lost on the way in: a header starting an RwD, an all-data flit, a header with a chunk
+        traffic_on = 1;
+        rx_corrupt_kind = CORRUPT_RWD_START;
+        rx_corrupt_count = 1;
+        wait_cycles(150);
+        rx_corrupt_kind = CORRUPT_DATA;
+        rx_corrupt_count = 1;
+        wait_cycles(150);
+        rx_corrupt_kind = CORRUPT_CHUNK;
+        rx_corrupt_count = 1;
+        wait_cycles(150);
+
+        // DUT flits lost on the way out
+        tx_corrupt_kind = CORRUPT_DRS_HEAD;
+        tx_corrupt_count = 1;
+        wait_cycles(150);
+        tx_corrupt_kind = CORRUPT_DATA;
+        tx_corrupt_count = 1;
+        wait_cycles(150);
+
+        // Both directions at once
+        rx_corrupt_kind = CORRUPT_ANY;
+        rx_corrupt_count = 1;
+        tx_corrupt_kind = CORRUPT_ANY;
+        tx_corrupt_count = 1;
+        wait_cycles(200);
+
+        // CTRL.INJECT_CRC with traffic
+        monitor.inject_armed = 1;
+        monitor.inject_deadline = 64'h7FFF_FFFF_FFFF_FFFF;
+        reg_write(REG_CTRL, 32'd1);
+        monitor.inject_deadline = steatite_host_pkg::cycle + 16;
+        wait_cycles(100);
+        if (monitor.injected != 1)
+            fail("CTRL.INJECT_CRC produced no flit with an inverted CRC");
+        reg_expect(REG_CTRL, 32'd0, "CTRL after the injected flit");
+        traffic_on = 0;
+        wait_quiet();
+        if (rx_corrupted != 4 || tx_corrupted != 3)
+            fail($sformatf("bench: corrupted %0d flits in and %0d out, planned 4 and 3", rx_corrupted, tx_corrupted));
+
+        // Four Req in one flit
+        flit_latencies.delete();
+        record_flit_latencies = 1;
+        for (int i = 0; i < 4; i++)
+            host.req_source.push_back(new_req());
+        host.four_req_next = 1;
+        wait_quiet();
+        record_flit_latencies = 0;
+        if (flit_latencies.size() != 4)
+            fail($sformatf("four Req of one flit gave %0d latency samples", flit_latencies.size()));
+        else
+            $display("four Req in one flit: latencies %0d %0d %0d %0d", flit_latencies[0], flit_latencies[1],
+                     flit_latencies[2], flit_latencies[3]);
+
+        retry_position_sweep();
+
+        // RETRY.Req during a replay: hold acks to build a long window, ask for the oldest,
+        // then ask again part way through, then once more for the next flit only
+        host.hold_acks = 1;
+        controller_send(30, 10);
+        wait_quiet();
+        begin
+            longint unacked = monitor.next_number - shadow.acks_delivered;
+            longint oldest = monitor.next_number - unacked;
+            longint replayed = monitor.replayed;
+            host.force_retry(int'(seq8(oldest)));
+            wait_count(COUNT_REPLAYED, replayed + 8, "replay of the held window");
+            host.force_retry(int'(seq8(oldest + 20)));
+            wait_count(COUNT_REPLAYED, replayed + 20, "second replay of the held window");
+            host.force_retry(int'(seq8(monitor.next_number)));
+        end
+        wait_quiet();
+        host.hold_acks = 0;
+        run_traffic(100);
+        wait_quiet();
+        check_credits_home("after the retry run");
+        check_registers("after the retry run");
+    endtask
+
+    task automatic test_stress();
+        set_round_trip(16);
+        partial_percent = 30;
+        tx_ready_percent = 70;
+        req_ready_percent = 75;
+        rwd_ready_percent = 70;
+        s2m_gap_percent = 20;
+        start_link();
+        run_traffic(100);
+        rx_corrupt_per_mille = 6;
+        tx_corrupt_per_mille = 6;
+        retry_per_mille = 3;
+        run_traffic(2400);
+        rx_corrupt_per_mille = 0;
+        tx_corrupt_per_mille = 0;
+        retry_per_mille = 0;
+        tx_ready_percent = 100;
+        req_ready_percent = 100;
+        rwd_ready_percent = 100;
+        wait_quiet();
+        $display("stress: %0d flits corrupted in, %0d out, %0d replays", rx_corrupted, tx_corrupted, monitor.retry_acks);
+        check_credits_home("after the stress run");
+        check_registers("after the stress run");
+    endtask
+
+    task automatic test_replay_full();
+        longint unacked;
+        longint start;
+        bit [31:0] value;
+        set_round_trip(16);
+        start_link();
+        run_traffic(100);
+
+        // No acks until the DUT stops for want of replay space
+        host.hold_acks = 1;
+        traffic_on = 1;
+        start = steatite_host_pkg::cycle;
+        while (steatite_host_pkg::cycle - last_flit_cycle < 60 || steatite_host_pkg::cycle - start < 300) begin
+            @(cycle_done);
+            if (steatite_host_pkg::cycle - start > 2000) begin
+                fail("transmit never stopped with acks withheld");
+                break;
+            end
+        end
+        traffic_on = 0;
+        unacked = monitor.next_number - shadow.acks_delivered;
+        $display("replay buffer full at %0d unacknowledged flits", unacked);
+        if (unacked < 250 || unacked > 255)
+            fail($sformatf("DUT stopped at %0d unacknowledged flits, expected 250 to 255", unacked));
+        reg_read(REG_STATUS, value);
+        if (value[15:8] != 8'(unacked))
+            fail($sformatf("STATUS shows %0d unacknowledged flits, the bench counts %0d", value[15:8], unacked));
+
+        // Ask for the oldest, then again during that replay
+        begin
+            longint oldest = monitor.next_number - unacked;
+            longint replayed = monitor.replayed;
+            host.force_retry(int'(seq8(oldest)));
+            wait_count(COUNT_REPLAYED, replayed + 60, "replay of the full buffer");
+            host.force_retry(int'(seq8(oldest + 100)));
+        end
+        wait_cycles(400);
+        host.hold_acks = 0;
+        run_traffic(200);
+        wait_quiet();
+        check_credits_home("after the replay-full run");
+        check_registers("after the replay-full run");
+    endtask
+
+    task automatic test_credits();
+        bit [31:0] value;
+        set_round_trip(16);
+        start_link();
+
+        // M2S credits run out while the east port is stalled
+        east_hold = 1;
+        for (int i = 0; i < 40; i++) begin
+            host.req_source.push_back(new_req());
+            host.rwd_source.push_back(new_rwd(i % 4 == 0));
+        end
+        wait_cycles(300);
+        if (host.req_placed != RX_CREDITS || host.rwd_placed != RX_CREDITS)
+            fail($sformatf("host sent %0d Req and %0d RwD on %0d credits each", host.req_placed, host.rwd_placed, RX_CREDITS));
+        if (req_delivered + rwd_delivered != 0)
+            fail("messages left the stalled east port");
+
+        // One Req without a credit is dropped
+        host.no_credit_req_next = 1;
+        wait_cycles(60);
+        error_expected[ERR_CREDIT] = 1;
+        east_hold = 0;
+        wait_quiet();
+
+        // S2M credits run out: the host returns none
+        host.hold_ndr_credits = 1;
+        host.hold_drs_credits = 1;
+        controller_send(80, 70);
+        wait_cycles(400);
+        if (host.ndr_received != host.ndr_granted || host.drs_received != host.drs_granted)
+            fail($sformatf("DUT stopped with credits left: NDR %0d of %0d, DRS %0d of %0d", host.ndr_received,
+                           host.ndr_granted, host.drs_received, host.drs_granted));
+        reg_read(REG_STATUS, value);
+        if (value[31:16] != 0)
+            fail($sformatf("STATUS shows credits %h held after they ran out", value[31:16]));
+        if (s2m_ndr_ready || s2m_drs_ready)
+            fail("S2M ready high with full queues and no credits");
+        host.hold_ndr_credits = 0;
+        host.hold_drs_credits = 0;
+        wait_quiet();
+        check_credits_home("after credit exhaustion");
+        check_registers("after credit exhaustion");
+    endtask
+
+    // One ECC trial: a few new flits with acks held, plant faults, replay them
+    task automatic ecc_trial(string what, int macro_a, int position_a, int macro_b, int position_b,
+                             bit sequence_fault, int corrected, int inverted);
+        longint first;
+        longint inverted_before = monitor.inverted_sent;
+        bit [7:0] address;
+        host.hold_acks = 1;
+        first = monitor.next_number;
+        controller_send(6, 2);
+        wait_quiet();
+        address = seq8(first + 1);
+        if (sequence_fault)
+            plant(4, address, secded_encode(120'(1) << 48));
+        if (macro_a >= 0)
+            plant(macro_a, address, 128'(1) << position_a);
+        if (macro_b >= 0)
+            plant(macro_b, address, 128'(1) << position_b);
+        if (inverted > 0)
+            monitor.expect_inverted[address] = 1;
+        host.force_retry(int'(seq8(first)));
+        wait_quiet();
+        ram_fault_pkg::clear_replay_flips();
+        host.hold_acks = 0;
+        wait_cycles(20);
+        wait_quiet();
+        ecc_corrected_expected += corrected;
+        if (corrected > 0)
+            error_expected[ERR_ECC_FIXED] = 1;
+        if (monitor.inverted_sent - inverted_before != inverted)
+            fail($sformatf("%s: %0d flits sent with an inverted CRC, expected %0d", what,
+                           monitor.inverted_sent - inverted_before, inverted));
+        check_registers(what);
+    endtask
+
+    task automatic test_ecc();
+        set_round_trip(2);
+        start_link();
+        run_traffic(100);
+        wait_quiet();
+        ecc_trial("clean replay", -1, 0, -1, 0, 0, 0, 0);
+        ecc_trial("data bit in macro 0", 0, 3, -1, 0, 0, 1, 0);
+        ecc_trial("check bit in macro 1", 1, 16, -1, 0, 0, 1, 0);
+        ecc_trial("bit 0 of macro 2", 2, 0, -1, 0, 0, 1, 0);
+        ecc_trial("last bit of macro 3", 3, 127, -1, 0, 0, 1, 0);
+        ecc_trial("sequence bit in macro 4", 4, data_position(48), -1, 0, 0, 1, 0);
+        ecc_trial("one bit in each of two macros", 1, 50, 3, 90, 0, 1, 0);
+        ecc_trial("double error in macro 2", 2, 5, 2, 6, 0, 0, 1);
+        ecc_trial("double error with bit 0 in macro 0", 0, 0, 0, 77, 0, 0, 1);
+        error_expected[ERR_SEQUENCE] = 1;
+        ecc_trial("sequence number mismatch", -1, 0, -1, 0, 1, 0, 1);
+        run_traffic(200);
+        wait_quiet();
+        check_credits_home("after the ECC run");
+        check_registers("after the ECC run");
+    endtask
+
+    // An AHB write to a counter and an event of that counter meet
+    task automatic counter_write_sweep();
+        bit [31:0]   value;
+        ahb_result_t result;
+        // The host sends no LLCRD of its own for acks, so each trial has exactly one flit
+        host.llcrd_idle_wait = 1000000;
+        for (int offset = -4; offset <= 12; offset++) begin
+            longint previous;
+            longint start;
+            longint accepted_cycle = -1;
+            longint accepted_before;
+            // One accepted flit first, so the count before the write is never 0
+            wait_quiet();
+            host.llcrd_next = 1;
+            wait_cycles(4);
+            wait_quiet();
+            accepted_before = shadow.accepted;
+            reg_read(REG_RX_FLITS, value);
+            previous = value;
+            if (previous == 0)
+                fail("RX_FLITS reads 0 before the sweep trial");
+            // The host sends one LLCRD, timed against the write
+            fork
+                begin
+                    bit [31:0] unused;
+                    ahb_access(1, REG_RX_FLITS, 32'h0, 3'd2, unused, result);
+                end
+                begin
+                    wait_cycles(offset + 4);
+                    host.llcrd_next = 1;
+                end
+            join
+            start = ahb_start_cycle;
+            wait_quiet();
+            reg_read(REG_RX_FLITS, value);
+            if (shadow.accepted != accepted_before + 1)
+                fail($sformatf("bench: sweep trial sent %0d flits", shadow.accepted - accepted_before));
+            if (value > 1)
+                fail($sformatf("RX_FLITS reads %0d after a clearing write and one flit", value));
+            counter_base[counter_index(REG_RX_FLITS)] = shadow.accepted - value;
+        end
+        host.llcrd_idle_wait = 4;
+    endtask
+
+    // A write of 1 to ERROR.CRC and a new bad-CRC flit meet
+    task automatic error_clear_sweep();
+        bit [31:0]   value;
+        ahb_result_t result;
+        for (int offset = -2; offset <= 10; offset += 2) begin
+            longint bad_before;
+            wait_quiet();
+            reg_read(REG_ERROR, value);
+            if (!value[ERR_CRC])
+                fail("ERROR.CRC clear before the sweep trial");
+            bad_before = shadow.bad_crc;
+            fork
+                begin
+                    bit [31:0] unused;
+                    ahb_access(1, REG_ERROR, 32'h1 << ERR_CRC, 3'd2, unused, result);
+                end
+                begin
+                    wait_cycles(offset + 4);
+                    rx_corrupt_kind = CORRUPT_ANY;
+                    rx_corrupt_count = 1;
+                    host.llcrd_next = 1;
+                end
+            join
+            wait_quiet();
+            if (shadow.bad_crc != bad_before + 1)
+                fail("bench: sweep trial did not corrupt exactly one flit");
+            reg_read(REG_ERROR, value);
+            if (value[6:0] & ~error_expected)
+                fail($sformatf("ERROR reads %h with only %h expected", value, error_expected));
+            // A clear bit is right only when the bad flit came before the write; set it again
+            if (!value[ERR_CRC]) begin
+                rx_corrupt_kind = CORRUPT_ANY;
+                rx_corrupt_count = 1;
+                host.llcrd_next = 1;
+                wait_quiet();
+            end
+        end
+    endtask
+
+    task automatic test_registers();
+        bit [31:0]   value;
+        ahb_result_t result;
+        set_round_trip(2);
+        start_link();
+        run_traffic(150);
+        wait_quiet();
+
+        // Map, sizes and reserved bits
+        reg_expect(REG_ID, ID_VALUE, "ID");
+        ahb_access(1, REG_ID, 32'h0, 3'd2, value, result);
+        if (result == AHB_HUNG)
+            fail("write to ID hung");
+        reg_expect(REG_ID, ID_VALUE, "ID after a write");
+        access_expect_error(0, 12'h02C, 3'd2, "read of 0x02C");
+        access_expect_error(0, 12'h100, 3'd2, "read of 0x100");
+        access_expect_error(0, 12'hFFC, 3'd2, "read of 0xFFC");
+        access_expect_error(1, 12'h040, 3'd2, "write of 0x040");
+        access_expect_error(0, REG_ID, 3'd0, "byte read of ID");
+        access_expect_error(0, REG_STATUS, 3'd1, "halfword read of STATUS");
+        access_expect_error(1, REG_CTRL, 3'd1, "halfword write of CTRL");
+        access_expect_error(1, REG_CTRL, 3'd0, "byte write of CTRL");
+        reg_write(REG_CTRL, 32'hFFFF_FFFE);
+        reg_expect(REG_CTRL, 32'h0, "CTRL reserved bits");
+        check_registers("after the map checks");
+
+        // CTRL.INJECT_CRC pending while nothing is sent, then on the next header flit
+        monitor.inject_armed = 1;
+        monitor.inject_deadline = 64'h7FFF_FFFF_FFFF_FFFF;
+        reg_write(REG_CTRL, 32'd1);
+        wait_cycles(30);
+        reg_expect(REG_CTRL, 32'd1, "CTRL while INJECT_CRC is pending");
+        monitor.inject_deadline = steatite_host_pkg::cycle;
+        controller_send(1, 0);
+        wait_quiet();
+        if (monitor.injected != 1)
+            fail("no header flit with an inverted CRC after CTRL.INJECT_CRC");
+        reg_expect(REG_CTRL, 32'd0, "CTRL after the injected flit");
+
+        // Counters clear on any write
+        clear_counter(REG_TX_FLITS, 32'hFFFF_FFFF);
+        clear_counter(REG_RETRY_SENT);
+        clear_counter(REG_REPLAYS);
+        check_registers("after clearing counters");
+
+        // RETRY.Req outside the window
+        begin
+            longint acks_before = monitor.retry_acks;
+            host.send_rogue_request(seq8(monitor.next_number + 40));
+            wait_cycles(80);
+            if (monitor.retry_acks != acks_before)
+                fail("RETRY.Req outside the window was answered");
+            error_expected[ERR_PROTOCOL] = 1;
+        end
+        wait_quiet();
+
+        // Bad CRC, then RW1C
+        rx_corrupt_kind = CORRUPT_ANY;
+        rx_corrupt_count = 1;
+        host.llcrd_next = 1;
+        wait_quiet();
+        check_registers("after a bad flit");
+        reg_write(REG_ERROR, 32'h1 << ERR_PROTOCOL);
+        error_expected[ERR_PROTOCOL] = 0;
+        check_registers("after clearing ERROR.PROTOCOL");
+
+        counter_write_sweep();
+        error_clear_sweep();
+        wait_quiet();
+        reg_write(REG_ERROR, 32'h7F);
+        error_expected = '0;
+        run_traffic(100);
+        wait_quiet();
+        check_credits_home("after the register run");
+        check_registers("after the register run");
+    endtask
+
+    // An LL register read met by rst_ll_n in each cycle of the transfer
+    task automatic ll_reset_access_sweep();
+        bit [31:0]   previous;
+        bit [31:0]   value;
+        ahb_result_t result;
+        for (int step = 0; step < 12; step++) begin
+            wait_quiet();
+            reg_read(REG_STATUS, previous);
+            fork
+                ahb_access(0, REG_STATUS, '0, 3'd2, value, result);
+                begin
+                    @(posedge clk_fab);
+                    #(FAB_PERIOD * (0.4 + 0.83 * step));
+                    ll_reset_pulse(LL_RESET_NS);
+                end
+            join
+            if (result == AHB_OKAY && value != previous)
+                fail($sformatf("STATUS read across rst_ll_n returned %h with OKAY, before %h", value, previous));
+            else if (result != AHB_OKAY && result != AHB_ERROR)
+                fail($sformatf("STATUS read across rst_ll_n ended with %s", result.name()));
+            wait_link_up();
+        end
+    endtask
+
+    // First access after rst_ll_n: the link layer is still in reset
+    task automatic first_access_after_ll_reset();
+        bit [31:0]   value;
+        ahb_result_t result;
+        ll_reset_pulse(LL_RESET_NS);
+        ahb_access(0, REG_STATUS, '0, 3'd2, value, result);
+        if (result != AHB_ERROR)
+            fail($sformatf("STATUS read in the first cycle after rst_ll_n ended with %s, not ERROR", result.name()));
+        ahb_access(0, REG_ID, '0, 3'd2, value, result);
+        if (result != AHB_OKAY || value != ID_VALUE)
+            fail($sformatf("ID read after rst_ll_n: %s %h", result.name(), value));
+        wait_link_up();
+    endtask
+
+    task automatic test_reset_ll();
+        bit [31:0] value;
+        longint    request_cycles [$];
+        set_round_trip(16);
+        start_link();
+        run_traffic(200);
+
+        // rst_ll_n alone in mid-traffic, at its minimum length
+        traffic_on = 1;
+        wait_cycles(1);
+        #(period_a * 0.37);
+        ll_reset_pulse(LL_RESET_NS);
+        wait_link_up();
+        wait_cycles(300);
+        traffic_on = 0;
+        wait_quiet();
+        check_credits_home("after rst_ll_n in traffic");
+        check_registers("after rst_ll_n in traffic");
+
+        first_access_after_ll_reset();
+        check_registers("after the first access following rst_ll_n");
+
+        set_round_trip(2);
+        ll_reset_access_sweep();
+        wait_quiet();
+        check_registers("after the rst_ll_n sweep");
+
+        // A flit with a reserved format: its Req is dropped, it still counts for acks
+        for (int i = 0; i < 2; i++)
+            host.req_source.push_back(new_req());
+        host.format_error_next = 1;
+        wait_quiet();
+        reg_read(REG_ERROR, value);
+        if (!value[ERR_PROTOCOL])
+            fail("ERROR.PROTOCOL not set by a reserved slot format");
+
+        // No RETRY.Ack ever: four RETRY.Req, then the link goes down
+        host.deaf = 1;
+        host.allow_link_down = 1;
+        for (int i = 0; i < 4; i++)
+            host.req_source.push_back(new_req());
+        rx_corrupt_kind = CORRUPT_ANY;
+        rx_corrupt_count = 1;
+        begin
+            longint requests_before = monitor.retry_requests;
+            longint start = steatite_host_pkg::cycle;
+            longint last = 0;
+            while (steatite_host_pkg::cycle - start < 1500) begin
+                @(cycle_done);
+                if (monitor.retry_requests != requests_before + request_cycles.size())
+                    request_cycles.push_back(monitor.last_request_cycle);
+            end
+            if (request_cycles.size() != 4)
+                fail($sformatf("%0d RETRY.Req sent without an answer, expected 4", request_cycles.size()));
+            for (int i = 1; i < request_cycles.size(); i++)
+                if (request_cycles[i] - request_cycles[i - 1] < 250 || request_cycles[i] - request_cycles[i - 1] > 300)
+                    fail($sformatf("RETRY.Req resent after %0d cycles", request_cycles[i] - request_cycles[i - 1]));
+            if (request_cycles.size() > 0 && last_tx_cycle > request_cycles[request_cycles.size() - 1] + 300)
+                fail("flits sent after the link went down");
+        end
+        reg_read(REG_STATUS, value);
+        if (!value[0])
+            fail("STATUS.LINK_DOWN not set after four unanswered RETRY.Req");
+        reg_read(REG_ERROR, value);
+        if (!value[ERR_LINK_DOWN])
+            fail("ERROR.LINK_DOWN not set");
+        host.deaf = 0;
+        host.allow_link_down = 0;
+
+        // Only rst_ll_n brings it back
+        first_access_after_ll_reset();
+        run_traffic(200);
+        wait_quiet();
+        check_credits_home("after the link-down reset");
+        check_registers("after the link-down reset");
+    endtask
+
+    // Accesses from the first cycle after rst_fab_n; the slave leaves reset two edges later
+    task automatic accesses_after_fab_reset(bit [31:0] crc_errors);
+        bit [31:0]   value;
+        ahb_result_t result;
+        ahb_access(0, REG_ID, '0, 3'd2, value, result);
+        if (result == AHB_HUNG)
+            fail("ID read in the first cycle after rst_fab_n hung");
+        ahb_access(0, REG_CTRL, '0, 3'd2, value, result);
+        if (result != AHB_OKAY || value != 0)
+            fail($sformatf("CTRL read after rst_fab_n: %s %h", result.name(), value));
+        reg_expect(REG_CRC_ERRORS, crc_errors, "CRC_ERRORS after rst_fab_n");
+        reg_expect(REG_ID, ID_VALUE, "ID after rst_fab_n");
+    endtask
+
+    task automatic test_reset_fab();
+        bit [31:0] value;
+        bit [31:0] crc_errors;
+        set_round_trip(16);
+        start_link();
+
+        // rst_fab_n alone in mid-traffic: the link keeps running
+        traffic_on = 1;
+        wait_cycles(200);
+        #(FAB_PERIOD * 0.61);
+        fab_reset_pulse(FAB_RESET_NS);
+        fab_slave_out_of_reset();
+        reg_expect(REG_ID, ID_VALUE, "ID after rst_fab_n in traffic");
+        wait_cycles(300);
+        traffic_on = 0;
+        wait_quiet();
+        check_credits_home("after rst_fab_n in traffic");
+        check_registers("after rst_fab_n in traffic");
+
+        // Counters and control bits keep their values
+        for (int i = 0; i < 3; i++) begin
+            rx_corrupt_kind = CORRUPT_ANY;
+            rx_corrupt_count = 1;
+            host.llcrd_next = 1;
+            wait_quiet();
+        end
+        monitor.inject_armed = 1;
+        monitor.inject_deadline = 64'h7FFF_FFFF_FFFF_FFFF;
+        reg_write(REG_CTRL, 32'd1);
+        fab_reset_pulse(FAB_RESET_NS);
+        fab_slave_out_of_reset();
+        reg_expect(REG_CTRL, 32'd1, "CTRL.INJECT_CRC across rst_fab_n");
+        check_registers_without_ctrl();
+        monitor.inject_deadline = steatite_host_pkg::cycle;
+        controller_send(2, 0);
+        wait_quiet();
+        if (monitor.injected != 1)
+            fail("CTRL.INJECT_CRC kept across rst_fab_n did not act");
+        check_registers("after the injected flit");
+
+        // rst_fab_n in each cycle of an LL register read
+        reg_read(REG_CRC_ERRORS, crc_errors);
+        for (int step = 0; step < 10; step++) begin
+            ahb_result_t result;
+            fork
+                ahb_access(0, REG_CRC_ERRORS, '0, 3'd2, value, result);
+                begin
+                    @(posedge clk_fab);
+                    #(FAB_PERIOD * (0.37 + 0.9 * step));
+                    fab_reset_pulse(FAB_RESET_NS);
+                end
+            join
+            if (result == AHB_OKAY && value != crc_errors)
+                fail($sformatf("CRC_ERRORS read across rst_fab_n returned %h", value));
+            accesses_after_fab_reset(crc_errors);
+        end
+        run_traffic(100);
+        wait_quiet();
+        check_registers("after the rst_fab_n sweep");
+    endtask
+
+    task automatic check_registers_without_ctrl();
+        bit [31:0] value;
+        reg_expect(REG_CRC_ERRORS, saturate16(shadow.bad_crc - counter_base[counter_index(REG_CRC_ERRORS)]),
+                   "CRC_ERRORS across rst_fab_n");
+        reg_expect(REG_RX_FLITS, saturate16(shadow.accepted - counter_base[counter_index(REG_RX_FLITS)]),
+                   "RX_FLITS across rst_fab_n");
+        reg_expect(REG_TX_FLITS, saturate16(monitor.next_number - counter_base[counter_index(REG_TX_FLITS)]),
+                   "TX_FLITS across rst_fab_n");
+        reg_read(REG_ERROR, value);
+        if (value[6:0] != error_expected)
+            fail($sformatf("ERROR reads %h across rst_fab_n, expected %h", value, error_expected));
+    endtask
+
+    task automatic test_reset_both();
+        bit [31:0]   value;
+        ahb_result_t result;
+
+        // Random start: no reset yet, inputs random
+        rst_ll_n = 1;
+        rst_fab_n = 1;
+        ll_in_reset = 0;
+        fab_in_reset = 0;
+        random_inputs = 1;
+        #(40.0 + 0.173 * seed);
+        random_inputs = 0;
+        judge = 1;
+        set_round_trip(16);
+
+        // Both resets together at their minimum lengths
+        fork
+            ll_reset_pulse(LL_RESET_NS);
+            begin
+                rst_fab_n = 0;
+                fab_in_reset = 1;
+                ahb_idle();
+                #(FAB_RESET_NS);
+                rst_fab_n = 1;
+                fab_in_reset = 0;
+                // Slave out of its synchronizer after two edges; the access is sampled at the third
+                @(posedge clk_fab);
+                ahb_access(0, REG_ID, '0, 3'd2, value, result);
+                if (result != AHB_OKAY || value != ID_VALUE)
+                    fail($sformatf("ID read just after rst_fab_n: %s %h", result.name(), value));
+                ahb_access(0, REG_STATUS, '0, 3'd2, value, result);
+                if (result != AHB_ERROR)
+                    fail($sformatf("STATUS read while the link layer is in reset ended with %s", result.name()));
+            end
+        join
+        wait_link_up();
+        wait_quiet();
+        check_registers("after both resets from a random start");
+        run_traffic(300);
+        wait_quiet();
+
+        // Both resets in mid-traffic, across an LL register read
+        for (int step = 0; step < 6; step++) begin
+            traffic_on = 1;
+            wait_cycles(60);
+            fork
+                ahb_access(0, REG_RX_FLITS, '0, 3'd2, value, result);
+                begin
+                    @(posedge clk_fab);
+                    #(FAB_PERIOD * (0.5 + 1.4 * step));
+                    both_reset_pulse(LL_RESET_NS, LL_RESET_NS);
+                end
+            join
+            if (result == AHB_HUNG)
+                fail("RX_FLITS read across both resets hung");
+            wait_link_up();
+            wait_cycles(100);
+            traffic_on = 0;
+            wait_quiet();
+            check_registers("after both resets in traffic");
+        end
+        check_credits_home("after the reset runs");
+    endtask
+
+    task automatic test_rate();
+        bit [31:0] value;
+        set_round_trip(16);
+        start_link();
+        traffic_on = 1;
+        wait_cycles(300);
+
+        // A to B with traffic in flight
+        rate_switch(1);
+        wait_cycles(300);
+        rx_corrupt_kind = CORRUPT_ANY;
+        rx_corrupt_count = 1;
+        tx_corrupt_kind = CORRUPT_ANY;
+        tx_corrupt_count = 1;
+        wait_cycles(200);
+        reg_read(REG_STATUS, value);
+        if (!value[3] || value[4])
+            fail($sformatf("STATUS %h at rate B", value));
+
+        // Back to A during a replay
+        begin
+            longint acks_before = monitor.retry_acks;
+            host.force_retry();
+            wait_count(COUNT_RETRY_ACKS, acks_before + 1, "RETRY.Ack before the switch");
+        end
+        rate_switch(0);
+        wait_cycles(200);
+
+        // A to B during a local retry, then back
+        rx_corrupt_kind = CORRUPT_ANY;
+        rx_corrupt_count = 1;
+        begin
+            longint corrupted_before = rx_corrupted;
+            wait_count(COUNT_RX_CORRUPTED, corrupted_before + 1, "corrupted flit before the switch");
+        end
+        wait_cycles(2);
+        rate_switch(1);
+        wait_cycles(200);
+        rate_switch(0);
+        wait_cycles(200);
+        traffic_on = 0;
+        wait_quiet();
+        check_credits_home("after the rate switches");
+        check_registers("after the rate switches");
+    endtask
+
+    // Main
+
+    task automatic finish_run();
+        if (rx_latency_count > 0)
+            $display("FIGURE rx_latency_cycles %0d", rx_latency_worst);
+        if (replay_latency_count > 0)
+            $display("FIGURE replay_latency_cycles %0d", replay_latency_worst);
+        if (failures == 0)
+            $display("BENCH PASS");
+        else
+            $display("BENCH FAIL %0d checks failed in test %s", failures, test_name);
+        $finish;
+    endtask
+
+    // Model self-checks before the DUT is looked at
+    function automatic void check_reference_model();
+        body_t body;
+        bit [39:0] drs [$];
+        bit [29:0] ndr [$];
+        bit [39:0] drs_back [$];
+        bit [29:0] ndr_back [$];
+        string error_text;
+        int slot_drs [4];
+        int slot_ndr [4];
+        bit [119:0] data;
+        bit [119:0] decoded;
+        bit [127:0] code;
+        ecc_status_t status;
+        for (int i = 0; i < 4; i++) begin
+            body = {random_line()};
+            if (crc16(body) != crc16_serial(body))
+                fail("bench: table CRC differs from the serial definition");
+        end
+        s2m_layout(6, 6, slot_drs, slot_ndr);
+        if (slot_drs[0] != 2 || slot_drs[1] != 3 || slot_drs[2] != 1 || slot_drs[3] != 0
+            || slot_ndr[0] != 0 || slot_ndr[1] != 0 || slot_ndr[2] != 2 || slot_ndr[3] != 4)
+            fail("bench: packing of (6, 6) differs from the specification's example");
+        for (int d = 0; d <= 6; d++)
+            for (int n = 0; n <= 6; n++) begin
+                drs.delete();
+                ndr.delete();
+                for (int i = 0; i < d; i++)
+                    drs.push_back(40'({$urandom, $urandom}));
+                for (int j = 0; j < n; j++)
+                    ndr.push_back(30'($urandom));
+                body = s2m_header_body(drs, ndr, 4'd3, 4'd5, 4'd7);
+                s2m_unpack(body, drs_back, ndr_back, error_text);
+                if (error_text != "" || drs_back.size() != d || ndr_back.size() != n)
+                    fail($sformatf("bench: S2M packing of (%0d, %0d) does not unpack", d, n));
+                else begin
+                    foreach (drs[i])
+                        if (drs_back[i] != drs[i])
+                            fail($sformatf("bench: DRS %0d of (%0d, %0d) does not unpack", i, d, n));
+                    foreach (ndr[j])
+                        if (ndr_back[j] != ndr[j])
+                            fail($sformatf("bench: NDR %0d of (%0d, %0d) does not unpack", j, d, n));
+                end
+            end
+        data = 120'({$urandom, $urandom, $urandom, $urandom});
+        code = secded_encode(data);
+        secded_decode(code ^ (128'd1 << 77), decoded, status);
+        if (status != ECC_CORRECTED || decoded != data)
+            fail("bench: SEC-DED does not correct a single error");
+        secded_decode(code ^ 128'd6, decoded, status);
+        if (status != ECC_UNCORRECTABLE)
+            fail("bench: SEC-DED does not flag a double error");
+        secded_decode(code ^ 128'd1, decoded, status);
+        if (status != ECC_CORRECTED || decoded != data)
+            fail("bench: SEC-DED does not take an error in bit 0 alone");
+        secded_decode(secded_encode(120'(1) << 48), decoded, status);
+        if (status != ECC_CLEAN)
+            fail("bench: planted sequence fault is not a codeword");
+    endfunction
+
+    initial begin
+        real    limit_ns = 60000.0;
+        ram_fault_pkg::clear_replay_flips();
+        foreach (counter_base[i])
+            counter_base[i] = 0;
+        if ($value$plusargs("period_ns=%f", period_a))
+            period_b = 2.0 * period_a;
+        void'($value$plusargs("test=%s", test_name));
+        void'($value$plusargs("seed=%d", seed));
+        void'($urandom(seed));
+        host = new();
+        shadow = new();
+        monitor = new();
+        check_reference_model();
+        run_clocks();
+        fork
+            engine();
+            begin
+                #(limit_ns);
+                fail($sformatf("watchdog: test %s still running at %0.0f ns", test_name, limit_ns));
+                finish_run();
+            end
+        join_none
+        case (test_name)
+            "workload": test_workload();
+            "retry": test_retry();
+            "stress": test_stress();
+            "replay_full": test_replay_full();
+            "credits": test_credits();
+            "ecc": test_ecc();
+            "registers": test_registers();
+            "reset_ll": test_reset_ll();
+            "reset_fab": test_reset_fab();
+            "reset_both": test_reset_both();
+            "rate": test_rate();
+            default: fail($sformatf("unknown test %s", test_name));
+        endcase
+        finish_run();
+    end
+
+endmodule

@@ -4,6 +4,7 @@ module rx_path #(
 ) (
     input  wire         clk,
     input  wire         rst_n,
+    input  wire         port_rst_n,
     input  wire         test_mode,
     input  wire         ports_closed,
     input  wire         link_down,
@@ -117,6 +118,7 @@ module rx_path #(
     ) u_req_queue (
         .clk          (clk),
         .rst_n        (rst_n),
+        .port_rst_n   (port_rst_n),
         .test_mode    (test_mode),
         .ports_closed (ports_closed),
         .reserve      (req_reserve),
@@ -137,6 +139,7 @@ module rx_path #(
     ) u_rwd_queue (
         .clk          (clk),
         .rst_n        (rst_n),
+        .port_rst_n   (port_rst_n),
         .test_mode    (test_mode),
         .ports_closed (ports_closed),
         .reserve      (rwd_reserve),

@@ -5,7 +5,6 @@
 module rate_ctrl (
     input  wire clk,
     input  wire rst_n,
-    input  wire port_rst_n,
     input  wire phy_rate_sel,
     input  wire enable_a,
     input  wire enable_b,
@@ -116,7 +115,7 @@ module rate_ctrl (
     assign mux_select = (rst_n & running) ? select_reg : phy_rate_sel;
 
     // ports
-    assign phy_rate_ack = ack_reg & port_rst_n & running;
+    assign phy_rate_ack = ack_reg & rst_n & running;
     assign rate = select_reg;
 
 endmodule

@@ -4,7 +4,6 @@ module rx_path #(
 ) (
     input  wire         clk,
     input  wire         rst_n,
-    input  wire         port_rst_n,
     input  wire         test_mode,
     input  wire         ports_closed,
     input  wire         link_down,
@@ -118,7 +117,6 @@ module rx_path #(
     ) u_req_queue (
         .clk          (clk),
         .rst_n        (rst_n),
-        .port_rst_n   (port_rst_n),
         .test_mode    (test_mode),
         .ports_closed (ports_closed),
         .reserve      (req_reserve),
@@ -139,7 +137,6 @@ module rx_path #(
     ) u_rwd_queue (
         .clk          (clk),
         .rst_n        (rst_n),
-        .port_rst_n   (port_rst_n),
         .test_mode    (test_mode),
         .ports_closed (ports_closed),
         .reserve      (rwd_reserve),

@@ -11,7 +11,6 @@ module rx_queue #(
 ) (
     input  wire                    clk,
     input  wire                    rst_n,
-    input  wire                    port_rst_n,
     input  wire                    test_mode,
     input  wire                    ports_closed,
 
@@ -59,7 +58,7 @@ module rx_queue #(
     reg [CREDIT_BITS-1:0] free;
 
     // east port
-    assign out_valid = head_valid & ~ports_closed & port_rst_n;
+    assign out_valid = head_valid & ~ports_closed & rst_n;
     wire taken = out_valid & out_ready;
 
     // A credit is freed one cycle after its message leaves, which keeps out_ready off
@@ -159,8 +158,8 @@ module rx_queue #(
     // out_ready. When the store is empty the first write goes straight to the head as
     // well, and the read place steps over its stored copy.
     wire stored    = (count != {COUNT_BITS{1'b0}});
-    wire fill      = stored | write_valid[0];
-    wire head_load = taken ? fill : (~head_valid & fill);
+    wire head_open = ~head_valid | taken;
+    wire head_load = head_open & (stored | write_valid[0]);
 
     // The head loads through a clock gate, so out_ready reaches one enable pin
     // instead of a mux on every head bit, and the load value is ready before it.
@@ -189,15 +188,9 @@ module rx_queue #(
 
     wire [STORE-1:0] read_next = {read_place[STORE-2:0], read_place[STORE-1]};
 
-    // The next place, count and head state are formed for both outcomes before
-    // out_ready arrives, which then only selects between them.
-    wire [COUNT_BITS-1:0]  count_sum   = count + write_count;
-    wire [COUNT_BITS-1:0]  count_less  = count_sum - 1'b1;
-    wire                   load_held   = ~head_valid & fill;
-    wire [COUNT_BITS-1:0]  count_held  = load_held ? count_less : count_sum;
-    wire [COUNT_BITS-1:0]  count_taken = fill ? count_less : count_sum;
-    wire [STORE-1:0]       read_held   = load_held ? read_next : read_place;
-    wire [STORE-1:0]       read_taken  = fill ? read_next : read_place;
+    // Both sums are formed before out_ready arrives, which then only selects.
+    wire [COUNT_BITS-1:0]  count_sum  = count + write_count;
+    wire [COUNT_BITS-1:0]  count_next = head_load ? count_sum - 1'b1 : count_sum;
     wire [CREDIT_BITS-1:0] free_kept  = free - {{(CREDIT_BITS-3){1'b0}}, reserve};
     wire [CREDIT_BITS-1:0] free_next  = fire ? free_kept + 1'b1 : free_kept;
 
@@ -209,10 +202,14 @@ module rx_queue #(
             count <= {COUNT_BITS{1'b0}};
             free <= CREDITS;
         end else begin
-            head_valid <= taken ? fill : (head_valid | fill);
-            read_place <= taken ? read_taken : read_held;
+            if (head_open)
+                head_valid <= stored | write_valid[0];
+
+            if (head_load)
+                read_place <= read_next;
+
             write_place <= write_next;
-            count <= taken ? count_taken : count_held;
+            count <= count_next;
             free <= free_next;
         end
     end

@@ -69,8 +69,6 @@ module steatite_ll #(
     wire        clk_ll;
     wire        clk_fab_tree;
     wire        rst_ll_sync_n;
-    wire        rst_west_n;
-    wire        rst_east_n;
     wire        rst_fab_ll_n;
     wire        rst_fab_sync_n;
     wire        rst_ll_fab_n;
@@ -221,26 +219,9 @@ module steatite_ll #(
         .rst_out_n (rst_fab_ll_n)
     );
 
-    // Each side's port gates take the link reset from a synchronizer of their own,
-    // placed near the pins, so they are not at the end of the reset tree.
-    reset_sync u_reset_west (
-        .clk       (clk_ll),
-        .rst_in_n  (rst_ll_n),
-        .test_mode (test_mode),
-        .rst_out_n (rst_west_n)
-    );
-
-    reset_sync u_reset_east (
-        .clk       (clk_ll),
-        .rst_in_n  (rst_ll_n),
-        .test_mode (test_mode),
-        .rst_out_n (rst_east_n)
-    );
-
     rate_ctrl u_rate_ctrl (
         .clk          (clk_ll),
         .rst_n        (rst_ll_sync_n),
-        .port_rst_n   (rst_west_n),
         .phy_rate_sel (phy_rate_sel),
         .enable_a     (rate_enable_a),
         .enable_b     (rate_enable_b),
@@ -328,7 +309,6 @@ module steatite_ll #(
     ) u_rx (
         .clk              (clk_ll),
         .rst_n            (rst_ll_sync_n),
-        .port_rst_n       (rst_east_n),
         .test_mode        (test_mode),
         .ports_closed     (ports_closed),
         .link_down        (link_down),
@@ -367,7 +347,6 @@ module steatite_ll #(
     ) u_ndr_queue (
         .clk          (clk_ll),
         .rst_n        (rst_ll_sync_n),
-        .port_rst_n   (rst_east_n),
         .ports_closed (ports_closed),
         .in_valid     (s2m_ndr_valid),
         .in_ready     (s2m_ndr_ready),
@@ -384,7 +363,6 @@ module steatite_ll #(
     ) u_drs_queue (
         .clk          (clk_ll),
         .rst_n        (rst_ll_sync_n),
-        .port_rst_n   (rst_east_n),
         .ports_closed (ports_closed),
         .in_valid     (s2m_drs_valid),
         .in_ready     (s2m_drs_ready),
@@ -471,7 +449,6 @@ module steatite_ll #(
     tx_output u_tx_output (
         .clk             (clk_ll),
         .rst_n           (rst_ll_sync_n),
-        .port_rst_n      (rst_west_n),
         .test_mode       (test_mode),
         .ports_closed    (ports_closed),
         .link_down       (link_down),

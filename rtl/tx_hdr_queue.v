@@ -9,7 +9,6 @@ module tx_hdr_queue #(
 ) (
     input  wire                   clk,
     input  wire                   rst_n,
-    input  wire                   port_rst_n,
     input  wire                   ports_closed,
 
     // east port
@@ -29,7 +28,7 @@ module tx_hdr_queue #(
     reg [WIDTH-1:0] port_hdr;
     reg             ready_q;
 
-    assign in_ready = ready_q & port_rst_n & ~ports_closed;
+    assign in_ready = ready_q & rst_n & ~ports_closed;
 
     always @(posedge clk) begin
         if (!rst_n)

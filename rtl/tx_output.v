@@ -6,7 +6,6 @@
 module tx_output (
     input  wire         clk,
     input  wire         rst_n,
-    input  wire         port_rst_n,
     input  wire         test_mode,
     input  wire         ports_closed,
     input  wire         link_down,
@@ -218,7 +217,7 @@ module tx_output (
     always @(posedge skid_clk)
         skid_data <= next_flit;
 
-    assign tx_flit_valid = port_valid && port_rst_n && !ports_closed;
+    assign tx_flit_valid = port_valid && rst_n && !ports_closed;
 
     // events
     always @(posedge clk) begin

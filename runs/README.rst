@@ -1,0 +1,53 @@
+Steatite-LL runs
+================
+
+Each row is a run of the flow on the full RTL, read at SS in ``rate_a`` with ideal
+clocks and placement parasitics. Hold, overflow and DRC are not read before the clock
+tree and routing. The records beside this file give the paths and the pictures.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit of the RTL
+     - stage reached
+     - WNS, ps
+     - TNS, ns
+     - hold
+     - overflow
+     - DRC
+     - cell area, um2
+     - record
+   * - placement 1
+     - RTL with the gated registers and heads, CRC from the pins
+     - detailed placement
+     - -183
+     - -12.5
+     - not read
+     - not read
+     - not read
+     - not read
+     - placement-2.rst
+   * - placement 2
+     - c43fbea
+     - detailed placement
+     - -101
+     - -4.3
+     - not read
+     - not read
+     - not read
+     - 15,426 (77,995 cells) and 13,247 of macros
+     - placement-2.rst
+   * - placement 3
+     - a070555 (reverted)
+     - detailed placement
+     - -135
+     - -5.8
+     - not read
+     - not read
+     - not read
+     - 15,407 (78,395 cells) and 13,247 of macros
+     - placement-3.rst
+
+The floorplan and power grid studies on a development netlist are in
+``2026-12-23-channels.rst`` and ``2026-12-23-grid-drop.rst``.

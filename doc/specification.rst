@@ -669,6 +669,13 @@ everything after the OR gate, so they differ only by the two matched ICG branche
 macro clock pin loads 25 fF, as much as 56 flop clock pins, and the tree takes the
 macros as sinks with that load.
 
+The ``clk_ll`` tree also holds 65 clock gates (ICG cells behind the ``clock_gate``
+wrapper) in front of the wide registers: one per receive-queue entry and queue head,
+the decoder's owed headers and line chunks, and the transmit pipeline, skid, staging
+and replay capture registers. They hold 83% of the flops, so most sinks sit one ICG
+below the root, and the tree budget must cover that stage. Every gate opens while
+``test_mode`` is high.
+
 Resets
 ------
 

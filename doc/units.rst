@@ -5,7 +5,11 @@ The top level ``steatite_ll`` only connects units; every register sits in a unit
 page lists the signals between units, so that each can be built and read alone. All
 signals are in ``clk_ll`` unless marked, active high, and pulses last one cycle.
 ``rst_ll_sync_n`` is the link layer's synchronized reset (active low, used as a
-synchronous reset), and ``ports_closed`` comes from ``rate_ctrl``.
+synchronous reset), and ``ports_closed`` comes from ``rate_ctrl``. Units with clock
+gates on their wide registers (``rx_path`` and its queues and decoder,
+``tx_output``, ``staging_buffer``, ``tx_packer``, ``replay_buffer``) also take
+``test_mode`` as the gates' test enable. The transmit ``crc16_tree`` and the replay
+capture registers run on such a gated clock with their own enables tied high.
 
 Common wrappers
 ---------------

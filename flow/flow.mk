@@ -1,0 +1,82 @@
+# Steatite-LL physical flow to placement, on ORFS
+
+include $(dir $(lastword $(MAKEFILE_LIST)))config.mk
+
+RESULTS = $(WORK_HOME)/results/asap7/steatite_ll/base
+STAMPS  = $(WORK_HOME)/stamps
+THREADS = $(NUM_CORES)
+
+# ORFS steps run through their do- targets, which never look at dates. The
+# stage targets below decide by content hashes instead.
+ORFS = mkdir -p $(WORK_HOME) && cd $(WORK_HOME) && $(MAKE) --no-print-directory \
+	-f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(PROJECT_DIR)/flow/config.mk \
+	WORK_HOME=$(WORK_HOME) \
+	VERILOG_FILES='$(VERILOG_FILES)' \
+	SDC_FILE=$(SDC_FILE) \
+	DONT_USE_CELLS='$(BLOCK_DONT_USE_CELLS)'
+
+KIT_FILES = $(ADDITIONAL_LEFS) $(ADDITIONAL_LIBS) \
+	$(ASAP7_DIR)/lef/asap7_tech_1x_201209.lef \
+	$(foreach vt,L R SL,$(ASAP7_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	$(wildcard $(foreach vt,LVT RVT SLVT,$(foreach corner,SS FF TT, \
+		$(ASAP7_DIR)/lib/NLDM/asap7sc7p5t_*_$(vt)_$(corner)_nldm_2*.lib*)))
+
+FLOORPLAN_SCRIPTS = $(addprefix $(PROJECT_DIR)/flow/,floorplan.tcl macros.tcl pins.tcl pdn.tcl) $(SCAN_TCL)
+
+# A stage's hash covers its input files and the settings given on the command
+# line. The file is rewritten only when the hash changes, so its date moves
+# only then.
+# $(1) stage, $(2) input files, $(3) settings
+define stage_hash
+$(STAMPS)/$(1).hash: FORCE
+	@mkdir -p $$(@D)
+	@{ echo '$(3)'; sha256sum $(2) | cut -d' ' -f1; } | sha256sum > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "$(1): inputs changed"; fi
+endef
+
+.PHONY: synth floorplan place early fpcheck fpcheck-case FORCE
+FORCE:
+
+synth: $(WORK_HOME)/synth.odb
+floorplan: $(WORK_HOME)/floorplan.odb
+place: $(WORK_HOME)/placed.odb
+
+# Synthesis
+$(eval $(call stage_hash,synth,$(VERILOG_FILES) $(SDC_FILE) $(PROJECT_DIR)/flow/config.mk $(KIT_FILES),$(VERILOG_FILES) $(BLOCK_DONT_USE_CELLS)))
+
+$(WORK_HOME)/synth.odb: $(STAMPS)/synth.hash
+	$(ORFS) do-yosys-canonicalize do-yosys do-1_synth
+	cp $(RESULTS)/1_2_yosys.v $(WORK_HOME)/synth.v
+	cp $(RESULTS)/1_synth.sdc $(WORK_HOME)/synth.sdc
+	cp $(RESULTS)/1_synth.odb $@
+
+# Floorplan, macros, pins, taps and grid
+$(STAMPS)/floorplan.hash: $(WORK_HOME)/synth.odb
+$(eval $(call stage_hash,floorplan,$(WORK_HOME)/synth.v $(WORK_HOME)/synth.sdc $(PROJECT_DIR)/flow/config.mk $(FLOORPLAN_SCRIPTS),$(BLOCK_DONT_USE_CELLS)))
+
+$(WORK_HOME)/floorplan.odb: $(STAMPS)/floorplan.hash
+	$(ORFS) do-floorplan
+	cp $(RESULTS)/2_floorplan.odb $@
+
+# Global placement, repair and detailed placement
+$(STAMPS)/place.hash: $(WORK_HOME)/floorplan.odb
+$(eval $(call stage_hash,place,$(STAMPS)/floorplan.hash $(SDC_FILE) $(PROJECT_DIR)/flow/config.mk $(SCAN_TCL),$(BLOCK_DONT_USE_CELLS)))
+
+$(WORK_HOME)/placed.odb: $(STAMPS)/place.hash
+	$(ORFS) do-place
+	cp $(RESULTS)/3_place.sdc $(WORK_HOME)/placed.sdc
+	cp $(RESULTS)/3_place.odb $@
+
+# Checks on the placed database
+early: $(WORK_HOME)/placed.odb
+	cd $(PROJECT_DIR) && signoff run signoff/steatite_ll.toml --early $(WORK_HOME)/placed.odb
+
+fpcheck: $(WORK_HOME)/placed.odb
+	PLACED_ODB=$(WORK_HOME)/placed.odb openroad -no_init -no_splash -threads $(THREADS) \
+		-exit $(PROJECT_DIR)/scripts/floorplan_check.tcl
+
+# The floorplan check must reject a macro turned R180
+fpcheck-case: $(WORK_HOME)/placed.odb
+	PLACED_ODB=$(WORK_HOME)/placed.odb openroad -no_init -no_splash -threads $(THREADS) \
+		-exit $(PROJECT_DIR)/tests/cases/fpcheck_macro_r180.tcl

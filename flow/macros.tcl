@@ -1,0 +1,291 @@
+# Replay field along the south edge, staging block above its east end
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set density $::env(PLACE_DENSITY)
+set step [[odb::dbIntProperty_find $block grid_step_x] getValue]
+
+proc macros_of {master_name} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq $master_name} {
+      lappend found $inst
+    }
+  }
+  return [lsort -dictionary -command {apply {{a b} {
+    string compare -nocase [$a getName] [$b getName]}}} $found]
+}
+
+proc area_um2 {master} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  return [expr {double([$master getWidth]) * [$master getHeight] / ($dbu * $dbu)}]
+}
+
+# What belongs beside a group of macros: the registers on their signal pins,
+# directly or behind one gate (a read mux or a write-buffer mux), the logic
+# fed only by those registers (syndrome and correction), and room for five
+# hold buffers on every macro input. Returns the cell area and the number of
+# nets that leave the group.
+proc channel_content {macros} {
+  set hold_buffer [[ord::get_db] findMaster [lindex $::env(HOLD_BUF_CELL) 0]]
+  set members [dict create]
+  foreach macro $macros {
+    dict set members [$macro getName] $macro
+  }
+  set area 0.0
+  foreach macro $macros {
+    foreach iterm [$macro getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$iterm getSigType] eq "CLOCK"} {
+        continue
+      }
+      if {[$iterm isInputSignal]} {
+        set area [expr {$area + 5 * [area_um2 $hold_buffer]}]
+      }
+      foreach other [$net getITerms] {
+        set inst [$other getInst]
+        set master [$inst getMaster]
+        if {[$master isBlock]} {
+          continue
+        }
+        if {[$master isSequential]} {
+          dict set members [$inst getName] $inst
+          continue
+        }
+        foreach pin [$inst getITerms] {
+          set far [$pin getNet]
+          if {$pin eq $other || $far eq "NULL" || [$far getSigType] ne "SIGNAL"} {
+            continue
+          }
+          foreach end [$far getITerms] {
+            set register [$end getInst]
+            if {[[$register getMaster] isSequential] && ![[$register getMaster] isBlock]} {
+              dict set members [$register getName] $register
+              dict set members [$inst getName] $inst
+            }
+          }
+        }
+      }
+    }
+  }
+
+  set frontier [dict values $members]
+  while {[llength $frontier] > 0} {
+    set next {}
+    foreach inst $frontier {
+      foreach out [$inst getITerms] {
+        if {![$out isOutputSignal] || [$out getNet] eq "NULL"} {
+          continue
+        }
+        foreach load [[$out getNet] getITerms] {
+          set cell [$load getInst]
+          set master [$cell getMaster]
+          if {[dict exists $members [$cell getName]] || [$master isSequential] || [$master isBlock]} {
+            continue
+          }
+          set closed 1
+          foreach in [$cell getITerms] {
+            if {![$in isInputSignal] || [$in getNet] eq "NULL"} {
+              continue
+            }
+            set fed 0
+            foreach driver [[$in getNet] getITerms] {
+              if {[$driver isOutputSignal] && [dict exists $members [[$driver getInst] getName]]} {
+                set fed 1
+              }
+            }
+            if {!$fed} {
+              set closed 0
+              break
+            }
+          }
+          if {$closed} {
+            dict set members [$cell getName] $cell
+            lappend next $cell
+          }
+        }
+      }
+    }
+    set frontier $next
+  }
+
+  set leaving [dict create]
+  dict for {name inst} $members {
+    if {![[$inst getMaster] isBlock]} {
+      set area [expr {$area + [area_um2 [$inst getMaster]]}]
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$iterm getSigType] eq "CLOCK"} {
+        continue
+      }
+      set outside [expr {[llength [$net getBTerms]] > 0}]
+      foreach other [$net getITerms] {
+        if {![dict exists $members [[$other getInst] getName]]} {
+          set outside 1
+        }
+      }
+      if {$outside} {
+        dict set leaving [$net getName] 1
+      }
+    }
+  }
+  return [list $area [dict size $leaving]]
+}
+
+# Channel width on the placement grid. The content must fit at the placement
+# density. Where the leaving nets run out along the channel, as the replay
+# slices' do, three quarters of its M3, M5 and M7 tracks must carry them too
+# (the rest is straps and the channel's own wiring).
+proc channel_width {macros height along} {
+  set block [ord::get_db_block]
+  set tech [[ord::get_db] getTech]
+  set dbu [$block getDbUnitsPerMicron]
+  set step [[odb::dbIntProperty_find $block grid_step_x] getValue]
+  lassign [channel_content $macros] content leaving
+  set width [expr {$content / ($height / double($dbu)) / $::env(PLACE_DENSITY) * $dbu}]
+  if {$along} {
+    set tracks 0.0
+    foreach layer {M3 M5 M7} {
+      set tracks [expr {$tracks + double($dbu) / [[$tech findLayer $layer] getPitchX]}]
+    }
+    set width [expr {max($width, $leaving / (0.75 * $tracks) * $dbu)}]
+  }
+  set width [expr {int(ceil($width / $step)) * $step}]
+  puts [format "Macros: channel for %s holds %.1f um2 and %d leaving nets, %.3f um wide" \
+    [join [lmap m $macros {$m getName}] ", "] $content $leaving [expr {$width / double($dbu)}]]
+  return $width
+}
+
+proc input_count {inst} {
+  set count 0
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+      incr count
+    }
+  }
+  return $count
+}
+
+proc place_at {inst x y orientation} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  place_macro -macro_name [$inst getName] -location [list [expr {$x / double($dbu)}] \
+    [expr {$y / double($dbu)}]] -orientation $orientation -exact
+}
+
+set replay [macros_of fakeram_256x128]
+set staging [macros_of fakeram7_64x256]
+if {[llength $replay] != 5 || [llength $staging] != 4} {
+  utl::error FLW 910 "Expected five fakeram_256x128 and four fakeram7_64x256, found [llength $replay] and [llength $staging]"
+}
+
+# Replay field
+# Two facing pairs and a single macro from the west edge. The pins are on
+# the west edge in R0, so the west macro of a pair is mirrored.
+set replay_width [[[lindex $replay 0] getMaster] getWidth]
+set replay_height [[[lindex $replay 0] getMaster] getHeight]
+set x [$core xMin]
+set y [$core yMin]
+set channels {}
+foreach {west east} [lrange $replay 0 3] {
+  set channel [channel_width [list $west $east] $replay_height 1]
+  place_at $west $x $y MY
+  lappend channels [list [expr {$x + $replay_width}] $y [expr {$x + $replay_width + $channel}] [expr {$y + $replay_height}]]
+  set x [expr {$x + $replay_width + $channel}]
+  place_at $east $x $y R0
+  set x [expr {$x + $replay_width}]
+}
+set single [lindex $replay 4]
+set channel [channel_width [list $single] $replay_height 1]
+place_at $single $x $y MY
+lappend channels [list [expr {$x + $replay_width}] $y [expr {$x + $replay_width + $channel}] [expr {$y + $replay_height}]]
+set field_east [expr {$x + $replay_width + $channel}]
+set field_top [expr {$y + $replay_height}]
+
+# East port column
+# The port registers sit behind at most two buffers or inverters. They and
+# one port buffer each (the same BUFx2 as the hold buffers) fill a column
+# the height of the core at the placement density.
+set port_area 0.0
+set port_flops [dict create]
+set port_buffer [[ord::get_db] findMaster [lindex $::env(HOLD_BUF_CELL) 0]]
+foreach bterm [$block getBTerms] {
+  if {![string match m2s_* [$bterm getName]] && ![string match s2m_* [$bterm getName]]} {
+    continue
+  }
+  set port_area [expr {$port_area + [area_um2 $port_buffer]}]
+  set nets [list [$bterm getNet]]
+  for {set level 0} {$level < 3 && [llength $nets] > 0} {incr level} {
+    set next {}
+    foreach net $nets {
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        set master [$inst getMaster]
+        if {[$master isSequential] && ![$master isBlock]} {
+          dict set port_flops [$inst getName] $inst
+        } elseif {![$master isBlock] && [input_count $inst] == 1} {
+          foreach other [$inst getITerms] {
+            if {$other ne $iterm && [$other getNet] ne "NULL" && [$other getSigType] eq "SIGNAL"} {
+              lappend next [$other getNet]
+            }
+          }
+        }
+      }
+    }
+    set nets $next
+  }
+}
+dict for {name inst} $port_flops {
+  set port_area [expr {$port_area + [area_um2 [$inst getMaster]]}]
+}
+set core_height [expr {[$core yMax] - [$core yMin]}]
+set column [expr {int(ceil($port_area / ($core_height / double($dbu)) / $density * $dbu / $step)) * $step}]
+puts [format "Macros: east port column holds %.1f um2 in %d flops, %.3f um wide" \
+  $port_area [dict size $port_flops] [expr {$column / double($dbu)}]]
+
+# Staging block
+# Bank 0 is the lower row and bank 1 the upper. Each bank faces its two
+# halves across the central channel, whose edges sit on the grid. Only its
+# content sizes this channel, because the staging nets run east and west
+# and cross the macros on M6.
+set staging_width [[[lindex $staging 0] getMaster] getWidth]
+set staging_height [[[lindex $staging 0] getMaster] getHeight]
+set central [channel_width $staging [expr {2 * $staging_height}] 0]
+set east_x [expr {([$core xMax] - $column - $staging_width) / $step * $step}]
+set block_west [expr {$east_x - $central - $staging_width}]
+if {$block_west < [$core xMin] + $replay_width} {
+  utl::error FLW 911 "Staging block does not fit beside the east port column"
+}
+if {$block_west > $field_east} {
+  utl::warn FLW 912 "Staging block starts east of the replay field"
+}
+foreach first {0 2} {
+  set row_y [expr {$field_top + ($first / 2) * $staging_height}]
+  place_at [lindex $staging $first] $block_west $row_y MY
+  place_at [lindex $staging [expr {$first + 1}]] $east_x $row_y R0
+}
+set central_box [list [expr {$block_west + $staging_width}] $field_top \
+  [expr {$block_west + $staging_width + $central}] [expr {$field_top + 2 * $staging_height}]]
+lappend channels $central_box
+
+# Keep-outs
+# Rows are cut around every macro by the tap step's halo. The mouth of each
+# channel gets a soft blockage as deep as the channel is wide, because every
+# pin net of the channel leaves through it. The global placer keeps out of
+# it, and the legalizer may still use it.
+foreach box $channels {
+  lassign $box x1 y1 x2 y2
+  set mouth [expr {$x2 - $x1}]
+  if {$y2 + $mouth <= [$core yMax]} {
+    odb::dbBlockage_create $block $x1 $y2 $x2 [expr {$y2 + $mouth}]
+    [lindex [$block getBlockages] end] setSoft
+  }
+}
+
+foreach inst [concat $replay $staging] {
+  $inst setPlacementStatus FIRM
+  set box [$inst getBBox]
+  puts [format "Macros: %s at %.3f %.3f %s" [$inst getName] \
+    [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] [$inst getOrient]]
+}

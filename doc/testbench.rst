@@ -162,6 +162,9 @@ Test plan
      - ``credits``
      - exactly 24 messages per channel sent, none lost, the extra Req dropped and
        ERROR.CREDIT set
+   * - Req with no answer from the controller, so no header flit carries the credits
+     - ``credits``
+     - the credits come back in an LLCRD
    * - S2M credits run out
      - ``credits``
      - no NDR or DRS beyond the credits granted, STATUS credits at 0, S2M readies low
@@ -173,9 +176,13 @@ Test plan
    * - register map, sizes, reserved bits, a write to ID
      - ``registers``
      - two-cycle ERROR for unmapped addresses and other sizes, no side effect
+   * - a write cancelled in the first ERROR cycle, a read that waits behind another
+       slave's data phase with HREADY low
+     - ``registers``
+     - the cancelled write never happens, the slave stays idle until HREADY rises
    * - counters cleared by any write, a clearing write meeting a counted event
      - ``registers``
-     - the counter reads 0 or 1, never the old count plus one
+     - the counter reads 0 or 1, never the old count plus one, and the sweep sees both
    * - ERROR written 1 while a new event of that kind arrives
      - ``registers``
      - no bit without its event, one bit cleared leaves the others
@@ -188,7 +195,8 @@ Test plan
    * - no RETRY.Ack ever
      - ``reset_ll``
      - four RETRY.Req 250 to 300 cycles apart, STATUS.LINK_DOWN and ERROR.LINK_DOWN,
-       nothing sent after, ``rst_ll_n`` brings the link back
+       nothing sent after (not even S2M messages offered then), ``rst_ll_n`` brings the
+       link back
    * - ``rst_ll_n`` alone in mid-traffic, 16 ns
      - ``reset_ll``
      - ports closed at once and throughout, the link restarts at sequence 0 with every
@@ -196,8 +204,8 @@ Test plan
    * - ``rst_ll_n`` in each cycle of an LL register read (R12), an access in the first
        cycle after it ends
      - ``reset_ll``
-     - ERROR, or OKAY with the value from before the reset; ERROR in the first cycle
-       after it, ID answered
+     - ERROR, or OKAY with the value from before the reset, both seen over the sweep;
+       ERROR in the first cycle after it, ID answered
    * - ``rst_fab_n`` alone in mid-traffic, 8 ns
      - ``reset_fab``
      - AHB outputs idle in reset, link traffic unaffected, counters and CTRL kept
@@ -212,6 +220,9 @@ Test plan
    * - rate switch A to B to A with traffic, during a replay and during a local retry
      - ``rate``
      - no flit lost or repeated, ports closed during the switch, STATUS.RATE
+   * - ``phy_rate_sel`` changed during ``rst_ll_n``, once and back and forth
+     - ``rate``
+     - the link comes up at the rate selected, ``phy_rate_ack`` equal to it
    * - CRC of every flit leaving the block, control flits included (R13)
      - every run
      - monitor
@@ -228,7 +239,8 @@ one planted fault at a time (bad CRC, wrong replay entry, a lost Req, wrong byte
 enables, a changed NDR or DRS line, an extra ack, an extra credit, three cycles of
 added latency, a miscounted counter, RW1C clearing every bit, a wrong RETRY.Req or
 Empty bit, a valid not forced low in reset, a 256th unacknowledged flit) failed a run
-for each of the fifteen.
+for each of the fifteen. A copy of the RTL whose AHB slave takes a transfer while HREADY
+is low fails the register run.
 
 Readings of the specification
 -----------------------------

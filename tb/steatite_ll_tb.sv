@@ -83,8 +83,9 @@ module steatite_ll_tb;
     logic         rst_ll_n = 1;
     logic         rst_fab_n = 1;
 
-    // One slave on the bus
-    assign ahb_hready = ahb_hreadyout;
+    // One slave on the bus, and a second one that a test can make hold its data phase
+    bit other_slave_waiting = 0;
+    assign ahb_hready = other_slave_waiting ? 1'b0 : ahb_hreadyout;
 
     steatite_ll dut (
         .clk_ra        (clk_ra),
@@ -174,6 +175,7 @@ module steatite_ll_tb;
     int           rwd_ready_percent = 100;
     int           tx_ready_percent = 100;
     bit           east_hold = 0;
+    bit           controller_mute = 0;
     int           east_stall = 0;
     bit           next_tx_ready = 1;
     bit           next_req_ready = 1;
@@ -455,7 +457,8 @@ module steatite_ll_tb;
                 else
                     note_rx_latency(0, expected.accept_cycle, req_first_valid, now);
             end
-            drs_pending.push_back(make_drs(m2s_req_hdr));
+            if (!controller_mute)
+                drs_pending.push_back(make_drs(m2s_req_hdr));
             req_delivered++;
             req_first_valid = -1;
         end
@@ -474,7 +477,8 @@ module steatite_ll_tb;
                 else
                     note_rx_latency(1, expected.accept_cycle, rwd_first_valid, now);
             end
-            ndr_pending.push_back(make_ndr(m2s_rwd_hdr));
+            if (!controller_mute)
+                ndr_pending.push_back(make_ndr(m2s_rwd_hdr));
             rwd_delivered++;
             rwd_first_valid = -1;
         end
@@ -883,6 +887,108 @@ module steatite_ll_tb;
         @(posedge clk_fab);
     endtask
 
+    // An unmapped read, with a CTRL write queued behind it that the master cancels in the
+    // first ERROR cycle, as AHB-Lite allows. The slave must never take the cancelled write.
+    task automatic ahb_error_then_cancel();
+        int waits = 0;
+        @(posedge clk_fab);
+        #(FAB_PERIOD * 0.25);
+        ahb_hsel = 1;
+        ahb_htrans = 2'b10;
+        ahb_haddr = 12'h100;
+        ahb_hwrite = 0;
+        ahb_hsize = 3'd2;
+        @(posedge clk_fab);
+        #(FAB_PERIOD * 0.25);
+        ahb_haddr = REG_CTRL;
+        ahb_hwrite = 1;
+        forever begin
+            #(FAB_PERIOD * 0.5);
+            if (ahb_hresp && !ahb_hreadyout)
+                break;
+            waits++;
+            if (ahb_hreadyout || waits > 400) begin
+                fail("unmapped read did not start an ERROR response");
+                ahb_idle();
+                return;
+            end
+            @(posedge clk_fab);
+            #(FAB_PERIOD * 0.25);
+        end
+        @(posedge clk_fab);
+        #(FAB_PERIOD * 0.25);
+        ahb_idle();
+        ahb_hwdata = 32'd1;
+        @(posedge clk_fab);
+        @(posedge clk_fab);
+    endtask
+
+    // A write that runs while the test thread keeps counting cycles
+    bit ahb_background_busy = 0;
+
+    task automatic ahb_write_background(input bit [11:0] address, input bit [31:0] value);
+        ahb_background_busy = 1;
+        fork
+            begin
+                bit [31:0]   unused;
+                ahb_result_t result;
+                ahb_access(1, address, value, 3'd2, unused, result);
+                if (result != AHB_OKAY)
+                    fail($sformatf("write of %h ended with %s", address, result.name()));
+                ahb_background_busy = 0;
+            end
+        join_none
+    endtask
+
+    task automatic wait_ahb_background();
+        while (ahb_background_busy)
+            @(cycle_done);
+    endtask
+
+    // Another slave holds its data phase while our read of CTRL waits in the address phase.
+    // The slave must not take the read, nor leave its idle state, until HREADY rises.
+    task automatic ahb_behind_other_slave();
+        int waits = 0;
+        @(posedge clk_fab);
+        #(FAB_PERIOD * 0.25);
+        ahb_hsel = 0;
+        ahb_htrans = 2'b10;
+        ahb_haddr = 12'h800;
+        ahb_hwrite = 0;
+        @(posedge clk_fab);
+        #(FAB_PERIOD * 0.25);
+        other_slave_waiting = 1;
+        ahb_hsel = 1;
+        ahb_haddr = REG_CTRL;
+        ahb_hsize = 3'd2;
+        repeat (6) begin
+            #(FAB_PERIOD * 0.5);
+            if (!ahb_hreadyout || ahb_hresp)
+                fail("AHB slave left its idle state while HREADY was low");
+            @(posedge clk_fab);
+            #(FAB_PERIOD * 0.25);
+        end
+        other_slave_waiting = 0;
+        @(posedge clk_fab);
+        #(FAB_PERIOD * 0.25);
+        ahb_idle();
+        forever begin
+            #(FAB_PERIOD * 0.5);
+            if (ahb_hreadyout)
+                break;
+            waits++;
+            if (waits > 400) begin
+                fail("CTRL read behind another slave hung");
+                return;
+            end
+            @(posedge clk_fab);
+            #(FAB_PERIOD * 0.25);
+        end
+        if (ahb_hresp || ahb_hrdata != 0)
+            fail($sformatf("CTRL read behind another slave returned %h, response %0d", ahb_hrdata, ahb_hresp));
+        @(posedge clk_fab);
+    endtask
+
     task automatic reg_read(input bit [11:0] address, output bit [31:0] value);
         ahb_result_t result;
         ahb_access(0, address, '0, 3'd2, value, result);
@@ -1013,11 +1119,44 @@ module steatite_ll_tb;
         @(posedge clk_fab);
     endtask
 
+    // Both resets fall together; rst_fab_n rises first when it is the shorter
     task automatic both_reset_pulse(real ll_ns, real fab_ns);
+        rst_fab_n = 0;
+        fab_in_reset = 1;
+        ll_reset_assert();
+        #(fab_ns);
+        rst_fab_n = 1;
+        fab_in_reset = 0;
+        #(ll_ns - fab_ns);
+        ll_reset_release();
+    endtask
+
+    // A reset pulse that runs beside an AHB access in the test thread. The pulse starts
+    // at a clk_fab edge plus an offset, so a sweep of offsets walks across the transfer.
+    localparam int PULSE_LL   = 0;
+    localparam int PULSE_FAB  = 1;
+    localparam int PULSE_BOTH = 2;
+    bit pulse_busy = 0;
+
+    task automatic pulse_background(input int which, input real offset_ns, input real low_ns);
+        pulse_busy = 1;
         fork
-            ll_reset_pulse(ll_ns);
-            fab_reset_pulse(fab_ns);
-        join
+            begin
+                @(posedge clk_fab);
+                #(offset_ns);
+                case (which)
+                    PULSE_LL: ll_reset_pulse(low_ns);
+                    PULSE_FAB: fab_reset_pulse(low_ns);
+                    default: both_reset_pulse(low_ns, low_ns);
+                endcase
+                pulse_busy = 0;
+            end
+        join_none
+    endtask
+
+    task automatic wait_pulse();
+        while (pulse_busy)
+            #(0.1);
     endtask
 
     // Power-on: both resets fall just after time 0, so that a random start sees an edge
@@ -1341,6 +1480,14 @@ module steatite_ll_tb;
         east_hold = 0;
         wait_quiet();
 
+        // Req credits come back in an LLCRD when no header flit carries them
+        controller_mute = 1;
+        for (int i = 0; i < 5; i++)
+            host.req_source.push_back(new_req());
+        wait_quiet();
+        controller_mute = 0;
+        check_credits_home("after Req with no answer");
+
         // S2M credits run out: the host returns none
         host.hold_ndr_credits = 1;
         host.hold_drs_credits = 1;
@@ -1421,6 +1568,7 @@ module steatite_ll_tb;
     task automatic counter_write_sweep();
         bit [31:0]   value;
         ahb_result_t result;
+        bit seen [2] = '{0, 0};
         // The host sends no LLCRD of its own for acks, so each trial has exactly one flit
         host.llcrd_idle_wait = 1000000;
         for (int offset = -4; offset <= 12; offset++) begin
@@ -1439,32 +1587,29 @@ module steatite_ll_tb;
             if (previous == 0)
                 fail("RX_FLITS reads 0 before the sweep trial");
             // The host sends one LLCRD, timed against the write
-            fork
-                begin
-                    bit [31:0] unused;
-                    ahb_access(1, REG_RX_FLITS, 32'h0, 3'd2, unused, result);
-                end
-                begin
-                    wait_cycles(offset + 4);
-                    host.llcrd_next = 1;
-                end
-            join
-            start = ahb_start_cycle;
+            ahb_write_background(REG_RX_FLITS, 32'h0);
+            wait_cycles(offset + 4);
+            host.llcrd_next = 1;
+            wait_ahb_background();
             wait_quiet();
             reg_read(REG_RX_FLITS, value);
             if (shadow.accepted != accepted_before + 1)
                 fail($sformatf("bench: sweep trial sent %0d flits", shadow.accepted - accepted_before));
             if (value > 1)
                 fail($sformatf("RX_FLITS reads %0d after a clearing write and one flit", value));
+            else
+                seen[value] = 1;
             counter_base[counter_index(REG_RX_FLITS)] = shadow.accepted - value;
         end
         host.llcrd_idle_wait = 4;
+        if (!seen[0] || !seen[1])
+            fail("counter sweep did not place the flit on both sides of the write");
     endtask
 
     // A write of 1 to ERROR.CRC and a new bad-CRC flit meet
     task automatic error_clear_sweep();
         bit [31:0]   value;
-        ahb_result_t result;
+        bit          seen [2] = '{0, 0};
         for (int offset = -2; offset <= 10; offset += 2) begin
             longint bad_before;
             wait_quiet();
@@ -1472,24 +1617,19 @@ module steatite_ll_tb;
             if (!value[ERR_CRC])
                 fail("ERROR.CRC clear before the sweep trial");
             bad_before = shadow.bad_crc;
-            fork
-                begin
-                    bit [31:0] unused;
-                    ahb_access(1, REG_ERROR, 32'h1 << ERR_CRC, 3'd2, unused, result);
-                end
-                begin
-                    wait_cycles(offset + 4);
-                    rx_corrupt_kind = CORRUPT_ANY;
-                    rx_corrupt_count = 1;
-                    host.llcrd_next = 1;
-                end
-            join
+            ahb_write_background(REG_ERROR, 32'h1 << ERR_CRC);
+            wait_cycles(offset + 4);
+            rx_corrupt_kind = CORRUPT_ANY;
+            rx_corrupt_count = 1;
+            host.llcrd_next = 1;
+            wait_ahb_background();
             wait_quiet();
             if (shadow.bad_crc != bad_before + 1)
-                fail("bench: sweep trial did not corrupt exactly one flit");
+                fail($sformatf("bench: sweep trial corrupted %0d flits", shadow.bad_crc - bad_before));
             reg_read(REG_ERROR, value);
             if (value[6:0] & ~error_expected)
                 fail($sformatf("ERROR reads %h with only %h expected", value, error_expected));
+            seen[value[ERR_CRC]] = 1;
             // A clear bit is right only when the bad flit came before the write; set it again
             if (!value[ERR_CRC]) begin
                 rx_corrupt_kind = CORRUPT_ANY;
@@ -1498,6 +1638,8 @@ module steatite_ll_tb;
                 wait_quiet();
             end
         end
+        if (!seen[0] || !seen[1])
+            fail("ERROR sweep did not place the bad flit on both sides of the write");
     endtask
 
     task automatic test_registers();
@@ -1524,6 +1666,12 @@ module steatite_ll_tb;
         access_expect_error(1, REG_CTRL, 3'd0, "byte write of CTRL");
         reg_write(REG_CTRL, 32'hFFFF_FFFE);
         reg_expect(REG_CTRL, 32'h0, "CTRL reserved bits");
+        ahb_error_then_cancel();
+        reg_expect(REG_CTRL, 32'h0, "CTRL after a write cancelled behind an ERROR");
+        ahb_behind_other_slave();
+        reg_expect(REG_ID, ID_VALUE, "ID after a read behind another slave");
+        controller_send(2, 0);
+        wait_quiet();
         check_registers("after the map checks");
 
         // CTRL.INJECT_CRC pending while nothing is sent, then on the next header flit
@@ -1579,26 +1727,26 @@ module steatite_ll_tb;
 
     // An LL register read met by rst_ll_n in each cycle of the transfer
     task automatic ll_reset_access_sweep();
+        bit          seen [2] = '{0, 0};
         bit [31:0]   previous;
         bit [31:0]   value;
         ahb_result_t result;
         for (int step = 0; step < 12; step++) begin
             wait_quiet();
             reg_read(REG_STATUS, previous);
-            fork
-                ahb_access(0, REG_STATUS, '0, 3'd2, value, result);
-                begin
-                    @(posedge clk_fab);
-                    #(FAB_PERIOD * (0.4 + 0.83 * step));
-                    ll_reset_pulse(LL_RESET_NS);
-                end
-            join
+            pulse_background(PULSE_LL, FAB_PERIOD * (0.4 + 0.83 * step), LL_RESET_NS);
+            ahb_access(0, REG_STATUS, '0, 3'd2, value, result);
+            wait_pulse();
             if (result == AHB_OKAY && value != previous)
                 fail($sformatf("STATUS read across rst_ll_n returned %h with OKAY, before %h", value, previous));
             else if (result != AHB_OKAY && result != AHB_ERROR)
                 fail($sformatf("STATUS read across rst_ll_n ended with %s", result.name()));
+            else
+                seen[result == AHB_ERROR] = 1;
             wait_link_up();
         end
+        if (!seen[0] || !seen[1])
+            fail("rst_ll_n sweep did not see both an answered and an ERROR read");
     endtask
 
     // First access after rst_ll_n: the link layer is still in reset
@@ -1675,6 +1823,13 @@ module steatite_ll_tb;
             if (request_cycles.size() > 0 && last_tx_cycle > request_cycles[request_cycles.size() - 1] + 300)
                 fail("flits sent after the link went down");
         end
+        begin
+            longint sent = monitor.next_number + monitor.retry_requests;
+            controller_send(4, 2);
+            wait_cycles(200);
+            if (monitor.next_number + monitor.retry_requests != sent)
+                fail("S2M messages sent after the link went down");
+        end
         reg_read(REG_STATUS, value);
         if (!value[0])
             fail("STATUS.LINK_DOWN not set after four unanswered RETRY.Req");
@@ -1750,14 +1905,9 @@ module steatite_ll_tb;
         reg_read(REG_CRC_ERRORS, crc_errors);
         for (int step = 0; step < 10; step++) begin
             ahb_result_t result;
-            fork
-                ahb_access(0, REG_CRC_ERRORS, '0, 3'd2, value, result);
-                begin
-                    @(posedge clk_fab);
-                    #(FAB_PERIOD * (0.37 + 0.9 * step));
-                    fab_reset_pulse(FAB_RESET_NS);
-                end
-            join
+            pulse_background(PULSE_FAB, FAB_PERIOD * (0.37 + 0.9 * step), FAB_RESET_NS);
+            ahb_access(0, REG_CRC_ERRORS, '0, 3'd2, value, result);
+            wait_pulse();
             if (result == AHB_OKAY && value != crc_errors)
                 fail($sformatf("CRC_ERRORS read across rst_fab_n returned %h", value));
             accesses_after_fab_reset(crc_errors);
@@ -1796,25 +1946,29 @@ module steatite_ll_tb;
         set_round_trip(16);
 
         // Both resets together at their minimum lengths
+        pulse_busy = 1;
         fork
-            ll_reset_pulse(LL_RESET_NS);
             begin
-                rst_fab_n = 0;
-                fab_in_reset = 1;
-                ahb_idle();
-                #(FAB_RESET_NS);
-                rst_fab_n = 1;
-                fab_in_reset = 0;
-                // Slave out of its synchronizer after two edges; the access is sampled at the third
-                @(posedge clk_fab);
-                ahb_access(0, REG_ID, '0, 3'd2, value, result);
-                if (result != AHB_OKAY || value != ID_VALUE)
-                    fail($sformatf("ID read just after rst_fab_n: %s %h", result.name(), value));
-                ahb_access(0, REG_STATUS, '0, 3'd2, value, result);
-                if (result != AHB_ERROR)
-                    fail($sformatf("STATUS read while the link layer is in reset ended with %s", result.name()));
+                ll_reset_pulse(LL_RESET_NS);
+                pulse_busy = 0;
             end
-        join
+        join_none
+        rst_fab_n = 0;
+        fab_in_reset = 1;
+        ahb_idle();
+        #(FAB_RESET_NS);
+        rst_fab_n = 1;
+        fab_in_reset = 0;
+
+        // Slave out of its synchronizer after two edges; the access is sampled at the third
+        @(posedge clk_fab);
+        ahb_access(0, REG_ID, '0, 3'd2, value, result);
+        if (result != AHB_OKAY || value != ID_VALUE)
+            fail($sformatf("ID read just after rst_fab_n: %s %h", result.name(), value));
+        ahb_access(0, REG_STATUS, '0, 3'd2, value, result);
+        if (result != AHB_ERROR)
+            fail($sformatf("STATUS read while the link layer is in reset ended with %s", result.name()));
+        wait_pulse();
         wait_link_up();
         wait_quiet();
         check_registers("after both resets from a random start");
@@ -1825,14 +1979,9 @@ module steatite_ll_tb;
         for (int step = 0; step < 6; step++) begin
             traffic_on = 1;
             wait_cycles(60);
-            fork
-                ahb_access(0, REG_RX_FLITS, '0, 3'd2, value, result);
-                begin
-                    @(posedge clk_fab);
-                    #(FAB_PERIOD * (0.5 + 1.4 * step));
-                    both_reset_pulse(LL_RESET_NS, LL_RESET_NS);
-                end
-            join
+            pulse_background(PULSE_BOTH, FAB_PERIOD * (0.5 + 1.4 * step), LL_RESET_NS);
+            ahb_access(0, REG_RX_FLITS, '0, 3'd2, value, result);
+            wait_pulse();
             if (result == AHB_HUNG)
                 fail("RX_FLITS read across both resets hung");
             wait_link_up();
@@ -1888,6 +2037,37 @@ module steatite_ll_tb;
         wait_quiet();
         check_credits_home("after the rate switches");
         check_registers("after the rate switches");
+
+        // phy_rate_sel changes while the link layer is in reset, once and then back and forth
+        ll_reset_assert();
+        #(3.0);
+        phy_rate_sel = 1;
+        bench_rate_b = 1;
+        #(LL_RESET_NS - 3.0);
+        ll_reset_release();
+        wait_link_up();
+        if (phy_rate_ack != 1)
+            fail("phy_rate_ack not 1 after a reset with phy_rate_sel high");
+        run_traffic(200);
+        wait_quiet();
+        check_registers("after a reset into rate B");
+        ll_reset_assert();
+        #(3.0);
+        phy_rate_sel = 0;
+        #(2.0 * period_b);
+        phy_rate_sel = 1;
+        #(2.0 * period_b);
+        phy_rate_sel = 0;
+        bench_rate_b = 0;
+        #(LL_RESET_NS);
+        ll_reset_release();
+        wait_link_up();
+        if (phy_rate_ack != 0)
+            fail("phy_rate_ack not 0 after a reset with phy_rate_sel back low");
+        run_traffic(200);
+        wait_quiet();
+        check_credits_home("after the resets across rate changes");
+        check_registers("after the resets across rate changes");
     endtask
 
     // Main

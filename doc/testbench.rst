@@ -272,3 +272,16 @@ Counter saturation at 0xFFFF is not reached, since that takes 65535 events. What
 format error does to the chunks owed, and a flit that leaves more than four RwD headers
 owed data, are not tested, because the specification does not say how the owed count
 moves. Scan is not exercised.
+
+Surviving mutants
+-----------------
+
+The mutant run of ``signoff run --only mutants`` on this bench passed both bars, and
+these mutants survived. Each needs a better test:
+
+* ``rx_decoder``: ``chunk_orphan`` stuck at 0 (a chunk sent with nothing owed is not tested)
+* ``clock_gate``: a gate's clock pin inverted
+* ``credit_tracker``: ``req_owed != 0`` stuck at 0 in ``llcrd_due``
+* ``ahb_regs``: ``ahb_hready`` stuck at 1 in the transfer accept (a run with HREADY held low by another slave was added after that mutant run)
+* ``rate_ctrl``: ``rate_seen == select_reg`` stuck at 0, and ``count == 3'd3`` stuck at 1 (the return before a switch is not reachable from the ports under the PHY rule)
+* ``tx_output``: ``!link_down`` stuck at 1 in ``advance``

@@ -66,10 +66,13 @@ $(WORK_HOME)/floorplan.odb: $(STAMPS)/floorplan.hash
 
 # Global placement, repair and detailed placement
 $(STAMPS)/place.hash: $(WORK_HOME)/floorplan.odb
-$(eval $(call stage_hash,place,$(STAMPS)/floorplan.hash $(SDC_FILE) $(PROJECT_DIR)/flow/config.mk $(PROJECT_DIR)/flow/pnr.mk $(SCAN_TCL),$(BLOCK_DONT_USE_CELLS)))
+# flow/place_repair.tcl then repairs setup with ideal clocks and writes its
+# database in place of the stock one, which the clock tree step reads.
+$(eval $(call stage_hash,place,$(STAMPS)/floorplan.hash $(SDC_FILE) $(PROJECT_DIR)/flow/config.mk $(PROJECT_DIR)/flow/pnr.mk $(SCAN_TCL) $(PROJECT_DIR)/flow/place_repair.tcl,$(BLOCK_DONT_USE_CELLS) $(PLACE_THREADS)))
 
 $(WORK_HOME)/placed.odb: $(STAMPS)/place.hash
-	$(ORFS) do-place
+	$(ORFS) NUM_CORES=$(PLACE_THREADS) do-place
+	$(ORFS) NUM_CORES=$(PLACE_THREADS) RUN_SCRIPT=$(PROJECT_DIR)/flow/place_repair.tcl RUN_LOG_NAME_STEM=3_6_place_repair run
 	cp $(RESULTS)/3_place.sdc $(WORK_HOME)/placed.sdc
 	cp $(RESULTS)/3_place.odb $@
 
@@ -172,7 +175,10 @@ fpcheck: $(WORK_HOME)/placed.odb
 	PLACED_ODB=$(WORK_HOME)/placed.odb openroad -no_init -no_splash -threads $(THREADS) \
 		-exit $(PROJECT_DIR)/scripts/floorplan_check.tcl
 
-# The floorplan check must reject a macro turned R180
+# The floorplan check must reject a macro turned R180 and a channel mouth
+# under a macro
 fpcheck-case: $(WORK_HOME)/placed.odb
-	PLACED_ODB=$(WORK_HOME)/placed.odb openroad -no_init -no_splash -threads $(THREADS) \
-		-exit $(PROJECT_DIR)/tests/cases/fpcheck_macro_r180.tcl
+	for case in fpcheck_macro_r180 fpcheck_covered_mouth; do \
+		PLACED_ODB=$(WORK_HOME)/placed.odb openroad -no_init -no_splash -threads $(THREADS) \
+			-exit $(PROJECT_DIR)/tests/cases/$$case.tcl || exit 1; \
+	done

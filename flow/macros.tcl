@@ -181,13 +181,22 @@ if {[llength $replay] != 5 || [llength $staging] != 4} {
 }
 
 # Replay field
-# Two facing pairs and a single macro from the west edge. The pins are on
-# the west edge in R0, so the west macro of a pair is mirrored.
+# A single macro and then two facing pairs, from the west edge. The pins are
+# on the west edge in R0, so the west macro of a pair is mirrored, and so is
+# the single, whose channel lies between it and the first pair. The single
+# stands at the west end so that no channel's mouth lies under the staging
+# block, which stands above the field's east end (placement 5 had the single
+# at the east end, under the staging block, and overflowed at that corner).
 set replay_width [[[lindex $replay 0] getMaster] getWidth]
 set replay_height [[[lindex $replay 0] getMaster] getHeight]
 set x [$core xMin]
 set y [$core yMin]
 set channels {}
+set single [lindex $replay 4]
+set channel [channel_width [list $single] $replay_height 1]
+place_at $single $x $y MY
+lappend channels [list [expr {$x + $replay_width}] $y [expr {$x + $replay_width + $channel}] [expr {$y + $replay_height}]]
+set x [expr {$x + $replay_width + $channel}]
 foreach {west east} [lrange $replay 0 3] {
   set channel [channel_width [list $west $east] $replay_height 1]
   place_at $west $x $y MY
@@ -196,12 +205,25 @@ foreach {west east} [lrange $replay 0 3] {
   place_at $east $x $y R0
   set x [expr {$x + $replay_width}]
 }
-set single [lindex $replay 4]
-set channel [channel_width [list $single] $replay_height 1]
-place_at $single $x $y MY
-lappend channels [list [expr {$x + $replay_width}] $y [expr {$x + $replay_width + $channel}] [expr {$y + $replay_height}]]
-set field_east [expr {$x + $replay_width + $channel}]
+set field_east $x
 set field_top [expr {$y + $replay_height}]
+
+# Channel above the field
+# The logic east of the field (s2m registers and header queues) and the
+# staging block's lower mouth reach the packer west of the staging block
+# through a channel between the field and the staging block. Placement 5 had
+# none: 677 nets joined cells east of the field to cells west of the staging
+# block (counted on its placed database), and global routing overflowed by
+# 756 at that corner. They run along it on M4 and M6, of whose tracks three
+# quarters are theirs.
+set crossing_nets 677
+set tracks 0.0
+foreach layer {M4 M6} {
+  set tracks [expr {$tracks + double($dbu) / [[[[ord::get_db] getTech] findLayer $layer] getPitch]}]
+}
+set above_field [expr {int(ceil($crossing_nets / (0.75 * $tracks) * $dbu / $step)) * $step}]
+puts [format "Macros: channel above the field carries %d nets, %.3f um high" \
+  $crossing_nets [expr {$above_field / double($dbu)}]]
 
 # East port column
 # The port registers sit behind at most two buffers or inverters. They and
@@ -261,12 +283,13 @@ if {$block_west > $field_east} {
   utl::warn FLW 912 "Staging block starts east of the replay field"
 }
 foreach first {0 2} {
-  set row_y [expr {$field_top + ($first / 2) * $staging_height}]
+  set row_y [expr {$field_top + $above_field + ($first / 2) * $staging_height}]
   place_at [lindex $staging $first] $block_west $row_y MY
   place_at [lindex $staging [expr {$first + 1}]] $east_x $row_y R0
 }
-set central_box [list [expr {$block_west + $staging_width}] $field_top \
-  [expr {$block_west + $staging_width + $central}] [expr {$field_top + 2 * $staging_height}]]
+set staging_bottom [expr {$field_top + $above_field}]
+set central_box [list [expr {$block_west + $staging_width}] $staging_bottom \
+  [expr {$block_west + $staging_width + $central}] [expr {$staging_bottom + 2 * $staging_height}]]
 lappend channels $central_box
 
 # Keep-outs

@@ -11,3 +11,8 @@ export DETAIL_PLACEMENT_ARGS = -max_displacement {2000 400}
 # timing reports from inputs that select the clock), and costs time at every
 # later stage too. Each stage's own hooks report what is needed.
 export SKIP_REPORT_METRICS = 1
+
+# Placement and its setup repair run on four threads, so that they can run
+# beside the router of another run; the count stays fixed, since global
+# placement's result may depend on it.
+PLACE_THREADS = 4

@@ -138,7 +138,18 @@ foreach inst $macros {
     set area [$blockage getBBox]
     if {[$blockage isSoft] && [$area xMin] <= $front_x && [$area xMax] >= $front_x \
         && [$area yMin] >= [$box yMax] - 1} {
-      set found 1
+      # The mouth must be open: no macro may cover its blockage.
+      set covered 0
+      foreach other $macros {
+        set obox [$other getBBox]
+        if {[$obox xMin] < [$area xMax] && [$obox xMax] > [$area xMin] \
+            && [$obox yMin] < [$area yMax] && [$obox yMax] > [$area yMin]} {
+          set covered 1
+        }
+      }
+      if {!$covered} {
+        set found 1
+      }
     }
   }
   if {$found} {
@@ -148,7 +159,7 @@ foreach inst $macros {
   }
 }
 rule keepout_channels [expr {[llength $closed] == 0}] \
-  "$open_mouths of [llength $macros] pin channels have a soft blockage at their mouth[expr {[llength $closed] ? " (missing: $closed)" : ""}]"
+  "$open_mouths of [llength $macros] pin channels have an open mouth with a soft blockage[expr {[llength $closed] ? " (missing: $closed)" : ""}]"
 
 # Pins
 # Each group must lie on its side and on that side's layers. The west and

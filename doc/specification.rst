@@ -759,15 +759,21 @@ M7.
    | and muxes  CRC, packer,    +-----+  +-----+      |
    | tx_flit    ECC encoders    | S0  |  | S2  |      |  s2m_*
    | pins                       +-----+--+-----+      |
-   |                              s2m registers, header queues
-   | R0 R1 | R2 R3 | R4                               |
+   |        channel above the field                   |
+   | R4 | R0 R1 | R2 R3     s2m registers, header queues
    +--------------------------------------------------+
 
-The replay macros (16.72 x 84 um) lie along the south edge from the west, as two
-facing pairs and a single one, each pair around a pin channel that holds the capture
-registers, syndrome and correction of its slices. The staging macros (33.25 x 46.8 um)
-form a 2x2 block above the replay field's east end, each bank a facing pair around a
-central channel with the write buffer and the capture registers. The receive path runs
+The replay macros (16.72 x 84 um) lie along the south edge from the west, as a
+single one and two facing pairs, each around a pin channel that holds the capture
+registers, syndrome and correction of its slices. The single stands at the west end,
+so that no channel's mouth lies under the staging block. The staging macros
+(33.25 x 46.8 um) form a 2x2 block above the replay field's east end, each bank a
+facing pair around a central channel with the write buffer and the capture registers.
+Between the field and the staging block runs a channel 25 um high that carries the
+nets between the S2M registers and header queues east of the field and the packer
+west of the staging block: placement 5 had none, and 677 such nets met at the corner
+of the field and the block, where global routing overflowed. Its height carries
+them on three quarters of the M4 and M6 tracks. The receive path runs
 along the north half and the transmit path along the south half, so the two do not
 cross. Channel widths are set from their content at the first placement and recorded in
 the run records.

@@ -268,12 +268,14 @@ puts [format "Macros: east port column holds %.1f um2 in %d flops, %.3f um wide"
 
 # Staging block
 # Bank 0 is the lower row and bank 1 the upper. Each bank faces its two
-# halves across the central channel, whose edges sit on the grid. Only its
-# content sizes this channel, because the staging nets run east and west
-# and cross the macros on M6.
+# halves across the central channel, whose edges sit on the grid. Its nets
+# run out along it, as the replay slices' do, so it is sized as theirs are.
+# Placements 5 and 6 sized it from its content alone (12.5 um), expecting the
+# nets to cross the macros on M6; global routing of placement 6 overflowed
+# on M3, M5 and M7 (355, 196 and 137) at the channel's lower mouth.
 set staging_width [[[lindex $staging 0] getMaster] getWidth]
 set staging_height [[[lindex $staging 0] getMaster] getHeight]
-set central [channel_width $staging [expr {2 * $staging_height}] 0]
+set central [channel_width $staging [expr {2 * $staging_height}] 1]
 set east_x [expr {([$core xMax] - $column - $staging_width) / $step * $step}]
 set block_west [expr {$east_x - $central - $staging_width}]
 if {$block_west < [$core xMin] + $replay_width} {

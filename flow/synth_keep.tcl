@@ -11,3 +11,14 @@ foreach module {reset_sync port_enable select_copy} {
     }
     setattr -set keep 1 "$module/t:*dff*"
 }
+
+# The rate controller's state keeps the RTL's encoding, so that each register
+# of the netlist has its partner in the RTL: in run r5 synthesis re-encoded
+# u_rate_ctrl.state into four registers, and signoff's rtl check could not
+# match it or the registers whose next state depends on it (13 in all).
+yosys proc rate_ctrl
+set wires [tee -q -s result.string select -list "rate_ctrl/w:state"]
+if {[string trim $wires] eq ""} {
+    error "synth_keep: no state register in rate_ctrl"
+}
+setattr -set fsm_encoding {"none"} "rate_ctrl/w:state"

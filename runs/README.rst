@@ -70,6 +70,26 @@ records beside this file give the paths and the pictures.
      - 39,475 markers after the first detailed round, 185 after the eighth, not finished
      - 79,849 cells placed, 85,042 after the tree
      - placement-5.rst, routing-5.rst
+   * - placement 6
+     - 55debad (flow b0d1dc8)
+     - global routing
+     - -77 placed, -0.5 after placement repair, -46 after the tree and repair, -180 at global routing
+     - -5.6 placed, -0.0006 after repair, -1.26 after the tree, -19.7 at global routing
+     - not repaired
+     - 788 after global routing
+     - not routed
+     - 79,556 cells placed
+     - placement-6.rst
+   * - placement 7
+     - 55debad (flow 903df29)
+     - global routing; detailed routing started at the end of the session
+     - -120 placed, -0.3 after placement repair, -40.8 after the tree and repair, -38.5 after repair at global routing
+     - -7.0 placed, -0.0003 after repair, -0.70 after the tree, -0.055 at global routing
+     - not repaired
+     - 0 after global routing
+     - not reached
+     - 79,074 cells placed
+     - placement-7.rst
 
 The floorplan and power grid studies on a development netlist are in
 ``2026-12-23-channels.rst`` and ``2026-12-23-grid-drop.rst``, the clock tree

@@ -301,9 +301,12 @@ lappend channels $central_box
 # it, and the legalizer may still use it.
 foreach box $channels {
   lassign $box x1 y1 x2 y2
-  set mouth [expr {$x2 - $x1}]
-  if {$y2 + $mouth <= [$core yMax]} {
-    odb::dbBlockage_create $block $x1 $y2 $x2 [expr {$y2 + $mouth}]
+  # A mouth nearer the core's top edge than the channel is wide (the staging
+  # channel's in placement 7, whose check then failed) gets a blockage up to
+  # that edge.
+  set top [expr {min($y2 + $x2 - $x1, [$core yMax])}]
+  if {$top > $y2} {
+    odb::dbBlockage_create $block $x1 $y2 $x2 $top
     [lindex [$block getBlockages] end] setSoft
   }
 }

@@ -51,3 +51,33 @@ The cause is in the floorplan: the staging macros' pins face a channel that also
 carries the replay field's and the packer's wires. Widening that channel, or turning
 the staging column so that its pins face the open core, is the fix that the next
 floorplan revision needs.
+
+Routed run r5 and its sign-off (session of 2026-12-24)
+------------------------------------------------------
+
+The router (20 rounds, 12 threads) finished in 4 h 3 min, 44.7 GB at most, and left
+22 markers (rounds: 39,475, 5,600, 3,947, 414, 215, 202, 198, 185, 185, 170, 151, 131,
+107, 65, 64, 64, 19, then 22 after the antenna pass, which found 0 violations). The
+final step wrote the GDS. ``signoff run`` then ran in six partitions side by side, each
+with ``--only`` and its own ``--out`` and ``--record`` (so no single complete run and no
+overall verdict; the partitions' ``record`` and the ``goals`` item macro_area_um2 errored
+because those partitions measured no figure of their own).
+
+.. image:: routing-5.png
+
+.. code-block:: text
+
+   PASS lock design bench coverage mutants gatesim(24 of 24) size structure equiv crossings
+   PASS placement macros grid power ir drc(3 of 3) parasitics corners sdc constrained exceptions
+   N/A  antenna (kit has no antenna rules) frozen rebuilt levels faults
+   FAIL rtl         13 of 27061 registers differ (u_rate_ctrl.state re-encoded)
+   FAIL routing     3 of 13 items: the 22 markers at the staging corner
+   FAIL lvs         6 shorts, same place
+   FAIL slack       setup -118.8 ps rate_a SS (103 endpoints); hold -191.8 ps SS, 9,994 endpoints
+   FAIL clocks      port skew 115 ps at SS (44.4 allowed)
+   FAIL electrical  311 slew pins at SS, worst the transmit gates' SE 2.29 ns
+
+Own scripts on the final netlist (``scripts/own_checks.sh``): four-state reset, scan
+flush, rate switch and latency PASS; clocks FAIL (insertion 711 ps SS, skew 232 ps SS,
+modes 1.0 ps apart, SLVT 6.07%); the floorplan check had not finished at the session's
+end.

@@ -8,13 +8,14 @@ flat ASAP7 block, `steatite_ll`, with nine SRAM macros (five `fakeram_256x128` f
 replay, four `fakeram7_64x256` for DRS staging), in modes `rate_a`, `rate_b` and
 `scan_shift`.
 
-![placed layout](runs/placement-5.png)
+![placed layout](runs/placement-7.png)
 
-The design is **not signed off**. The RTL passes its bench, and placement 5 (commit
-55debad) is placed on its floorplan (die 192.7 x 267.8 um, core 188.4 x 263.5 um,
-53% starting utilization) with a clock tree built and setup repaired. Routing, the
-full `signoff run` and the netlist scripts on the routed design are the work in
-progress; the run table in `runs/` says how far each run got.
+The design is **not signed off**. Run r5 (RTL 55debad) is routed to GDS with 22
+routing markers left and went through every `signoff` check in partitions: function,
+gate simulation, equivalence, DRC, power and drop pass; routing, LVS (the same markers),
+setup, hold, clock skew, slew and the RTL match fail (runs/routing-5.rst). Placement 7
+(flow 903df29) removes the routing overflow and reaches -38.5 ps at global routing, but
+is not routed yet.
 
 ## Targets and results
 
@@ -24,7 +25,7 @@ progress; the run table in `runs/` says how far each run got.
 | protocol flits per 1000 cycles, receive | at least 990 | 1000 | bench workload run |
 | receive latency | at most 7 cycles | 4 (workload), 7 bound asserted in every run | bench |
 | first replayed flit after a RETRY.Req | at most 14 cycles | 12 | bench |
-| placed setup slack at SS, `rate_a` | about -45 ps or better | -83 ps (open) | placement 5 |
+| placed setup slack at SS, `rate_a` | about -45 ps or better | -0.3 ps after the placement stage repair, -120 ps before (placement 7); r5 -83 ps | placement 7, 903df29 |
 | setup slack after the tree and repair, SS | 0 | -41.6 ps (open) | placement 5, placement parasitics |
 | hold after the tree | 0 | repair left out (open) | placement 5 |
 | cells | about 50,000 | 75,351 synthesized (open) | placement 5 |

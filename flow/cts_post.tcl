@@ -60,6 +60,10 @@ foreach entry $::steatite_macro_clocks {
         [expr {double($best_distance) / [$block getDbUnitsPerMicron]}]]
 }
 
+# Scan chains in the tree's leaf order (flow/scan_restitch.tcl), before any
+# repair sees the scan inputs
+source $::env(PROJECT_DIR)/flow/scan_restitch.tcl
+
 # Port budgets count from the built tree's mean arrival
 set ::clock_tree_built 1
 source $::env(STEATITE_FLOW_SDC)

@@ -77,7 +77,7 @@ $(WORK_HOME)/placed.odb: $(STAMPS)/place.hash
 	cp $(RESULTS)/3_place.odb $@
 
 # Clock trees, then the flow SDC again with the tree built, and repair
-CTS_SCRIPTS = $(addprefix $(PROJECT_DIR)/flow/,cts_pre.tcl cts_post.tcl) $(PROJECT_DIR)/constraints/common.tcl
+CTS_SCRIPTS = $(addprefix $(PROJECT_DIR)/flow/,cts_pre.tcl cts_post.tcl scan_restitch.tcl) $(PROJECT_DIR)/constraints/common.tcl
 $(STAMPS)/cts.hash: $(WORK_HOME)/placed.odb
 $(eval $(call stage_hash,cts,$(STAMPS)/place.hash $(CTS_SCRIPTS),$(BLOCK_DONT_USE_CELLS)))
 

@@ -1,0 +1,273 @@
+# Scan chains of steatite_ll reordered by clock-tree leaf, once the tree is built
+#
+# On the routed run r5 every one of the 7,970 scan-input hold misses at SS
+# (14,070 at FF) lay on a link between flops on different leaf nets of the
+# tree, and none of the 3,375 links within one leaf net missed: the chains,
+# stitched by place before the tree, had 23,401 of their 26,776 links between
+# leaves. Here the clk_ll flops are taken leaf net by leaf net (the leaves
+# along a serpentine of their centres, the flops of a leaf by nearest
+# neighbour) and cut into the same number of chains of equal length; the
+# clk_fab chain keeps its flops and is reordered alike. Each chain keeps its
+# scan_in and scan_out ports. Buffers that fed only scan inputs are removed.
+# The chain listing REPORTS_DIR/scan_chains.txt is rewritten; the stitch's
+# listing stays as scan_chains_placed.txt.
+
+set block [ord::get_db_block]
+
+# Whether a buffer leads to a scan_out port through buffers alone
+proc restitch_reaches_scan_out {inst depth} {
+    if {$depth > 16 || ![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+        return 0
+    }
+    set net [[$inst findITerm Y] getNet]
+    if {$net eq "NULL"} {
+        return 0
+    }
+    foreach bterm [$net getBTerms] {
+        if {[string match scan_out* [$bterm getName]]} {
+            return 1
+        }
+    }
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && [restitch_reaches_scan_out [$iterm getInst] [expr {$depth + 1}]]} {
+            return 1
+        }
+    }
+    return 0
+}
+
+# Drops buffers left without a load once the scan inputs they fed have moved
+proc restitch_drop_unloaded {net} {
+    while {$net ne "NULL"} {
+        if {[llength [$net getBTerms]] > 0} {
+            return 0
+        }
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal]} {
+                return 0
+            }
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq "" || ![regexp {^(BUF|HB)} [[$driver getMaster] getName]]} {
+            return 0
+        }
+        set upstream [[$driver findITerm A] getNet]
+        odb::dbInst_destroy $driver
+        odb::dbNet_destroy $net
+        incr ::restitch_dropped
+        set net $upstream
+    }
+}
+
+set listing_file $::env(REPORTS_DIR)/scan_chains.txt
+if {![file exists $listing_file]} {
+    error "scan_restitch: $listing_file is missing, so the chains are not known"
+}
+file copy -force $listing_file $::env(REPORTS_DIR)/scan_chains_placed.txt
+
+set chains [dict create]
+set handle [open $listing_file r]
+while {[gets $handle line] >= 0} {
+    if {[string match "#*" $line] || [string trim $line] eq ""} {
+        continue
+    }
+    # split by regexp: the names hold backslashes that a Tcl list would eat
+    if {![regexp {^(\d+) (\d+) (\S+)$} $line -> chain position name]} {
+        error "scan_restitch: unparsed line in $listing_file: $line"
+    }
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+        error "scan_restitch: chain $chain flop $name is gone"
+    }
+    dict lappend chains $chain $inst
+}
+close $handle
+
+# Orders points {key x y} along a serpentine of horizontal bands, the band
+# height balancing the step along a band against the step across it
+proc restitch_serpentine {points} {
+    set low_x 1e18
+    set high_x -1e18
+    set low_y 1e18
+    set high_y -1e18
+    foreach point $points {
+        lassign $point key x y
+        set low_x [expr {min($low_x, $x)}]
+        set high_x [expr {max($high_x, $x)}]
+        set low_y [expr {min($low_y, $y)}]
+        set high_y [expr {max($high_y, $y)}]
+    }
+    set area [expr {max(1.0, double($high_x - $low_x) * ($high_y - $low_y))}]
+    set band [expr {max(1.0, sqrt(3.0 * $area / max(1, [llength $points])))}]
+    set keyed {}
+    foreach point $points {
+        lassign $point key x y
+        set row [expr {int(($y - $low_y) / $band)}]
+        lappend keyed [list $row [expr {$row % 2 ? -$x : $x}] $key]
+    }
+    return [lmap entry [lsort -integer -index 0 [lsort -real -index 1 $keyed]] { lindex $entry 2 }]
+}
+
+# Orders the flops of one leaf net by nearest neighbour, from the one
+# nearest to the point (x, y)
+proc restitch_walk {flops x y} {
+    set left {}
+    foreach inst $flops {
+        lassign [$inst getLocation] fx fy
+        lappend left [list $inst $fx $fy]
+    }
+    set order {}
+    while {[llength $left] > 0} {
+        set best 0
+        set best_distance -1
+        set index 0
+        foreach entry $left {
+            lassign $entry inst fx fy
+            set distance [expr {abs($fx - $x) + abs($fy - $y)}]
+            if {$best_distance < 0 || $distance < $best_distance} {
+                set best $index
+                set best_distance $distance
+            }
+            incr index
+        }
+        lassign [lindex $left $best] inst x y
+        lappend order $inst
+        set left [lreplace $left $best $best]
+    }
+    return $order
+}
+
+# Orders a domain's flops leaf net by leaf net: the leaves along a serpentine
+# of their centres, the flops of each by nearest neighbour
+proc restitch_order {flops} {
+    set leaves [dict create]
+    foreach inst $flops {
+        dict lappend leaves [[$inst findITerm CLK] getNet] $inst
+    }
+    set centres {}
+    dict for {net members} $leaves {
+        set sx 0.0
+        set sy 0.0
+        foreach inst $members {
+            lassign [$inst getLocation] x y
+            set sx [expr {$sx + $x}]
+            set sy [expr {$sy + $y}]
+        }
+        lappend centres [list $net [expr {$sx / [llength $members]}] [expr {$sy / [llength $members]}]]
+    }
+    set order {}
+    set x 0
+    set y 0
+    foreach net [restitch_serpentine $centres] {
+        set walk [restitch_walk [dict get $leaves $net] $x $y]
+        lassign [[lindex $walk end] getLocation] x y
+        lappend order {*}$walk
+    }
+    return $order
+}
+
+proc restitch_same_leaf_links {chains} {
+    set count 0
+    foreach flops $chains {
+        for {set i 1} {$i < [llength $flops]} {incr i} {
+            if {[[[lindex $flops $i-1] findITerm CLK] getNet] eq [[[lindex $flops $i] findITerm CLK] getNet]} {
+                incr count
+            }
+        }
+    }
+    return $count
+}
+
+# The chains' ends: the net that feeds each chain's first scan input from its
+# scan_in port, and the pins on its last flop's output net that lead to its
+# scan_out port, directly or through buffers that repair put on the way
+set old_chains {}
+set heads {}
+set tails {}
+foreach chain [lsort -integer [dict keys $chains]] {
+    set flops [dict get $chains $chain]
+    lappend old_chains $flops
+    set head [[[lindex $flops 0] findITerm SI] getNet]
+    set tail [[[lindex $flops end] findITerm QN] getNet]
+    if {$head eq "NULL" || $tail eq "NULL"} {
+        error "scan_restitch: chain $chain is not connected at its ends"
+    }
+    set out_pins {}
+    foreach bterm [$tail getBTerms] {
+        if {[string match scan_out* [$bterm getName]]} {
+            lappend out_pins $bterm
+        }
+    }
+    foreach iterm [$tail getITerms] {
+        if {[$iterm isInputSignal] && [restitch_reaches_scan_out [$iterm getInst] 0]} {
+            lappend out_pins $iterm
+        }
+    }
+    if {[llength $out_pins] != 1} {
+        error "scan_restitch: chain $chain's last flop reaches [llength $out_pins] scan outputs, not one"
+    }
+    lappend heads $head
+    lappend tails [lindex $out_pins 0]
+}
+
+# New membership and order. As at the stitch, the last chain holds the clk_fab
+# flops and keeps them; the others share the clk_ll flops, cut into equal
+# lengths from the one order.
+set chain_count [llength $old_chains]
+set link_flops [concat {*}[lrange $old_chains 0 end-1]]
+set link_order [restitch_order $link_flops]
+set link_chains [expr {$chain_count - 1}]
+set new_chains {}
+for {set chain 0} {$chain < $link_chains} {incr chain} {
+    set first [expr {[llength $link_order] * $chain / $link_chains}]
+    set last [expr {[llength $link_order] * ($chain + 1) / $link_chains - 1}]
+    lappend new_chains [lrange $link_order $first $last]
+}
+lappend new_chains [restitch_order [lindex $old_chains end]]
+
+# Unhook every scan input and scan output, then wire the new chains
+set ::restitch_dropped 0
+set old_nets {}
+foreach flops $old_chains {
+    foreach inst $flops {
+        set si [$inst findITerm SI]
+        set net [$si getNet]
+        $si disconnect
+        if {$net ne "NULL" && [lsearch -exact $heads $net] < 0} {
+            lappend old_nets $net
+        }
+    }
+}
+foreach pin $tails {
+    $pin disconnect
+}
+set listing {}
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+    set feed [lindex $heads $chain]
+    set position 0
+    foreach inst [lindex $new_chains $chain] {
+        [$inst findITerm SI] connect $feed
+        set feed [[$inst findITerm QN] getNet]
+        if {$feed eq "NULL"} {
+            set feed [odb::dbNet_create $block "[$inst getName]_scan_out"]
+            [$inst findITerm QN] connect $feed
+        }
+        lappend listing "$chain $position [$inst getName]"
+        incr position
+    }
+    [lindex $tails $chain] connect $feed
+}
+foreach net [lsort -unique $old_nets] {
+    restitch_drop_unloaded $net
+}
+
+set handle [open $listing_file w]
+puts $handle "# chain position instance, from scan_in to scan_out (clock-tree order, flow/scan_restitch.tcl)"
+puts $handle [join $listing \n]
+close $handle
+puts [format "scan_restitch: %d chains of %s flops, links within one leaf net %d before and %d after, %d unloaded buffers removed" \
+    $chain_count [join [lmap flops $new_chains { llength $flops }] " "] \
+    [restitch_same_leaf_links $old_chains] [restitch_same_leaf_links $new_chains] $::restitch_dropped]

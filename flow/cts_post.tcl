@@ -76,11 +76,15 @@ report_worst_slack -min
 # The tree before repair, for clock studies
 write_db $::env(RESULTS_DIR)/4_1_cts_tree.odb
 
-# Setup only. On placement 5 the hold repair reached the resizer's cap
-# (RSZ-0060) after 18,355 buffers, mostly on scan inputs and macro inputs
-# between far branches of the tree, and with a budget of 8% it fixed too little
-# for its 10 minutes. Hold is left to the tree's next revision and stays open.
+# Setup first, then hold. On placement 5, before the scan chains followed the
+# tree, the hold repair reached the resizer's cap (RSZ-0060) after 18,355
+# buffers, mostly on scan inputs between leaf nets. With the chains in leaf
+# order (placement 8's tree, both corners in one session, placement
+# parasitics, no margin) 5,164 endpoints missed hold, by -141 ps at worst, and
+# the repair took 5,973 buffers (3.4% of the cell area) and 573 s to leave
+# -4 ps. The margin is the flow's HOLD_SLACK_MARGIN, as for the setup repair.
 repair_timing_helper -setup
+repair_timing_helper -hold
 write_db $::env(RESULTS_DIR)/4_1_cts_repaired.odb
 
 # The same reach as at placement (flow/pnr.mk); an east input buffer found no

@@ -9,8 +9,9 @@
 # neighbour) and cut into the same number of chains of equal length; the
 # clk_fab chain keeps its flops and is reordered alike. Each chain keeps its
 # scan_in and scan_out ports. Buffers that fed only scan inputs are removed.
-# The chain listing REPORTS_DIR/scan_chains.txt is rewritten; the stitch's
-# listing stays as scan_chains_placed.txt.
+# The chains are traced in the database from their scan_in ports. The chain
+# listing REPORTS_DIR/scan_chains.txt is rewritten; the listing before stays as
+# scan_chains_placed.txt.
 
 set block [ord::get_db_block]
 
@@ -62,29 +63,71 @@ proc restitch_drop_unloaded {net} {
     }
 }
 
-set listing_file $::env(REPORTS_DIR)/scan_chains.txt
-if {![file exists $listing_file]} {
-    error "scan_restitch: $listing_file is missing, so the chains are not known"
+# The scan input that a net feeds, directly or through buffers
+proc restitch_next_si {net depth} {
+    set found {}
+    if {$depth > 16} {
+        return $found
+    }
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match SDFH* $master] && [[$iterm getMTerm] getName] eq "SI"} {
+            lappend found $inst
+        } elseif {[regexp {^(BUF|HB)} $master]} {
+            set out [[$inst findITerm Y] getNet]
+            if {$out ne "NULL"} {
+                lappend found {*}[restitch_next_si $out [expr {$depth + 1}]]
+            }
+        }
+    }
+    return $found
 }
-file copy -force $listing_file $::env(REPORTS_DIR)/scan_chains_placed.txt
 
+# The chains as wired in the database, traced from each scan_in port
 set chains [dict create]
-set handle [open $listing_file r]
-while {[gets $handle line] >= 0} {
-    if {[string match "#*" $line] || [string trim $line] eq ""} {
-        continue
+set chain 0
+while {[set port [$block findBTerm "scan_in\[$chain\]"]] ne "NULL"} {
+    set net [$port getNet]
+    set flops {}
+    set seen [dict create]
+    while {$net ne "NULL"} {
+        set next [restitch_next_si $net 0]
+        if {[llength $next] == 0} {
+            break
+        }
+        if {[llength $next] > 1} {
+            error "scan_restitch: chain $chain forks at [$net getName] into [llength $next] scan inputs"
+        }
+        set inst [lindex $next 0]
+        if {[dict exists $seen $inst]} {
+            error "scan_restitch: chain $chain loops at [$inst getName]"
+        }
+        dict set seen $inst 1
+        lappend flops $inst
+        set net [[$inst findITerm QN] getNet]
     }
-    # split by regexp: the names hold backslashes that a Tcl list would eat
-    if {![regexp {^(\d+) (\d+) (\S+)$} $line -> chain position name]} {
-        error "scan_restitch: unparsed line in $listing_file: $line"
+    if {[llength $flops] == 0} {
+        error "scan_restitch: scan_in\[$chain\] feeds no scan flop"
     }
-    set inst [$block findInst $name]
-    if {$inst eq "NULL"} {
-        error "scan_restitch: chain $chain flop $name is gone"
-    }
-    dict lappend chains $chain $inst
+    dict set chains $chain $flops
+    incr chain
 }
-close $handle
+set traced 0
+dict for {chain flops} $chains {
+    incr traced [llength $flops]
+}
+set scan_flops [llength [lsearch -all -glob [lmap inst [$block getInsts] { [$inst getMaster] getName }] SDFH*]]
+if {$traced != $scan_flops} {
+    error "scan_restitch: the chains hold $traced flops, and the block $scan_flops scan flops"
+}
+set listing_file $::env(REPORTS_DIR)/scan_chains.txt
+if {[file exists $listing_file]} {
+    file copy -force $listing_file $::env(REPORTS_DIR)/scan_chains_placed.txt
+}
 
 # Orders points {key x y} along a serpentine of horizontal bands, the band
 # height balancing the step along a band against the step across it

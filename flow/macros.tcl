@@ -296,15 +296,19 @@ lappend channels $central_box
 
 # Keep-outs
 # Rows are cut around every macro by the tap step's halo. The mouth of each
-# channel gets a soft blockage as deep as the channel is wide, because every
-# pin net of the channel leaves through it. The global placer keeps out of
-# it, and the legalizer may still use it.
+# channel gets a soft blockage, because the channel's pin nets leave through
+# it: as deep as the channel is wide where the channel has one mouth (the
+# replay channels, closed by the core's bottom edge), and half that where it
+# has two (the staging channel, open to the channel above the field below it
+# as well), clipped to the core's top edge. The global placer keeps out of
+# it, and the legalizer may still use it. Placement 8 gave the staging
+# channel's upper mouth the full 67 um, up to the core's top edge: its
+# placed wire grew 7% over placement 7 (no blockage there), and global
+# routing overflowed (355) at the east edge beside the staging block.
 foreach box $channels {
   lassign $box x1 y1 x2 y2
-  # A mouth nearer the core's top edge than the channel is wide (the staging
-  # channel's in placement 7, whose check then failed) gets a blockage up to
-  # that edge.
-  set top [expr {min($y2 + $x2 - $x1, [$core yMax])}]
+  set mouths [expr {$y1 > [$core yMin] ? 2 : 1}]
+  set top [expr {min($y2 + ($x2 - $x1) / $mouths, [$core yMax])}]
   if {$top > $y2} {
     odb::dbBlockage_create $block $x1 $y2 $x2 $top
     [lindex [$block getBlockages] end] setSoft

@@ -682,6 +682,11 @@ and replay capture registers. They hold 83% of the flops, so most sinks sit one 
 below the root, and the tree budget must cover that stage. Every gate opens while
 ``test_mode`` is high.
 
+The scan chains, one per tree (39 on ``clk_ll``, one on ``clk_fab``), are stitched by
+place after global placement and taken again in the order of the tree's leaf nets once
+the tree is built, so that a chain link joins two flops on one leaf net wherever it can:
+on run r5 every scan-input hold miss was on a link between two leaf nets.
+
 Resets
 ------
 
@@ -776,7 +781,11 @@ of the field and the block, where global routing overflowed. Its height carries
 them on three quarters of the M4 and M6 tracks. The receive path runs
 along the north half and the transmit path along the south half, so the two do not
 cross. Channel widths are set from their content at the first placement and recorded in
-the run records.
+the run records. The placer is kept out of each channel's mouth by a soft blockage,
+since the channel's pin nets leave through it: as deep as the channel is wide where the
+channel has one mouth (the replay channels, closed by the core's south edge), and half
+that where it has two (the staging channel, open to the channel above the field as well),
+clipped to the core's north edge.
 
 Differences from CXL 2.0
 ------------------------

@@ -62,13 +62,13 @@ records beside this file give the paths and the pictures.
      - placement-4.rst
    * - placement 5
      - 55debad
-     - clock tree with setup repair, global routing, detailed routing not finished
-     - -83 placed, -41.6 after the tree and repair, -134 at global routing
+     - routed to GDS as run r5 (20 router rounds), then the complete sign-off run
+     - -83 placed, -41.6 after the tree and repair, -134 at global routing; sign-off -118.8 (SS, ``rate_a``)
      - -4.3 placed, -0.57 after repair, -7.2 at global routing
-     - -101.6 ps after the tree, not repaired
+     - not repaired; sign-off -191.8 ps at SS (9,994 endpoints), -195.5 at FF
      - 756 after global routing
-     - 39,475 markers after the first detailed round, 185 after the eighth, not finished
-     - 79,849 cells placed, 85,042 after the tree
+     - 22 router markers left (39,475 after the first round); sign-off routing and LVS fail on them
+     - 79,849 cells placed, 85,042 standard cells routed
      - placement-5.rst, routing-5.rst
    * - placement 6
      - 55debad (flow b0d1dc8)
@@ -90,6 +90,36 @@ records beside this file give the paths and the pictures.
      - not reached
      - 79,074 cells placed
      - placement-7.rst
+   * - placement 8 (run r8)
+     - 55debad (flow 9742588)
+     - global routing, stopped in its setup repair
+     - -100.6 placed, -13.45 after placement repair, -64.3 after the tree and repair, -686.6 at global routing before repair
+     - -9.6 placed, -0.040 after repair, -0.41 after the tree
+     - not repaired
+     - 355 after global routing
+     - not routed
+     - 84,796 instances at global placement, with taps and macros
+     - placement-8.rst
+   * - run r9 (placement 8's database)
+     - 55debad (flow 122c47d)
+     - global routing
+     - -64.3 after the tree and repair, -71.8 after repair at global routing
+     - -0.50 after the tree, -0.82 at global routing
+     - 6,962 hold buffers; +7.6 ps after the tree, -96.8 at global routing (flow's mixed view); at one corner 1,742 inputs miss at FF, 5 at SS
+     - 200 after global routing
+     - not routed
+     - 84,796 instances at global placement, with taps and macros
+     - run-r9.rst
+   * - placement 9 (run r10)
+     - 55debad (flow 0246df6)
+     - global routing
+     - -125.9 placed, -3.8 after placement repair, -32.2 after the tree and repair, -161.4 after repair at global routing
+     - -18.2 placed, -0.010 after repair, -0.13 after the tree, -1.02 at global routing
+     - 7,915 hold buffers; +9.4 ps after the tree, -82.9 at global routing (flow's mixed view)
+     - 278 after global routing
+     - not routed
+     - not counted
+     - placement-9.rst
 
 The floorplan and power grid studies on a development netlist are in
 ``2026-12-23-channels.rst`` and ``2026-12-23-grid-drop.rst``, the clock tree

@@ -77,7 +77,45 @@ because those partitions measured no figure of their own).
    FAIL clocks      port skew 115 ps at SS (44.4 allowed)
    FAIL electrical  311 slew pins at SS, worst the transmit gates' SE 2.29 ns
 
-Own scripts on the final netlist (``scripts/own_checks.sh``): four-state reset, scan
-flush, rate switch and latency PASS; clocks FAIL (insertion 711 ps SS, skew 232 ps SS,
-modes 1.0 ps apart, SLVT 6.07%); the floorplan check had not finished at the session's
-end.
+Own scripts on the final netlist (``scripts/own_checks.sh``, session of 2026-12-24):
+four-state reset, scan flush, rate switch and latency PASS; clocks FAIL (insertion
+711 ps SS, skew 232 ps SS, modes 1.0 ps apart, SLVT 6.07%); the floorplan check PASS
+with the check of that day (it took 435 s).
+
+The complete sign-off run (session of 2026-12-24, evening)
+----------------------------------------------------------
+
+One complete ``signoff run signoff/steatite_ll.toml -j 6 --record`` on the same files of
+run r5, in all three modes at SS, TT and FF, took 14,231 s (3 h 57 min) beside other
+runs, and wrote the same 19 figures to ``runs/signoff.csv`` as the partitions had:
+
+.. code-block:: text
+
+   PASS lock size structure placement design grid equiv crossings bench parasitics corners
+   PASS power coverage macros ir gatesim drc mutants exceptions constrained sdc goals
+   N/A  frozen antenna rebuilt levels faults record
+   OPEN rtl routing lvs slack clocks electrical      (each failing item has its pending row)
+   SIGNOFF OPEN steatite_ll (not signed off): 22 passed; open: rtl, routing, lvs, slack,
+   clocks, electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+   setup/rate_a/SS:  -0.11879 ns, u_packer/hdr_body[100] to u_tx_output/u_crc/partial[1][7]; 103 of 55331 endpoints
+   output_setup/rate_a/SS: -0.075195 ns, u_rx/u_req_queue/copy[3].u_select/select to m2s_req_hdr[72]; 45 of 1358
+   hold/rate_a/SS:   -0.19181 ns, u_packer/hdr_body[113] to u_staging/line[259]/SI; 9994 of 55322 endpoints
+   hold/rate_a/FF:   -0.19549 ns, same path; 16944 of 55322 endpoints
+   hold/scan_shift/SS: -0.33645 ns, u_cdc_handshake/request_reg to u_cdc_handshake/u_sync_request/stage1_reg/D
+   port_skew/rate_a/SS/clk_ll: 0.11519 ns (at most 0.044445), u_staging/port_line[300]; 180 of 3270 port registers
+   slew/rate_a/SS: 311 pins over; worst u_tx_output/u_skid_gate/u_cell/SE 2.289 ns (at most 0.32)
+   routing: 22 markers in 10 rule items at x 106 to 121 um, y 83 to 90 um; lvs: 6 shorts there
+   rtl registers: 1622 of 27023 registers' next states differ from the RTL (1611 unmatched,
+   11 differ); 35 of 1755 macro inputs undecided
+
+The figures match the partitions' except the RTL match. On the same synthesized and
+final netlists and the same RTL, the partition run of the morning left 2 registers
+unmatched and 11 differing (13 of 27,061), the complete run 1,611 unmatched (mostly in
+``u_drs_queue``) and the same 11 differing (1,622 of 27,023). The commands that the two
+runs wrote are the same but for their folders; the cause was not found. Both count as
+failing, and the row in ``signoff/pending`` gives both.
+
+With the floorplan check as committed now (it wants every channel mouth open), run
+r5's placement fails it: 8 of 9 pin channels have an open mouth (the single replay
+macro's channel has none), in 412 s.

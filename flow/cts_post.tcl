@@ -81,8 +81,9 @@ write_db $::env(RESULTS_DIR)/4_1_cts_tree.odb
 # buffers, mostly on scan inputs between leaf nets. With the chains in leaf
 # order (placement 8's tree, both corners in one session, placement
 # parasitics, no margin) 5,164 endpoints missed hold, by -141 ps at worst, and
-# the repair took 5,973 buffers (3.4% of the cell area) and 573 s to leave
-# -4 ps. The margin is the flow's HOLD_SLACK_MARGIN, as for the setup repair.
+# the repair's message counted 5,973 buffers (its area column +3.4%) and it
+# took 573 s to leave -4 ps. The message undercounts: placement 9's database
+# held 16,618 hold buffers where the message said 7,915. The margin is the flow's HOLD_SLACK_MARGIN, as for the setup repair.
 repair_timing_helper -setup
 repair_timing_helper -hold
 write_db $::env(RESULTS_DIR)/4_1_cts_repaired.odb

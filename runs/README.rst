@@ -105,7 +105,7 @@ records beside this file give the paths and the pictures.
      - global routing
      - -64.3 after the tree and repair, -71.8 after repair at global routing
      - -0.50 after the tree, -0.82 at global routing
-     - 6,962 hold buffers; +7.6 ps after the tree, -96.8 at global routing (flow's mixed view); at one corner 1,742 inputs miss at FF, 5 at SS
+     - 6,962 hold buffers by the repair's message (the database not counted); +7.6 ps after the tree, -96.8 at global routing (flow's mixed view); at one corner 1,742 inputs miss at FF, 5 at SS
      - 200 after global routing
      - not routed
      - 84,796 instances at global placement, with taps and macros
@@ -115,7 +115,7 @@ records beside this file give the paths and the pictures.
      - global routing
      - -125.9 placed, -3.8 after placement repair, -32.2 after the tree and repair, -161.4 after repair at global routing
      - -18.2 placed, -0.010 after repair, -0.13 after the tree, -1.02 at global routing
-     - 7,915 hold buffers; +9.4 ps after the tree, -82.9 at global routing (flow's mixed view)
+     - 16,618 hold buffers in the database (7,915 by the repair's message); +9.4 ps after the tree, -82.9 at global routing (flow's mixed view)
      - 278 after global routing
      - not routed
      - not counted

@@ -47,9 +47,23 @@ What it showed:
   congested gcells), where the ``m2s_*`` pins begin beside the east staging macro's
   lower corner, and the west edge at y 210 to 240 um (40), among the ``rx_flit_*``
   pins. Placement 8's global routing, without the hold repair, overflowed at the east
-  spot too (355). Both are pin edges, where hold buffers on input paths would stand
-  (7,915 hold buffers here, 6,962 in r9); where they stand was not counted. The worst
-  paths after repair run from the ``rx_flit_*`` inputs and to the east outputs.
+  spot too (355). The worst paths after repair run from the ``rx_flit_*`` inputs and to
+  the east outputs.
+* Where the hold buffers stand (study script ``scripts/study/hold_buffers.tcl`` on the
+  global-routing database): 16,544 instances are named ``hold*``, all ``BUFx2`` (16,618
+  in the tree stage's database), against the 7,915 that the repair's message
+  (RSZ-0032) counts. By the load past each buffer's chain: 9,400 flop
+  data inputs, 3,059 scan inputs, 2,448 macro inputs, and 1,637 data inputs of
+  registers named as port or first-stage registers (a guess by name). By 20 um square:
+  2,722 in x 0 to 20 um, y 200 to 260 um, the ``rx_flit_*`` pin region where global
+  routing overflows, and 1,356 plus 910 in the staging channel (x 100 to 120 um,
+  y 120 to 160 um).
+
+  .. code-block:: text
+
+     HOLD_BUFFERS 16544
+     BY_LOAD {D other} 9400 macro 2448 {D port-side} 1637 SI 3059
+     BY_REGION_20UM {x100 y120} 1356 {x0 y220} 1135 {x0 y200} 965 {x100 y140} 910 {x0 y240} 622 ...
 * The tree stage's wire grew by 107,000 um of placed wire across the restitch and the
   repairs (960,671 to 1,067,674 um).
 

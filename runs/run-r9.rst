@@ -21,7 +21,9 @@ Tree stage
    Took 409 seconds: repair_timing ... -hold -verbose
    After repair and legalization:  worst slack max -64.34   worst slack min 7.61   tns max -495.16
 
-The hold repair needed 6,962 buffers (placement 5, with the chains in place order,
+The hold repair's message counts 6,962 buffers; on placement 9 the same message said
+7,915 where the database held 16,618 ``hold*`` buffers, so this count is low too
+(placement 5, with the chains in place order,
 stopped at the resizer's cap after 18,355 with -62 ns of hold left).
 
 Global routing

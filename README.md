@@ -30,7 +30,7 @@ pin edges and is not routed (runs/placement-9.rst).
 | first replayed flit after a RETRY.Req | at most 14 cycles | 12 | bench |
 | placed setup slack at SS, `rate_a` | about -45 ps or better | -3.8 ps after the placement stage's repair, -125.9 before (placement 9); r5 -83 ps | placement 9, 0246df6 |
 | setup slack after the tree and repair, SS | 0 | -32.2 ps (open); -161.4 after repair at global routing | placement 9, placement parasitics |
-| hold after the tree | 0 | +9.4 ps in the flow's view after 7,915 hold buffers (placement 9); sign-off on r5 -191.8 ps at SS, -195.5 at FF (open) | placement 9; complete sign-off run of r5 |
+| hold after the tree | 0 | +9.4 ps in the flow's view after the hold repair (placement 9: 16,618 hold buffers in the database, 7,915 by the repair's message); sign-off on r5 -191.8 ps at SS, -195.5 at FF (open) | placement 9; complete sign-off run of r5 |
 | global routing overflow | 0 | 278 (open); placement 7 had 0 before the chain reorder and hold repair | placement 9 |
 | setup slack, sign-off, SS `rate_a` | 0 | -118.8 ps (open) | complete sign-off run of r5 |
 | cells | about 50,000 | 75,351 synthesized (open) | placement 5 |

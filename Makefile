@@ -17,10 +17,17 @@ help:
 
 # Every result from a clean checkout to GDS, then the sign-off command and the
 # project's own scripts. Both run even when the first fails.
+# The hashes of every file the run reads are taken before and after it, beside
+# its out folder, which the run empties.
 signoff:
 	$(MAKE) final
+	mkdir -p $(BUILD)/signoff
+	bash scripts/file_hashes.sh $(SIGNOFF_CONFIG) $(BUILD)/signoff/full.hashes
 	signoff run $(SIGNOFF_CONFIG) --out $(BUILD)/signoff/full; \
-	status=$$?; bash scripts/own_checks.sh || status=1; exit $$status
+	status=$$?; \
+	bash scripts/file_hashes.sh $(SIGNOFF_CONFIG) $(BUILD)/signoff/full.hashes.after || status=1; \
+	diff <(grep -v '^#' $(BUILD)/signoff/full.hashes) <(grep -v '^#' $(BUILD)/signoff/full.hashes.after) || status=1; \
+	bash scripts/own_checks.sh || status=1; exit $$status
 
 # Function checks, each with its own output folder
 function:

@@ -20,7 +20,9 @@ set_timing_derate -early -cell_delay 0.90 $macro_views
 set_timing_derate -late -cell_delay 1.10 $macro_views
 
 # Drivers and loads
+# The clock pins assume the top's tree ends in an LVT BUFx8 at each of them.
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+set_driving_cell -lib_cell BUFx8_ASAP7_75t_L -pin Y [get_ports {clk_ra clk_rb clk_fab clk_scan}]
 set_load 4.0 [all_outputs]
 
 # Port budgets count from the mean clock arrival at the registers, so the

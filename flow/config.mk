@@ -53,6 +53,7 @@ export FLOORPLAN_UTILIZATION = 53
 export FLOORPLAN_ASPECT      = 1.4
 export FLOORPLAN_MARGIN      = 2.16
 export IO_CONSTRAINTS        = $(PROJECT_DIR)/flow/pins.tcl
+export PRE_GLOBAL_PLACE_TCL  = $(PROJECT_DIR)/flow/clock_root.tcl
 export IO_PLACER_H           = M4 M6
 export IO_PLACER_V           = M5 M7
 export MACRO_PLACEMENT_TCL   = $(PROJECT_DIR)/flow/macros.tcl
@@ -78,7 +79,12 @@ export PRE_CTS_TCL            = $(PROJECT_DIR)/flow/cts_pre.tcl
 export POST_CTS_TCL           = $(PROJECT_DIR)/flow/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export STEATITE_FLOW_SDC      = $(PROJECT_DIR)/constraints/flow.sdc
-export CTS_BUF_LIST           = BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4_ASAP7_75t_L
+# One tree for gates, flops and macros alike (flow/clock_gates.tcl puts a
+# gate or a buffer at every cluster, so no branch needs the builder's latency
+# balancing), SLVT buffers, leaf clusters of at most 20 within 50 um.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -no_insertion_delay \
+                  -root_buf BUFx24_ASAP7_75t_SL -buf_list {BUFx16f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL} \
+                  -sink_clustering_size 20 -sink_clustering_max_diameter 50
 
 # Routing layers
 export MIN_ROUTING_LAYER     = M2

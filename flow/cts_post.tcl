@@ -1,64 +1,9 @@
-# After the clock tree of steatite_ll: macros onto the tree, port budgets
-# against the built tree, then setup and hold repair
+# After the clock tree of steatite_ll: scan chains in leaf order, the fabric
+# tree matched to the link tree, port budgets against the built tree, then
+# setup and hold repair
 
 set block [ord::get_db_block]
-
-# Leaf nets of the tree below a net: nets driven by a clock buffer and loaded by
-# flop clock pins. The search follows buffers and inverters, not clock gates,
-# since the macros' clock is ungated, and leaves only the clock gates' branch of
-# the tree aside, which runs a gate's delay and a subtree ahead of the flops.
-proc leaf_nets {net} {
-    set found {}
-    set driver ""
-    set loads 0
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            set driver $iterm
-            continue
-        }
-        set master [[$iterm getInst] getMaster]
-        if {[regexp {^(BUF|INV|CKINV|HB)} [$master getName]]} {
-            set out [[$iterm getInst] findITerm Y]
-            if {$out ne "NULL" && [$out getNet] ne "NULL"} {
-                lappend found {*}[leaf_nets [$out getNet]]
-            }
-        } elseif {[regexp {^(SDF|DFF)} [$master getName]]} {
-            incr loads
-        }
-    }
-    if {$loads > 0 && $driver ne ""} {
-        lappend found [list $net $driver]
-    }
-    return $found
-}
-
-foreach entry $::steatite_macro_clocks {
-    lassign $entry inst_name net_name
-    set inst [$block findInst $inst_name]
-    set root [$block findNet $net_name]
-    if {$inst eq "NULL" || $root eq "NULL"} {
-        error "cts_post: $inst_name or its clock net $net_name is gone"
-    }
-    set pin [$inst findITerm clk]
-    lassign [$pin getAvgXY] ok px py
-    set best ""
-    set best_distance 0
-    foreach leaf [leaf_nets $root] {
-        lassign $leaf net driver
-        lassign [$driver getAvgXY] ok dx dy
-        set distance [expr {abs($dx - $px) + abs($dy - $py)}]
-        if {$best eq "" || $distance < $best_distance} {
-            set best $net
-            set best_distance $distance
-        }
-    }
-    if {$best eq ""} {
-        error "cts_post: no leaf net of $net_name for $inst_name"
-    }
-    $pin connect $best
-    puts [format "cts_post: %s clk on %s, driver %.1f um away" $inst_name [$best getName] \
-        [expr {double($best_distance) / [$block getDbUnitsPerMicron]}]]
-}
+set db [ord::get_db]
 
 # Scan chains in the tree's leaf order (flow/scan_restitch.tcl), before any
 # repair sees the scan inputs
@@ -68,6 +13,44 @@ source $::env(PROJECT_DIR)/flow/scan_restitch.tcl
 set ::clock_tree_built 1
 source $::env(STEATITE_FLOW_SDC)
 estimate_parasitics -placement
+
+# Fabric tree matched to the link tree
+# In scan_shift both trees hang on clk_scan, so the crossings between them are
+# timed for hold there (run r5: -336 ps at the register handshake's
+# synchronizer, with the fabric tree 250 ps ahead). A chain of buffers at the
+# fabric root brings its mean arrival up to the link tree's; in the rate modes
+# the two clocks are asynchronous, and the AHB budgets follow the mean.
+set fabric_root [[$block findInst [string map {/ \\/} u_clock_mux/u_test_mux_fab]] findITerm Y]
+set fabric_delay [$db findMaster BUFx2_ASAP7_75t_L]
+set fabric_chain 0
+for {set round 0} {$round < 3} {incr round} {
+    set gap [expr {[mean_clock_arrival clk_ll] - [mean_clock_arrival clk_fab]}]
+    set count [expr {int(floor($gap / 20.0))}]
+    puts [format "cts_post: clk_fab %.1f ps ahead of clk_ll, %d buffers added" $gap $count]
+    if {$count < 1} {
+        break
+    }
+    for {set i 0} {$i < $count} {incr i} {
+        set tail [$fabric_root getNet]
+        set buffer [odb::dbInst_create $block $fabric_delay clk_fab_delay_$fabric_chain]
+        set net [odb::dbNet_create $block clk_fab_delay_$fabric_chain]
+        $net setSigType CLOCK
+        foreach iterm [$tail getITerms] {
+            if {[$iterm isInputSignal]} {
+                $iterm disconnect
+                $iterm connect $net
+            }
+        }
+        [$buffer findITerm A] connect $tail
+        [$buffer findITerm Y] connect $net
+        lassign [$fabric_root getAvgXY] found x y
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        incr fabric_chain
+    }
+    source $::env(STEATITE_FLOW_SDC)
+    estimate_parasitics -placement
+}
 
 report_clock_skew
 report_worst_slack -max
@@ -85,7 +68,14 @@ write_db $::env(RESULTS_DIR)/4_1_cts_tree.odb
 # took 573 s to leave -4 ps. The message undercounts: placement 9's database
 # held 16,618 hold buffers where the message said 7,915. The margin is the flow's HOLD_SLACK_MARGIN, as for the setup repair.
 repair_timing_helper -setup
+
+# The platform bars the kit's delay cells with every other *xp* cell. Hold
+# repair may use them, for more delay per cell than a BUFx2.
+set delay_cells [get_lib_cells {*/HB1xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_L */HB3xp67_ASAP7_75t_L */HB4xp67_ASAP7_75t_L}]
+unset_dont_use $delay_cells
 repair_timing_helper -hold
+set_dont_use $delay_cells
+puts "cts_post: [llength [get_cells -quiet hold*]] hold buffers in the database"
 write_db $::env(RESULTS_DIR)/4_1_cts_repaired.odb
 
 # The same reach as at placement (flow/pnr.mk); an east input buffer found no

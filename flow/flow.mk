@@ -68,7 +68,7 @@ $(WORK_HOME)/floorplan.odb: $(STAMPS)/floorplan.hash
 $(STAMPS)/place.hash: $(WORK_HOME)/floorplan.odb
 # flow/place_repair.tcl then repairs setup with ideal clocks and writes its
 # database in place of the stock one, which the clock tree step reads.
-$(eval $(call stage_hash,place,$(STAMPS)/floorplan.hash $(SDC_FILE) $(PROJECT_DIR)/flow/config.mk $(PROJECT_DIR)/flow/pnr.mk $(SCAN_TCL) $(PROJECT_DIR)/flow/place_repair.tcl,$(BLOCK_DONT_USE_CELLS) $(PLACE_THREADS)))
+$(eval $(call stage_hash,place,$(STAMPS)/floorplan.hash $(SDC_FILE) $(PROJECT_DIR)/flow/config.mk $(PROJECT_DIR)/flow/pnr.mk $(SCAN_TCL) $(PROJECT_DIR)/flow/clock_root.tcl $(PROJECT_DIR)/flow/place_repair.tcl,$(BLOCK_DONT_USE_CELLS) $(PLACE_THREADS)))
 
 $(WORK_HOME)/placed.odb: $(STAMPS)/place.hash
 	$(ORFS) NUM_CORES=$(PLACE_THREADS) do-place
@@ -77,7 +77,7 @@ $(WORK_HOME)/placed.odb: $(STAMPS)/place.hash
 	cp $(RESULTS)/3_place.odb $@
 
 # Clock trees, then the flow SDC again with the tree built, and repair
-CTS_SCRIPTS = $(addprefix $(PROJECT_DIR)/flow/,cts_pre.tcl cts_post.tcl scan_restitch.tcl) $(PROJECT_DIR)/constraints/common.tcl
+CTS_SCRIPTS = $(addprefix $(PROJECT_DIR)/flow/,cts_pre.tcl clock_gates.tcl cts_post.tcl scan_restitch.tcl) $(PROJECT_DIR)/constraints/common.tcl
 $(STAMPS)/cts.hash: $(WORK_HOME)/placed.odb
 $(eval $(call stage_hash,cts,$(STAMPS)/place.hash $(CTS_SCRIPTS),$(BLOCK_DONT_USE_CELLS)))
 

@@ -72,8 +72,9 @@ pin_region $test_root top $core_left $test_high
 pin_region $north top $test_high [expr {$die_right - $corner}]
 
 # Clock root
-# The rate and test muxes are instantiated in RVT, and the insertion budget
-# counts 70 ps for them in LVT, so they are moved to LVT here.
+# The mux is instantiated in RVT. Its cells move to LVT here, and the root
+# cells themselves to SLVT beside their pins before global placement
+# (flow/clock_root.tcl).
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   if {[regexp {^u_clock_mux\\?/} [$inst getName]] && [regexp {^(.*_ASAP7_75t_)(R|SL)$} $master -> stem]} {

@@ -15,6 +15,18 @@
 
 set block [ord::get_db_block]
 
+# Slew and load repair, test_mode included
+# The flow SDC holds test_mode at 0, and the resizer never buffers a net whose
+# driver is constant, so the port drove its 72 loads (the clock gates' SE pins
+# among them) with a 1.9 ns slew at SS on placement 9. The case is lifted for
+# this one repair. It runs before the chains are rewired, because the resizer
+# keeps a list of drivers of its own and crashed in repair_design on the
+# buffers that the rewiring removes.
+unset_case_analysis [get_ports test_mode]
+estimate_parasitics -placement
+repair_design_helper
+set_case_analysis 0 [get_ports test_mode]
+
 # Whether a buffer leads to a scan_out port through buffers alone
 proc restitch_reaches_scan_out {inst depth} {
     if {$depth > 16 || ![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
@@ -183,12 +195,30 @@ proc restitch_walk {flops x y} {
     return $order
 }
 
+# The leaf net above a flop: a clock gate's copy or a stage buffer at a
+# cluster hangs on a leaf of the tree, and its flops count as that leaf's
+proc restitch_leaf {inst} {
+    set net [[$inst findITerm CLK] getNet]
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver [$iterm getInst]
+            if {[string match ICG* [[$driver getMaster] getName]]} {
+                return [[$driver findITerm CLK] getNet]
+            }
+            if {[string match clk_ll_stage_* [$driver getName]]} {
+                return [[$driver findITerm A] getNet]
+            }
+        }
+    }
+    return $net
+}
+
 # Orders a domain's flops leaf net by leaf net: the leaves along a serpentine
 # of their centres, the flops of each by nearest neighbour
 proc restitch_order {flops} {
     set leaves [dict create]
     foreach inst $flops {
-        dict lappend leaves [[$inst findITerm CLK] getNet] $inst
+        dict lappend leaves [restitch_leaf $inst] $inst
     }
     set centres {}
     dict for {net members} $leaves {
@@ -216,7 +246,7 @@ proc restitch_same_leaf_links {chains} {
     set count 0
     foreach flops $chains {
         for {set i 1} {$i < [llength $flops]} {incr i} {
-            if {[[[lindex $flops $i-1] findITerm CLK] getNet] eq [[[lindex $flops $i] findITerm CLK] getNet]} {
+            if {[restitch_leaf [lindex $flops $i-1]] eq [restitch_leaf [lindex $flops $i]]} {
                 incr count
             }
         }

@@ -39,7 +39,11 @@ reason = "scan flops and chains are inserted by the layout flow"
 # Ports that the specification's port table leaves out: clocks, resets and the
 # rate handshake, scan pins outside shift, and functional pins in shift
 [[timing.port]]
-name = ["clk_ra", "clk_rb", "clk_fab", "clk_scan", "phy_rate_sel", "rst_ll_n", "rst_fab_n"]
+name = ["clk_ra", "clk_rb", "clk_fab", "clk_scan"]
+driver = "BUFx8_ASAP7_75t_L"
+
+[[timing.port]]
+name = ["phy_rate_sel", "rst_ll_n", "rst_fab_n"]
 driver = "BUFx2_ASAP7_75t_R"
 
 [[timing.port]]

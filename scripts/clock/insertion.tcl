@@ -20,7 +20,7 @@ proc ps {value} {
 }
 
 puts "clk_ll insertion from the rate pin, ps, nominal (mean of early and late arrival)"
-puts "(input: the SDC's driving cell and the pin's net, which insertion includes; late max: with the late derate;"
+puts "(input: arrival at the pin through the SDC's driving cell, which is taken off every figure; late max: with the late derate;"
 puts " root: to u_clock_mux/u_test_mux_ll/Y)"
 puts [format "%-6s %-7s %-6s %6s %6s %7s %7s %7s %9s %7s %15s  %s" corner mode pin input sinks min mean max "late max" root macros "latest sink"]
 
@@ -55,7 +55,12 @@ foreach corner $corners {
 
         lassign [dict get $table pins $pin] pin_early pin_late
         set pin_time [expr {($pin_early + $pin_late) / 2.0}]
-        set sinks [sinks_of $table clk_ll]
+        # Insertion counts from the pin: the outside driver's own delay is the
+        # top level's, and is taken off every arrival here
+        set sinks [lmap sink [sinks_of $table clk_ll] {
+            lassign $sink sink_pin kind time late
+            list $sink_pin $kind [expr {$time - $pin_time}] [expr {$late - $pin_late}]
+        }]
         if {![llength $sinks]} {
             rule 0 "insertion $label: clk_ll reaches no sink"
             continue
@@ -69,7 +74,7 @@ foreach corner $corners {
         set root_text -
         if {[llength [dict get $table root]] == 3} {
             lassign [dict get $table root] root_pin root_early root_late
-            set root_text [ps [expr {($root_early + $root_late) / 2.0}]]
+            set root_text [ps [expr {($root_early + $root_late) / 2.0 - $pin_time}]]
         }
         set macro_times {}
         foreach sink $sinks {

@@ -1,50 +1,420 @@
 Steatite-LL integration notes
 =============================
 
-This page is for the owner of the level above ``steatite_ll``. The block is delivered as
-GDS, a LEF abstract, Liberty views per corner, the final netlist, parasitics and one SDC
-per mode, all built by ``make views`` from this repository.
+``steatite_ll`` is one flat ASAP7 block of 193.536 x 267.840 um. Its 2,575 signal pins
+sit on the west edge (the ARB/MUX and the PHY's rate handshake), the east edge (the
+controller's request path) and the north edge (AHB fabric, resets and test pins), and
+its supplies are 19 M7 stripes each of VDD and VSS. The south edge holds no pin. The
+block is not signed off. The figures on this page come from routed run r5, its
+complete sign-off run and the hand-off views built from its database, or from the
+document named beside them.
 
-What the top must hold
-----------------------
+Clocks
+------
 
 .. list-table::
    :header-rows: 1
 
-   * - item
-     - requirement
-   * - outside credit loop
-     - from a flit at our west pins through the ARB/MUX, the PHY, the link and the host's link layer back to our west pins, at most 16 ``clk_ll`` cycles at rate A; ``RX_CREDITS`` is sized from it (specification, Sizing ``RX_CREDITS``)
-   * - lost flits
-     - the ARB/MUX and PHY never drop a flit silently; a damaged or lost flit arrives with a bad CRC, because sequence numbers are implicit
-   * - rate switch
-     - no receive flit from a change of ``phy_rate_sel`` until ``phy_rate_ack`` equals it; ``phy_rate_sel`` stable while ``rst_ll_n`` is low and for 16 cycles after
-   * - rate clocks
-     - both run whenever the link is up, since the mux synchronizers use them
-   * - resets
-     - ``rst_ll_n`` low for at least 16 ns and ``rst_fab_n`` for at least 8 ns; the far link layer leaves reset with ours, both at sequence 0
-   * - ``test_mode``
-     - changes only with every clock stopped
-   * - port timing
-     - west inputs and outputs get 55% of the ``clk_ll`` period outside, east 60%, AHB 45% of ``clk_fab``, counted from the mean clock arrival at our port registers, which the abstract gives as clock latency
-   * - IR drop
-     - the 3% static-drop limit is shared with the level above; our own share is given in the run record of the routed block
+   * - pin
+     - side
+     - period
+     - modes
+     - use
+   * - ``clk_ra``
+     - west
+     - 888.9 ps
+     - all three
+     - rate-A branch of the mux, ``clk_ll`` in ``rate_a``
+   * - ``clk_rb``
+     - west
+     - 1777.8 ps
+     - all three
+     - rate-B branch of the mux, ``clk_ll`` in ``rate_b``
+   * - ``clk_fab``
+     - north
+     - 1250 ps, asynchronous to the rate clocks
+     - ``rate_a``, ``rate_b``
+     - AHB slave (in ``scan_shift`` it reaches no register)
+   * - ``clk_scan``
+     - north
+     - 10 ns
+     - ``scan_shift``
+     - every scan flop
 
-Clock latency
--------------
+``clk_ll`` is made inside the block, at the test mux behind the glitch-free rate mux,
+and clocks every link-layer flop and all nine macros. Both rate clocks must run in
+every mode and while ``rst_ll_n`` is low, because the mux's synchronizers and its
+branch reset synchronizers run on them (the specification, sections Clocks and Resets).
 
-The ARB/MUX and the request path balance to our ``clk_ll`` insertion delay, which is at
-most 350 ps from either rate pin, with the modes within 20 ps. The measured figures per
-corner and mode are in the README's table of targets and in the abstract.
+The constraints assume that the top's tree ends in an LVT BUFx8
+(``BUFx8_ASAP7_75t_L``) at each of the four clock pins, and that a
+``BUFx2_ASAP7_75t_R`` drives every other input. Insertion delay is counted from the
+pin. The outside driver's own delay, and the source latency up to the pin, belong to the
+top.
+
+The table gives the insertion delay that r5's hand-off models carry
+(``min_clock_tree_path`` and ``max_clock_tree_path``, rising edge at the pin, in ps).
+The maximum from the selected rate pin is the latest ``clk_ll`` sink. The minimum is the
+earliest sink on that pin, which is one of the mux's own synchronizers beside it, not a
+``clk_ll`` sink. A rate pin that is not selected reaches only those synchronizers. The
+models take an ideal edge at each clock pin.
+
+.. list-table:: Insertion delay, r5 hand-off models, min / max in ps
+   :header-rows: 1
+
+   * - mode
+     - corner
+     - ``clk_ra``
+     - ``clk_rb``
+     - ``clk_fab``
+     - ``clk_scan``
+   * - ``rate_a``
+     - SS
+     - 58.6 / 686.3
+     - 59.5 / 63.3
+     - 88.3 / 100.6
+     -
+   * - ``rate_a``
+     - TT
+     - 47.0 / 546.4
+     - 47.8 / 50.8
+     - 68.8 / 77.8
+     -
+   * - ``rate_a``
+     - FF
+     - 40.2 / 476.1
+     - 41.0 / 43.5
+     - 57.3 / 64.5
+     -
+   * - ``rate_b``
+     - SS
+     - 58.6 / 62.2
+     - 59.5 / 685.3
+     - 88.3 / 100.6
+     -
+   * - ``rate_b``
+     - TT
+     - 47.0 / 49.7
+     - 47.8 / 545.9
+     - 68.8 / 77.8
+     -
+   * - ``rate_b``
+     - FF
+     - 40.2 / 42.3
+     - 41.0 / 475.7
+     - 57.3 / 64.5
+     -
+   * - ``scan_shift``
+     - SS
+     - 58.6 / 62.2
+     - 59.5 / 63.3
+     -
+     - 159.0 / 636.2
+   * - ``scan_shift``
+     - TT
+     - 47.0 / 49.7
+     - 47.8 / 50.8
+     -
+     - 110.2 / 501.2
+   * - ``scan_shift``
+     - FF
+     - 40.2 / 42.3
+     - 41.0 / 43.5
+     -
+     - 85.0 / 427.8
+
+The project's clock scripts on routed run r5 measured a ``clk_ll`` insertion of
+711 ps at SS, 556 ps at TT and 478 ps at FF, with the two rate modes 1.0 ps apart and a
+``clk_ll`` skew of 232 ps at SS. These figures include the driving cell that the
+constraints set at the rate pins at the time (``BUFx2_ASAP7_75t_R``), which the
+models leave out. The complete sign-off run of r5 found 115 ps of skew between the
+``clk_ll`` port registers at SS, against 44.4 ps allowed.
+
+The specification (section Insertion budget) asks for at most 350 ps of ``clk_ll``
+insertion from either rate pin at SS, with the two modes within 20 ps, and the
+requirements (section Targets) for at most 80 ps of skew on ``clk_ll`` and
+``clk_fab``. Run r5 misses both. A new clock structure is being built for these
+targets, and the figures above will be replaced by those of its routed run.
+
+Port timing
+-----------
+
+Each interface gets a share of its clock period outside the block. The outside delay is
+rounded up to 0.1 ps and is counted from the mean arrival of that clock at the block's
+registers, so the neighbours balance their clocks to that arrival. The minimum delay is
+0 on every port. An input must therefore not change before the mean arrival of our
+clock, and our outputs hold their value until then. Every output is loaded with 4.0 fF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - interface
+     - inputs
+     - outputs
+     - clock
+     - outside
+     - outside delay, ``rate_a`` / ``rate_b``
+   * - west
+     - ``rx_flit_data``, ``rx_flit_valid``, ``tx_flit_ready``
+     - ``tx_flit_data``, ``tx_flit_valid``, ``phy_rate_ack``
+     - ``clk_ll``
+     - 55%
+     - 488.9 / 977.8 ps
+   * - east
+     - ``m2s_*_ready``, ``s2m_*_valid``, ``s2m_*_hdr``, ``s2m_drs_data``
+     - ``m2s_*_valid``, ``m2s_*_hdr``, ``m2s_rwd_data``, ``m2s_rwd_be``, ``s2m_*_ready``
+     - ``clk_ll``
+     - 60%
+     - 533.4 / 1066.7 ps
+   * - AHB, north
+     - ``ahb_hsel``, ``ahb_haddr``, ``ahb_htrans``, ``ahb_hwrite``, ``ahb_hsize``, ``ahb_hwdata``, ``ahb_hready``
+     - ``ahb_hrdata``, ``ahb_hreadyout``, ``ahb_hresp``
+     - ``clk_fab``
+     - 45%
+     - 562.5 ps in both
+   * - scan, north
+     - ``scan_in``
+     - ``scan_out``
+     - ``clk_scan``
+     - 50%
+     - 5000 ps in ``scan_shift``
+
+In ``scan_shift`` the west, east and AHB ports are timed against ``clk_scan`` with the
+same shares (5500, 6000 and 4500 ps). In the rate modes the scan ports also get half of
+their chain's clock period, ``clk_fab`` for the last chain and ``clk_ll`` for the others.
+The complete sign-off run of r5 left 45 of the 1,358 outputs short of their budget, by
+up to 75 ps in ``rate_a`` at SS (``m2s_req_hdr``).
+
+``phy_rate_sel``, ``rst_ll_n`` and ``rst_fab_n`` are asynchronous. The constraints bound
+each of them to its registers at 888.9 ps from the pin, one rate-A period, with no hold
+check. ``test_mode`` and ``scan_en`` are fixed in every mode (0 in the rate modes, 1 in
+``scan_shift``), so they may change only while every clock is stopped. No capture mode
+is timed.
+
+Pin order
+---------
+
+The flow places the pins by group after the first global placement, on M4 and M6 on
+the west and east edges and on M5 and M7 on the north edge. Each group gets a region of
+its edge, and the placer chooses the positions inside it. On the west edge the transmit
+group starts above the replay macros, the rate clocks and their handshake come next, and
+the receive group takes the rest. The flit groups share the west edge by pin count, as
+``s2m_*`` and ``m2s_*`` share the east edge. ``clk_scan``, ``test_mode`` and
+``rst_ll_n`` take the west end of the north edge, next to the clock root cells. The
+spans below are r5's, from ``steatite_ll_pins.txt``, which lists every pin with its
+side, layer and centre, clockwise from the north-west corner. The scan and AHB pins
+share one region, so their spans overlap.
+
+.. list-table::
+   :header-rows: 1
+
+   * - side
+     - group
+     - pins
+     - span along the edge in r5 (um)
+     - layers
+   * - west
+     - ``tx_flit_*``
+     - 530
+     - y 88.3 to 117.4
+     - M4, M6
+   * - west
+     - ``clk_rb``, ``phy_rate_ack``, ``phy_rate_sel``, ``clk_ra``
+     - 4
+     - y 174.9 to 175.2
+     - M4
+   * - west
+     - ``rx_flit_*``
+     - 529
+     - y 179.2 to 208.4
+     - M4, M6
+   * - east
+     - ``s2m_*``
+     - 586
+     - y 12.3 to 117.4
+     - M4, M6
+   * - east
+     - ``m2s_*``
+     - 754
+     - y 117.4 to 260.8
+     - M4, M6
+   * - north
+     - ``clk_scan``, ``rst_ll_n``, ``test_mode``
+     - 3
+     - x 12.7 to 12.9
+     - M5
+   * - north
+     - ``scan_en``, ``scan_in``, ``scan_out``
+     - 81
+     - x 15.7 to 172.1
+     - M5, M7
+   * - north
+     - ``clk_fab``, ``rst_fab_n``, ``ahb_*``
+     - 88
+     - x 136.5 to 191.3
+     - M5, M7
+
+What the top must hold
+----------------------
+
+The link below us must never drop a flit silently. Sequence numbers are implicit, so a
+lost retryable flit would make the next one be taken in its place. The ARB/MUX and the
+PHY must deliver a damaged or lost flit as a flit with a bad CRC (the specification,
+section Retry).
+
+The outside credit round trip, from a flit at our west pins through the ARB/MUX, the
+PHY, the link and the host's link layer and back to our west pins, must be at most 16
+``clk_ll`` cycles (18 ns at rate A). ``RX_CREDITS`` (24) is sized from the whole loop
+of about 28 cycles and leaves five cycles of margin in it (the specification, section
+Sizing ``RX_CREDITS``). A longer round trip lowers the M2S message rate below the
+workload's.
+
+Rate switch
+~~~~~~~~~~~
+
+``phy_rate_sel`` selects rate B when high. When it changes, the block closes its ports
+(``tx_flit_valid``, ``m2s_req_valid``, ``m2s_rwd_valid``, ``s2m_ndr_ready`` and
+``s2m_drs_ready`` go low and the transmit pipeline holds), waits 8 cycles for the
+receive pipeline to drain, and moves the mux select. ``clk_ll`` stops for about 7.5 ns
+on a switch to rate A and about 9.3 ns to rate B, then restarts on the new rate clock.
+Four cycles after the new branch's enable has been seen, ``phy_rate_ack`` takes the new
+value and the ports open again, about 35 ns after the change. No flit is lost or
+repeated. The switch places these rules on the PHY and the ARB/MUX (the specification,
+section Rate switch):
+
+* Once the PHY changes ``phy_rate_sel``, it holds the new value until ``phy_rate_ack``
+  equals it, because a one-bit acknowledge cannot tell a change back from a completed
+  switch.
+* Every level of ``phy_rate_sel`` lasts at least one ``clk_rb`` period (1777.8 ps).
+* From the change until ``phy_rate_ack`` equals it, the ARB/MUX sends no receive flit
+  and ignores the transmit port.
+* Both rate clocks run throughout.
+
+If ``phy_rate_sel`` returns before the mux select has moved, against the first rule,
+the ports reopen with no switch. The testbench covers that case.
+
+Resets
+~~~~~~
+
+Both resets are asserted asynchronously and released through synchronizers inside the
+block. Either may come alone, at any time, or both together.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - minimum low time
+     - clocks that must run while it is low
+   * - ``rst_ll_n``
+     - 16 ns
+     - ``clk_ra``, ``clk_rb`` and ``clk_fab``
+   * - ``rst_fab_n``
+     - 8 ns
+     - ``clk_fab``
+
+The 16 ns cover two ``clk_rb`` edges for the mux's branch reset synchronizers, two
+``clk_fab`` edges for the AHB side, and one ``clk_rb`` period of margin. After
+``rst_ll_n`` rises, the first ``clk_ll`` edge comes about 7.2 ns later at rate A and
+9 to 10.4 ns later at rate B, and the link layer leaves reset two edges after that. An
+AHB access to a link-layer register ends with ERROR while the link layer is in reset.
+``rst_fab_n`` may come while ``clk_ll`` is stopped for a rate switch. The link-layer
+side of the register handshake then clears on the first edges after the restart.
+
+The host's link layer must be reset with ours and leave reset with it, since both ends
+start at sequence 0. ``phy_rate_sel`` may change while ``rst_ll_n`` is low, and the link
+comes up at the rate it then selects. From the release of ``rst_ll_n`` until 16
+``clk_ll`` cycles after the link layer leaves reset it must not change, because the mux
+select passes from the pin to the rate controller in that time. The testbench changes it
+in reset at the latest 13 ns before the release.
+
+Power
+-----
+
+Power was measured once, in the complete sign-off run of r5, at TT in ``rate_a``, with
+the activity of the testbench's workload (2,694.5 ns) on the final netlist and its
+extracted parasitics. ``rate_b`` and ``scan_shift`` were not measured, and neither were
+SS and FF.
+
+.. list-table:: Power at TT, ``rate_a``, workload, complete sign-off run of r5
+   :header-rows: 1
+
+   * - part
+     - mW
+   * - clock network
+     - 13.3
+   * - sequential cells
+     - 22.7
+   * - combinational cells
+     - 24.7
+   * - macros, from their Liberty views
+     - 30.0
+   * - macros, fixed figures (6 mW per replay macro, 5 mW per staging macro, the requirements, section Targets)
+     - 50.0
+   * - total
+     - 140.7
+
+The macros' 80.0 mW are an estimate. In the same run the static drop was 1.76% on VDD
+and 1.43% on VSS, with ideal supplies on the M7 stripes. The requirements' limit of 3%
+per rail is shared with the level above, whose grid drop adds to ours.
+
+Figures on the SRAMs' typical views
+-----------------------------------
+
+The replay macros (``fakeram_256x128``) and the staging macros (``fakeram7_64x256``)
+come with a typical Liberty view only. The constraints use it at every corner and
+derate its cell delays by 10% both ways. These figures rest on it and are estimates:
+
+* every SS and FF slack on a path that starts or ends at a macro, in the sign-off of r5
+  and in the hand-off models
+* the SS and FF insertion delay to the nine macro clock pins, which load the tree with
+  the typical view's 25 fF
+* the macros' share of the power, and the static drop computed from it
 
 Hand-off views
 --------------
 
-``make handoff`` collects the views of the final database in ``build/handoff``: the
-GDS, the LEF abstract, a Liberty timing view for the slow and for the fast corner, the
-final netlist, the parasitics of the final extraction and the three mode SDCs with the
-shared constraints they read. Each Liberty view is written in an OpenROAD session with
-its corner alone, because with both corners loaded the fast view takes the slow
-clock-to-output delays and hides hold misses at the top. There is no typical view yet,
-and the views are written from an SDC that sets a driving cell on every input, which
-makes the top's hold from the block look about 25 ps better than flat timing would.
+``make handoff HANDOFF_DIR=DIR`` builds the views from the database and GDS that
+sign-off reads, and then checks them against each other and against the sign-off files.
+The table is that of the views built on run r5's database.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - built by
+     - checks
+   * - ``steatite_ll.gds``
+     - copy of the sign-off GDS
+     - the same bytes as the sign-off GDS, reads in KLayout with top cell ``steatite_ll``, 193.536 x 267.840 um
+   * - ``steatite_ll.v``
+     - ``write_verilog`` without the physical-only cells
+     - equals the flow's final netlist, links with the TT libraries (2,575 ports, 85,051 instances)
+   * - ``steatite_ll_pg.v``
+     - ``write_verilog -include_pwr_gnd``
+     - adds exactly the ports VDD and VSS, and is the only netlist that connects cell supplies
+   * - ``steatite_ll_typical.spef``
+     - ``extract_parasitics`` with the kit's one set of rules, which serves SS, TT and FF
+     - every loaded driver of ``steatite_ll.v`` annotated
+   * - ``steatite_ll.lef``
+     - ``write_abstract_lef -bloat_occupied_layers``
+     - size equals the die, 2,575 signal pins that match the netlist's ports plus VDD and VSS, obstructions on M1 to M7
+   * - ``steatite_ll_pins.txt``
+     - read from the database, one row per port (name, side, layer, centre x and y in um)
+     - every port once, each on a side and on its LEF layer, die size equal to the LEF's
+   * - ``steatite_ll_{rate_a,rate_b,scan_shift}.sdc``
+     - the mode's SDC written flat by ``write_sdc`` at TT, ``clk_ll`` folded onto its rate pin
+     - every clock on a port, and on ``steatite_ll.v`` every endpoint's slack within 0.05 ps of the committed SDC's on the database, with no endpoint left unconstrained
+   * - ``steatite_ll_{SS,TT,FF}_{mode}.lib``
+     - ``write_timing_model``, one session per corner and mode, from the flat SDC without ``set_driving_cell``
+     - a pin for every port, setup and hold arcs at every input with a budget, a delay arc at every output with a budget, the insertion delay of each clock that times a port, falling from SS to TT to FF
+   * - ``steatite_ll_{SS,TT,FF}.lib``
+     - the three mode models merged under a Liberty ``mode_definition``
+     - each mode's arcs, tagged with the mode, equal those of its own model
+
+Two items are open on r5's views. The ``scan_shift`` models at all three corners have
+no setup or hold arcs at ``scan_in`` and no delay arcs at ``scan_out``, so the
+cross-check fails there. The read-back sessions, which link the netlist, read the SPEF
+and time each mode's SDC against the committed one, have not yet finished. The r5 views
+were also written before the constraints moved the clock pins' driver to
+``BUFx8_ASAP7_75t_L``, so their SDCs still set ``BUFx2_ASAP7_75t_R`` there. The
+models carry no driving cell and are not affected.

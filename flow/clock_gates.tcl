@@ -167,5 +167,20 @@ puts "clock_gates: [llength $flops] free flops and [llength $macros] macros behi
 set mux_input [[$block findInst [string map {/ \\/} u_clock_mux/u_test_mux_ll]] findITerm B1]
 gates_drive [$db findMaster BUFx6f_ASAP7_75t_SL] clk_scan_root [$mux_input getNet] [list $mux_input]
 
+# Root driver
+# The builder puts its root buffer at the centre of the sinks, so the test mux
+# drove the trunk's first wire itself (run r11: 24 fF, 56 ps and 133 ps of
+# slew at the mux, 68 ps in the root buffer). A BUFx24 beside the mux drives
+# it instead.
+set root_pins {}
+foreach iterm [$root_net getITerms] {
+    if {[$iterm isInputSignal]} {
+        lappend root_pins $iterm
+    }
+}
+set root_driver [gates_drive [$db findMaster BUFx24_ASAP7_75t_SL] clk_ll_root $root_net $root_pins]
+lassign [$root getAvgXY] found x y
+$root_driver setLocation $x $y
+
 # The builder leaves the rate nets and every cluster net as they are
 set_cts_config -skip_nets [lmap net $::clock_gates_quiet {get_nets [$net getName]}]

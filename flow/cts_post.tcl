@@ -24,7 +24,7 @@ set fabric_root [[$block findInst [string map {/ \\/} u_clock_mux/u_test_mux_fab
 set fabric_delay [$db findMaster BUFx2_ASAP7_75t_L]
 set fabric_chain 0
 for {set round 0} {$round < 3} {incr round} {
-    set gap [expr {[mean_clock_arrival clk_ll] - [mean_clock_arrival clk_fab]}]
+    set gap [expr {[mean_clock_arrival clk_ll slow] - [mean_clock_arrival clk_fab slow]}]
     set count [expr {int(floor($gap / 20.0))}]
     puts [format "cts_post: clk_fab %.1f ps ahead of clk_ll, %d buffers added" $gap $count]
     if {$count < 1} {
@@ -48,6 +48,9 @@ for {set round 0} {$round < 3} {incr round} {
         $buffer setPlacementStatus PLACED
         incr fabric_chain
     }
+    estimate_parasitics -placement
+}
+if {$fabric_chain > 0} {
     source $::env(STEATITE_FLOW_SDC)
     estimate_parasitics -placement
 }

@@ -151,21 +151,119 @@ $(ECO_HOME)/eco.odb: $(STAMPS)/eco.hash
 		RUN_SCRIPT=$(PROJECT_DIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco run
 	cp $(ECO_HOME)/results/asap7/steatite_ll/base/5_4_eco.odb $@
 
-# Hand-off views for chip integration. Each corner's timing view is written in
-# a session with that corner alone, since with both loaded the fast view takes
-# the slow corner's clock-to-output delays.
-HANDOFF = $(PROJECT_DIR)/build/handoff
+# Hand-off views for chip integration, from the database and GDS that sign-off
+# reads. The sessions run in a work folder of their own under ORFS, which names
+# each corner's libraries. Every Liberty model is written in a session with one
+# corner and one mode alone, since with several corners loaded the fast model
+# takes the slow clock-to-output delays.
+HANDOFF_DIR     ?= $(PROJECT_DIR)/build/handoff
+HANDOFF_WORK     = $(HANDOFF_DIR)/work
+HANDOFF_THREADS  = 4
+HANDOFF_MODES    = rate_a rate_b scan_shift
+HANDOFF_CORNERS  = SS TT FF
+HANDOFF_SCRIPTS  = $(PROJECT_DIR)/scripts/handoff
+signoff_file = $(PROJECT_DIR)/$(shell python3 -c 'import sys, tomllib; print(tomllib.load(open(sys.argv[1], "rb"))["files"][sys.argv[2]])' $(PROJECT_DIR)/signoff/steatite_ll.toml $(1))
+HANDOFF_ODB := $(call signoff_file,odb)
+HANDOFF_GDS := $(call signoff_file,gds)
 
-.PHONY: handoff
+HANDOFF_VIEWS = $(addprefix $(HANDOFF_DIR)/steatite_ll, .gds .v _pg.v .lef _pins.txt _typical.spef \
+	$(HANDOFF_MODES:%=_%.sdc) $(HANDOFF_CORNERS:%=_%.lib) \
+	$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_MODES:%=_$(corner)_%.lib)))
+
+# $(1) settings for the session, $(2) script, $(3) log name
+handoff_run = mkdir -p $(HANDOFF_WORK) && cd $(HANDOFF_WORK) && \
+	HANDOFF_ODB=$(HANDOFF_ODB) HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_LIBERTY=$(HANDOFF_LIBERTY) $(1) \
+	$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(PROJECT_DIR)/flow/config.mk WORK_HOME=$(HANDOFF_WORK) NUM_CORES=1 \
+	RUN_SCRIPT=$(HANDOFF_SCRIPTS)/$(2).tcl RUN_LOG_NAME_STEM=$(3) run
+
+.PHONY: handoff handoff-views handoff-case handoff-check-one
 handoff: $(WORK_HOME)/final.odb
-	mkdir -p $(HANDOFF)
-	for corner in slow fast; do \
-		$(ORFS) do-generate_abstract CORNERS=$$corner && \
-		cp $(RESULTS)/steatite_ll_$$corner.lib $(HANDOFF)/steatite_ll_$$corner.lib || exit 1; \
-	done
-	cp $(RESULTS)/steatite_ll.lef $(RESULTS)/6_final.gds $(RESULTS)/6_final.v $(RESULTS)/6_final.spef $(HANDOFF)/
-	cp $(PROJECT_DIR)/constraints/rate_a.sdc $(PROJECT_DIR)/constraints/rate_b.sdc \
-		$(PROJECT_DIR)/constraints/scan_shift.sdc $(PROJECT_DIR)/constraints/common.tcl $(HANDOFF)/
+	$(MAKE) --no-print-directory -j$(HANDOFF_THREADS) handoff-views HANDOFF_DIR=$(abspath $(HANDOFF_DIR))
+
+# Checks: every view read back, each mode's SDC timed on the netlist at TT
+# against the committed SDC on the database, and the views compared with each
+# other and with the sign-off files
+handoff-views: $(HANDOFF_VIEWS) $(HANDOFF_MODES:%=$(HANDOFF_WORK)/check_%.done)
+	python3 $(HANDOFF_SCRIPTS)/check_views.py --dir $(HANDOFF_DIR) --odb-gds $(HANDOFF_GDS) \
+		--final-netlist $(dir $(HANDOFF_ODB))6_final.v --modes $(HANDOFF_MODES) --corners $(HANDOFF_CORNERS)
+
+# $(1) mode
+handoff_check = $(call handoff_run,HANDOFF_CORNER=TT HANDOFF_MODE=$(1) HANDOFF_CREDITS=$(HANDOFF_WORK)/$(1)_credits.tsv \
+	HANDOFF_FLAT_SLACKS=$(HANDOFF_WORK)/$(1)_flat_slacks.tsv HANDOFF_SLACKS=$(HANDOFF_WORK)/$(1)_slacks.tsv,check,check_$(1))
+
+HANDOFF_CHECK = $(addprefix $(HANDOFF_SCRIPTS)/,check.tcl libraries.tcl slacks.tcl) $(HANDOFF_WORK)/liberty.done
+$(HANDOFF_WORK)/check_%.done: $(HANDOFF_VIEWS) $(HANDOFF_WORK)/%_flat_slacks.tsv $(HANDOFF_WORK)/%_credits.tsv $(HANDOFF_CHECK)
+	rm -f $@
+	$(call handoff_check,$*)
+	touch $@
+
+# The view checks must reject a clock left on an inner pin, a model without
+# the link ports' arcs, an unannotated net, a lost crossing exception and a
+# flop without its clock. The second case runs one check on faulted views
+# through handoff-check-one.
+handoff-case: $(HANDOFF_VIEWS) $(HANDOFF_MODES:%=$(HANDOFF_WORK)/%_flat_slacks.tsv) $(HANDOFF_CHECK)
+	$(PROJECT_DIR)/tests/cases/handoff_views_fault.sh $(HANDOFF_DIR) $(HANDOFF_GDS) $(dir $(HANDOFF_ODB))6_final.v
+	$(PROJECT_DIR)/tests/cases/handoff_check_fault.sh $(HANDOFF_DIR) $(HANDOFF_DIR)/case
+
+handoff-check-one:
+	$(call handoff_check,$(HANDOFF_MODE))
+
+$(HANDOFF_DIR)/steatite_ll.gds: $(HANDOFF_GDS)
+	mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF_DIR)/steatite_ll_typical.spef: $(HANDOFF_ODB) $(HANDOFF_SCRIPTS)/extract.tcl
+	$(call handoff_run,HANDOFF_SPEF=$@,extract,extract) || { rm -f $@; exit 1; }
+
+HANDOFF_PHYSICAL = $(addprefix $(HANDOFF_DIR)/steatite_ll,.lef .v _pg.v _pins.txt)
+$(HANDOFF_PHYSICAL) &: $(HANDOFF_ODB) $(HANDOFF_SCRIPTS)/physical.tcl
+	$(call handoff_run,,physical,physical) || { rm -f $(HANDOFF_PHYSICAL); exit 1; }
+
+# The kit's sequential Liberty with the ICG clock arc made unconditional, for
+# every timing session (see icg_liberty.py). The copies stay in the work folder.
+HANDOFF_LIBERTY = $(HANDOFF_WORK)/liberty
+$(HANDOFF_WORK)/liberty.done: $(HANDOFF_SCRIPTS)/icg_liberty.py
+	python3 $< $(HANDOFF_LIBERTY) $(wildcard $(ASAP7_DIR)/lib/NLDM/asap7sc7p5t_SEQ_*VT_*_nldm_*.lib)
+	touch $@
+
+# Each mode's SDC is written flat at TT, then its clocks are moved to the pins.
+# The flat session also lists the crossings that folding would merge, and the
+# endpoint slacks and reconvergence credits that the check compares with. The
+# model's copy has no driving cell, which would count into every arc.
+HANDOFF_LOAD = $(addprefix $(HANDOFF_SCRIPTS)/,load.tcl libraries.tcl) $(HANDOFF_WORK)/liberty.done \
+	$(HANDOFF_DIR)/steatite_ll_typical.spef
+$(HANDOFF_WORK)/%_flat.sdc $(HANDOFF_WORK)/%_crossings.tsv $(HANDOFF_WORK)/%_flat_slacks.tsv $(HANDOFF_WORK)/%_credits.tsv: \
+		$(PROJECT_DIR)/constraints/%.sdc $(PROJECT_DIR)/constraints/common.tcl \
+		$(HANDOFF_SCRIPTS)/constraints.tcl $(HANDOFF_SCRIPTS)/slacks.tcl $(HANDOFF_LOAD)
+	$(call handoff_run,HANDOFF_CORNER=TT HANDOFF_MODE=$* HANDOFF_FLAT_SDC=$(HANDOFF_WORK)/$*_flat.sdc \
+		HANDOFF_CROSSINGS=$(HANDOFF_WORK)/$*_crossings.tsv HANDOFF_FLAT_SLACKS=$(HANDOFF_WORK)/$*_flat_slacks.tsv \
+		HANDOFF_CREDITS=$(HANDOFF_WORK)/$*_credits.tsv HANDOFF_SPEF=$(HANDOFF_DIR)/steatite_ll_typical.spef,constraints,constraints_$*) \
+		|| { rm -f $(addprefix $(HANDOFF_WORK)/$*,_flat.sdc _crossings.tsv _flat_slacks.tsv _credits.tsv); exit 1; }
+
+.SECONDARY: $(foreach mode,$(HANDOFF_MODES),$(addprefix $(HANDOFF_WORK)/$(mode),_flat.sdc _crossings.tsv _flat_slacks.tsv _credits.tsv))
+$(HANDOFF_DIR)/steatite_ll_%.sdc: $(HANDOFF_WORK)/%_flat.sdc $(HANDOFF_WORK)/%_crossings.tsv $(HANDOFF_SCRIPTS)/fold_clocks.py
+	python3 $(HANDOFF_SCRIPTS)/fold_clocks.py $< $@ --crossings $(HANDOFF_WORK)/$*_crossings.tsv \
+		--title "Steatite-LL, $*, clocks at the block's pins: generated by make handoff from constraints/$*.sdc"
+
+$(HANDOFF_WORK)/%_model.sdc: $(HANDOFF_WORK)/%_flat.sdc $(HANDOFF_WORK)/%_crossings.tsv $(HANDOFF_SCRIPTS)/fold_clocks.py
+	python3 $(HANDOFF_SCRIPTS)/fold_clocks.py $< $@ --crossings $(HANDOFF_WORK)/$*_crossings.tsv --no-driving-cell \
+		--title "Steatite-LL, $*, for the timing models: generated by make handoff"
+
+# $(1) corner, $(2) mode
+define handoff_model
+$(HANDOFF_DIR)/steatite_ll_$(1)_$(2).lib: $(HANDOFF_WORK)/$(2)_model.sdc $(HANDOFF_SCRIPTS)/timing_model.tcl $(HANDOFF_LOAD)
+	$$(call handoff_run,HANDOFF_CORNER=$(1) HANDOFF_MODE=$(2) HANDOFF_MODEL_SDC=$$< HANDOFF_LIB=$$@ HANDOFF_SPEF=$(HANDOFF_DIR)/steatite_ll_typical.spef,timing_model,model_$(1)_$(2)) \
+		|| { rm -f $$@; exit 1; }
+endef
+$(foreach corner,$(HANDOFF_CORNERS),$(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff_model,$(corner),$(mode)))))
+
+define handoff_merge
+$(HANDOFF_DIR)/steatite_ll_$(1).lib: $(HANDOFF_MODES:%=$(HANDOFF_DIR)/steatite_ll_$(1)_%.lib) $(HANDOFF_SCRIPTS)/merge_liberty.py
+	python3 $(HANDOFF_SCRIPTS)/merge_liberty.py $$@ --library steatite_ll_$(1) \
+		$(foreach mode,$(HANDOFF_MODES),--mode $(mode) $(HANDOFF_DIR)/steatite_ll_$(1)_$(mode).lib)
+endef
+$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_merge,$(corner))))
 
 # Checks on the placed database
 early: $(WORK_HOME)/placed.odb

@@ -120,8 +120,19 @@ records beside this file give the paths and the pictures.
      - not routed
      - not counted
      - placement-9.rst
+   * - run r11 (placement 9's database)
+     - 55debad (flow fce66b5)
+     - global routing
+     - -148.8 after the tree and repair (a scan input path), -305.4 after repair at global routing (one net; next -65.2)
+     - -0.55 after the tree, -0.54 at global routing
+     - 7,452 hold buffers in the database; +7.1 ps after the tree, -9.5 at global routing (flow's mixed view)
+     - 47 after global routing
+     - not routed
+     - not counted
+     - run-r11.rst
 
 The floorplan and power grid studies on a development netlist are in
 ``2026-12-23-channels.rst`` and ``2026-12-23-grid-drop.rst``, the clock tree
-study in ``2026-12-23-clock-tree.rst``, and the first runs of the clock scripts in
-``2026-12-24-clock-checks.rst``.
+study in ``2026-12-23-clock-tree.rst``, the first runs of the clock scripts in
+``2026-12-24-clock-checks.rst``, and the tree-only experiments that set today's clock
+network in ``clock-structure.rst``.

@@ -668,19 +668,71 @@ Insertion budget
 ~~~~~~~~~~~~~~~~
 
 ``clk_ll`` insertion must be at most 350 ps at SS from either rate pin to every flop and
-macro clock pin, with the two modes within 20 ps. The budget is 70 ps for the root cells
-(ICG, OR2, AO22 in LVT), 40 ps for the trunk from the west edge to the core's centre on
-M5 and M6, 200 ps for the tree and leaf wires, and 40 ps of margin. The two modes share
-everything after the OR gate, so they differ only by the two matched ICG branches. Each
-macro clock pin loads 25 fF, as much as 56 flop clock pins, and the tree takes the
-macros as sinks with that load.
+macro clock pin, with the two modes within 20 ps, and the skew of ``clk_ll`` and
+``clk_fab`` at most 80 ps. Insertion counts from the pin. The top's own clock driver
+is outside the block, and the constraints assume an LVT BUFx8 (BUFx8_ASAP7_75t_L) at
+each of ``clk_ra``, ``clk_rb``, ``clk_fab`` and ``clk_scan``. The two modes share
+everything after the OR gate, so they differ only by the two matched gate branches.
 
-The ``clk_ll`` tree also holds 65 clock gates (ICG cells behind the ``clock_gate``
-wrapper) in front of the wide registers: one per receive-queue entry and queue head,
-the decoder's owed headers and line chunks, and the transmit pipeline, skid, staging
-and replay capture registers. They hold 83% of the flops, so most sinks sit one ICG
-below the root, and the tree budget must cover that stage. Every gate opens while
-``test_mode`` is high.
+The budget below is taken from the stages measured on placement 9 with the current
+clock network (tree-only experiment e9, SS, placement parasitics, early delays of the
+latest sink's path, which run about 5% under nominal).
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - cells
+     - measured, ps
+     - budget, ps
+   * - root
+     - pin net, rate gate, OR2, AO22, all SLVT beside the pins
+     - 58
+     - 60
+   * - trunk
+     - BUFx24 root driver, the wire to the sinks' centre, the builder's BUFx24 root
+     - 79
+     - 80
+   * - tree
+     - four levels of BUFx16f and BUFx24
+     - 99
+     - 100
+   * - leaf
+     - BUFx16f, at most 20 clusters within 50 um
+     - 64
+     - 50
+   * - cluster
+     - gate copy or stage buffer, at most 16 flops within 30 um, and its wire
+     - 38
+     - 40
+   * - margin
+     -
+     -
+     - 20
+
+The measured stages add up to 338 ps on that path's early delays, and the clock
+scripts read 361.5 ps nominal at the same sink, which leaves no margin, so
+the leaf must come down to about 45 ps (smaller leaf clusters took 5 ps off in
+experiment e10) and the trunk wire is the next place to look.
+
+Clock network
+~~~~~~~~~~~~~
+
+The ``clk_ll`` tree holds 65 clock gates (ICG cells behind the ``clock_gate`` wrapper)
+in front of the wide registers: one per receive-queue entry and queue head, the
+decoder's owed headers and line chunks, and the transmit pipeline, skid, staging and
+replay capture registers. They hold 88% of the flops, and many of them span the whole
+die, since the queues are sliced by bit. Each gate is therefore split by the flow
+into copies that drive at most 16 flops within 30 um and stand at their centre, and
+every copy takes its gate's enable and test enable. The free flops get one buffer per
+cluster of the same size, and each macro a buffer of its own, so every sink sits one
+stage below a leaf of a single tree and no branch needs balancing at the root. The
+mux's own synchronizers hang on a buffer of their own, and the rate pins' nets carry
+no tree. ``test_mode`` gets a buffer tree after the tree is built, and every gate
+opens while it is high. In ``scan_shift`` both trees run on ``clk_scan``, so the
+fabric tree is delayed by a chain of buffers at its root to the link tree's mean
+arrival, and the crossings between them, which are timed for hold there, see one
+tree.
 
 The scan chains, one per tree (39 on ``clk_ll``, one on ``clk_fab``), are stitched by
 place after global placement and taken again in the order of the tree's leaf nets once
@@ -747,8 +799,14 @@ four ``clk_fab`` cycles plus four ``clk_ll`` cycles.
 Floorplan
 ---------
 
-The core is sized from the first synthesis at 53% utilization, counting standard cells
-and macros, as a rectangle 1.3 to 1.5 times taller than wide. Signals route on M1 to M7.
+The block was planned at about 50,000 cells. The first synthesis at ``HDR_QUEUE_DEPTH``
+4 gave 75,342, because ``RX_CREDITS`` is 24 for the 16-cycle credit loop outside the
+pins (section Sizing ``RX_CREDITS``): the RwD queue alone holds 24 lines of 663 bits, or
+about 16,000 flops. That count is the planned size from here on. The tree, the clock
+gates' copies and the hold buffers come on top of it, and all of them count towards
+the ceiling of 100,000 cells. The core is sized from the first synthesis at 53%
+utilization, counting standard cells and macros, as a rectangle 1.3 to 1.5 times
+taller than wide. Signals route on M1 to M7.
 The macros have their pins on M4 along one vertical edge and block M1 to M4, so they
 stand in R0 or MY with their pin edges facing a channel, and buses cross them on M5 to
 M7.

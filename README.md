@@ -8,17 +8,20 @@ flat ASAP7 block, `steatite_ll`, with nine SRAM macros (five `fakeram_256x128` f
 replay, four `fakeram7_64x256` for DRS staging), in modes `rate_a`, `rate_b` and
 `scan_shift`.
 
-![placed layout](runs/placement-9.png)
+![routed layout of run r5](runs/routing-5.png)
 
-The design is **not signed off**. Run r5 (RTL 55debad) is routed to GDS with 22
-routing markers left, and one complete `signoff run` on it ended SIGNOFF OPEN:
-22 checks pass (function, gate simulation, equivalence, DRC, power and drop among
-them); routing, LVS (the same markers), setup, hold, clock skew, slew and the RTL
-match fail, each with its row in `signoff/pending` (runs/routing-5.rst). Since then
-the flow reorders the scan chains by clock-tree leaf and repairs hold in the tree
-stage; placement 9 (flow 0246df6) reaches -3.8 ps placed and -32.2 ps after the
-tree with hold met in the flow's view, but overflows global routing (278) at two
-pin edges and is not routed (runs/placement-9.rst).
+The design is **not signed off**, and release 1.0 is not cut yet. The picture is run
+r5 (RTL 55debad), the only routed run: it is routed to GDS with 22 routing markers
+left, and one complete `signoff run` on it ended SIGNOFF OPEN, with 22 checks passing
+(function, gate simulation, equivalence, DRC, power and drop among them) and routing,
+LVS, setup, hold, clock skew, slew and the RTL match open, each with its row in
+`signoff/pending` (runs/routing-5.rst). Since then the clock network has been rebuilt
+(runs/clock-structure.rst): the clock gates are split into copies at the leaves of one
+SLVT tree, the root cells stand beside their pins, and `test_mode` gets a buffer tree.
+On placement 9's database (run r11) this took the hold buffers from 16,618 to 7,452,
+global routing overflow from 278 to 47 and `clk_ll` skew to 58 ps at SS; insertion at
+SS is still over its limit. The east pins are now split at the staging block's middle,
+where r11's remaining overflow lies.
 
 ## Targets and results
 
@@ -28,23 +31,26 @@ pin edges and is not routed (runs/placement-9.rst).
 | protocol flits per 1000 cycles, receive | at least 990 | 1000 | bench workload run |
 | receive latency | at most 7 cycles | 4 (workload), 7 bound asserted in every run | bench |
 | first replayed flit after a RETRY.Req | at most 14 cycles | 12 | bench |
-| placed setup slack at SS, `rate_a` | about -45 ps or better | -3.8 ps after the placement stage's repair, -125.9 before (placement 9); r5 -83 ps | placement 9, 0246df6 |
-| setup slack after the tree and repair, SS | 0 | -32.2 ps (open); -161.4 after repair at global routing | placement 9, placement parasitics |
-| hold after the tree | 0 | +9.4 ps in the flow's view after the hold repair (placement 9: 16,618 hold buffers in the database, 7,915 by the repair's message); sign-off on r5 -191.8 ps at SS, -195.5 at FF (open) | placement 9; complete sign-off run of r5 |
-| global routing overflow | 0 | 278 (open); placement 7 had 0 before the chain reorder and hold repair | placement 9 |
+| `clk_ll` insertion from the rate pin, SS | at most 350 ps, modes within 20 ps | 395.7 ps after the tree stage (TT 314.5, FF 273.4), modes 0.8 ps apart; 356.6 ps in a tree-only experiment with the root driver (open) | run r11, placement parasitics; experiment e10 |
+| `clk_ll` skew, SS | at most 80 ps | 58.4 ps after the tree stage; routed r5 232 ps (open until routed) | run r11 |
+| `clk_fab` skew, SS | at most 80 ps | 11.9 ps | run r11 |
+| SLVT share | at most 32% | 10.95% of 90,988 standard cells | run r11, clock scripts |
+| hold buffers after the tree | none set | 7,452 (r10: 16,618) | run r11 |
+| global routing overflow | 0 | 47 (open), all at the staging block's lower east corner | run r11 |
+| setup slack after repair at global routing, SS | 0 | -305.4 ps on one output net, then -65.2 ps (open) | run r11 |
 | setup slack, sign-off, SS `rate_a` | 0 | -118.8 ps (open) | complete sign-off run of r5 |
-| cells | about 50,000 | 75,351 synthesized (open) | placement 5 |
+| hold, sign-off | 0 | -191.8 ps at SS, -195.5 at FF (open) | complete sign-off run of r5 |
+| cells | at most 100,000 | 75,342 synthesized; 90,988 standard cells after the tree stage, with 2,717 gate copies and 7,452 hold buffers | synthesis; run r11 |
+| die area | at most 51,900 um2 | 51,837 um2 (192.7 x 267.8 um), core 49,862 um2, 53.0% starting utilization | floorplan |
 | macro area | at least 13,000 um2 | 13,247 um2 | LEF sizes |
-| `clk_ll` insertion from the rate pin, SS | at most 350 ps, modes within 20 ps | 711 ps, modes 1.0 ps apart (open) | clock scripts on routed run r5 |
-| `clk_ll` skew, SS | at most 80 ps | 232 ps (open); `clk_fab` 1.7 ps | same |
-| SLVT share | at most 32% | 6.07% | same |
-| static drop at TT | 2.4% by design, 3% limit | 1.76% VDD, 1.43% VSS (ideal supplies on the M7 pin shapes) | complete sign-off run of r5 |
-| power at TT, workload | none set | 140.7 mW, 80.0 of it in the macros | complete sign-off run of r5 |
+| static drop at TT | 2.4% by design, 3% limit | 1.76% VDD, 1.43% VSS | complete sign-off run of r5 |
+| power at TT, workload | none set | 140.7 mW, 80.0 of it in the macros (estimate: the macros have only a typical view) | complete sign-off run of r5 |
 
-The cell count is over the plan's 50,000 because the M2S RwD queue holds 24 lines of
-663 bits (16,000 flops), sized from the credit loop with a 16-cycle round trip outside
-the pins (specification, Sizing `RX_CREDITS`). `HDR_QUEUE_DEPTH` moves the count by
-only about 3,700 cells between 2 and 6, so it stays at the planned 4.
+The planned size was about 50,000 cells. The first synthesis gave 75,342 because the
+M2S RwD queue holds 24 lines of 663 bits (16,000 flops), sized from the credit loop
+with a 16-cycle round trip outside the pins (specification, Sizing `RX_CREDITS`); that
+count is the planned size now, and the tree, the gate copies and the hold buffers all
+count towards the ceiling of 100,000 cells.
 
 ## Layout of the repository
 
@@ -85,33 +91,45 @@ floorplan check. The closing line is `N passed, N failed`.
 - `make signoff`: `make final`, then the full `signoff run` and the project's own
   scripts (`scripts/own_checks.sh`: four-state reset, scan flush, rate switch and
   latency on the final netlist, clock insertion, skew and SLVT share, floorplan rules).
-- `make handoff`: GDS, LEF, Liberty per corner, netlist, SPEF and the mode SDCs.
+  It records the hashes of every file the run reads before and after it
+  (`scripts/file_hashes.sh`), beside the run's folder. It has not yet run end to end
+  from a clean checkout in one command.
+- `make handoff [HANDOFF_DIR=...]`: from the database and GDS that sign-off reads, the
+  GDS, the netlist with and without supplies, the LEF abstract, the pin order file, the
+  SPEF, one SDC per mode with the clocks at the pins, and a Liberty model for SS, TT and
+  FF in each mode (and one per corner with mode groups), each checked against the
+  committed SDC on the database (doc/integration.rst lists the views and their checks).
+  It ran on r5's database.
 
 ## Open items
 
 Each stands in `signoff/pending` with its figure (the command takes one list, so the testbench rows stand there too).
 
 - Sign-off of routed run r5: setup -118.8 ps (packer to transmit CRC), output setup
-  -75 ps, hold -191.8 ps at SS and -195.5 at FF (mostly scan inputs between leaf nets of
-  the tree, and input port registers), port register skew 115 ps, 311 slew pins (the
-  transmit clock gates' unbuffered SE), 22 routing markers and 6 LVS shorts at the
-  staging corner, and the RTL match (rate controller's encoding, and a register match
-  that differed between two runs on the same files).
-- Clock tree: `clk_ll` insertion 711 ps and skew 232 ps on r5. About 250 ps is spent
-  before the tree (the rate pin's driving cell and net, the rate pins' own tree, the
-  mux cells), and the tree builder adds balancing buffers for the 65 clock gates. The
-  transmit port gate's enable is the worst setup endpoint after the tree, since its
-  clock comes a subtree ahead of its 1,187 flops'.
-- Routing of the current flow: the chain reorder and hold repair (placements 8 and 9)
-  bring global routing overflow back (200 to 355) at the east `m2s_*`/`s2m_*` corner
-  and among the `rx_flit_*` pins; the hold buffers' places are not yet read.
-- Hold in the flow's view mixes corners; one corner at a time (study script on run r9),
-  1,742 inputs still missed at FF after the repair.
-- Cell count, from the 24-line RwD queue.
+  -75 ps, hold -191.8 ps at SS and -195.5 at FF, port register skew 115 ps, 311 slew
+  pins (the clock gates' SE on an unbuffered `test_mode`), 22 routing markers and 6
+  LVS shorts at the staging corner, and the RTL match (the rate controller's encoding;
+  a register match that differed between two runs on files of the same hashes).
+- Clock insertion at SS: 395.7 ps from the pin after the tree stage of run r11, 356.6
+  ps with the root driver and smaller leaf clusters in a tree-only experiment; the leaf
+  stage (64 ps) and the trunk wire are what is left to take (specification, Insertion
+  budget). No routed run has the new network yet.
+- Routing: run r11 overflows global routing by 47 at the staging block's lower east
+  corner, where the M2S and S2M data pins met; placement 11 splits them at the block's
+  middle. After repair at global routing one output net (`m2s_req_hdr[27]`) reads
+  -305 ps from a detoured route, and the east output paths -65 ps.
+- The scan chains, cut from the leaf order, begin and end up to 150 um from their
+  north-edge ports; their port paths are the worst setup endpoints after the tree.
+- The gate copies' enables: with each gate copy at a leaf, an enable must arrive one
+  gate delay ahead of the flops' clock; the transmit port gate's enable was -145 ps
+  before repair on r11.
+- Hold is repaired in the flow's mixed-corner view, and `scan_shift` gets no repair of
+  its own (the fabric tree is delayed to the link tree's mean instead).
 - OpenROAD's own drop estimate of the grid (19.5%) is unresolved; sign-off's drop is
   1.76% (grid drop record, routing record of placement 5).
-- Hand-off views: `make handoff` ran on r5 (slow and fast Liberty, each in a session of
-  its own, LEF, GDS, netlist, SPEF, SDCs); a typical-corner Liberty is not written.
+- Hand-off views: the models are more pessimistic than the flat view by up to 17.7 ps on
+  2,370 port-launched endpoints, because OpenSTA credits clock reconvergence only on a
+  generated clock.
 
 ## RTL freeze
 
@@ -120,3 +138,9 @@ stage, the last change that a run called for). A later RTL change needs a reason
 a report, a review or a failing test, given in its commit. The east output stage
 (placed slack) and the clock gates' share of the tree (insertion) are the places
 where such a reason may still come from.
+
+## Release
+
+Release 1.0 is not cut. It will name its commit, its routed run and its sign-off
+state here; until a run ends SIGNOFF PASS, the release goes out from the best routed
+database with the list in `signoff/pending`.

@@ -56,7 +56,9 @@ Reading
 -------
 
 The chains now join flops under one leaf on 26,572 of about 26,750 links, and the
-hold repair needed 7,452 buffers against 16,618 on run r10's older tree. The overflow
+hold repair needed 7,452 buffers against 16,618 on run r10's older tree. Every one of
+them is a BUFx2_ASAP7_75t_R (counted in the database): the kit's LVT delay cells
+were allowed, and the resizer chose none of them. The overflow
 in the ``rx_flit_*`` pin region, where r10's hold buffers crowded, is gone. All of the
 47 that remain lie at x 180 to 190 um, y 100 to 120 um, the staging block's lower
 east corner, on the ``m2s_rwd_data``, ``s2m_drs_data``, ``m2s_rwd_hdr`` and

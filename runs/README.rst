@@ -105,7 +105,7 @@ records beside this file give the paths and the pictures.
      - global routing
      - -64.3 after the tree and repair, -71.8 after repair at global routing
      - -0.50 after the tree, -0.82 at global routing
-     - 6,962 hold buffers by the repair's message (the database not counted); +7.6 ps after the tree, -96.8 at global routing (flow's mixed view); at one corner 1,742 inputs miss at FF, 5 at SS
+     - 6,962 hold buffers by the repair's message (the database not counted); +7.6 ps after the tree, -96.8 at global routing (flow's mixed view); at one corner 1,742 inputs missed at FF and 5 at SS, by a study script that read the port budgets from the ideal edge (corrected in run r11)
      - 200 after global routing
      - not routed
      - 84,796 instances at global placement, with taps and macros

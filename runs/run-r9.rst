@@ -74,3 +74,9 @@ counted the flop and macro inputs with a hold miss:
 Sign-off on run r5 counted 16,944 endpoints with a hold miss at FF and 9,994 at SS. The
 data inputs left at FF are not yet sorted by cause; the flow's repair, seeing both
 corners at once, left them. These are not sign-off figures.
+
+Correction, found with run r11: the study script read the SDC without
+``::clock_tree_built`` set, so the port budgets counted from the ideal clock edge
+while the clocks were propagated, and input paths read up to the tree's latency too
+early for hold. The figures above overstate the misses at the ports; the script sets
+the flag from then on, and run r11's record gives figures made with it.

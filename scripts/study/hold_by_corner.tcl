@@ -10,6 +10,8 @@ foreach vt {LVT RVT SLVT} {
 read_liberty $platform/lib/NLDM/fakeram_256x128.lib
 read_liberty $platform/lib/NLDM/fakeram7_64x256.lib
 read_db $::env(TRY_ODB)
+# Port budgets count from the built tree only with this set (signoff help timing)
+set ::clock_tree_built 1
 read_sdc $::env(TRY_SDC)
 source $platform/setRC.tcl
 set_propagated_clock [all_clocks]

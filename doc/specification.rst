@@ -343,6 +343,16 @@ The receiver keeps the count of chunks owed over all RwD headers (``owed``). A
 retryable flit that arrives with ``owed`` at 4 or more is an all-data flit. Otherwise
 it is a header flit or an LLCRD. At most four RwD headers may be owed data at once.
 
+A header flit or LLCRD has a protocol error when it holds a reserved slot format or
+control kind, more data chunks ahead of its first RwD header than the chunks owed, or
+RwD headers that would leave more than four owed data. Such a flit is still accepted.
+It takes its place in the sequence, adds one to the acks that we owe, and its Ak and
+credit fields count. Its messages and data chunks are all dropped, ``owed`` and the
+owed RwD headers keep the values they had before it, and ``ERROR.PROTOCOL`` is set.
+The credits used by its messages never come back, so the sender must count them as
+lost. For example, when a MemWr still owes its last chunk, a flit with four new RwD
+headers is dropped whole, and the next data chunk that arrives completes the MemWr.
+
 The transmitter sends DRS data only in all-data flits: a header flit with ``d`` DRS
 headers is followed by ``d`` all-data flits, one line each, in header order. Between
 them only RETRY.Req, RETRY.Ack and a replay can come.
@@ -416,6 +426,11 @@ Acks received free the oldest replay entries. At most 255 flits are unacknowledg
 because at 256 a RETRY.Req for the oldest flit and one for the next new flit carry the
 same number. A header flit or LLCRD returns up to 15 acks and up to 15 credits per
 channel.
+
+An Ak larger than the number of unacknowledged flits frees them all. The rest of it is
+dropped, is not kept for later flits, and sets no error bit. Note that a flit counts as
+unacknowledged from T2, where it takes its sequence number, so such an Ak can also free
+flits that have not reached the west pins yet.
 
 Credits
 ~~~~~~~

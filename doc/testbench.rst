@@ -4,8 +4,10 @@ Steatite-LL testbench
 The testbench ``steatite_ll_tb`` puts one ``steatite_ll`` between two models that
 follow the Steatite-LL specification: a host at the west port, which stands for the far
 link layer behind the ARB/MUX, and a memory controller at the east port. We wrote it
-from the specification and the interface document, without looking at the RTL. Every
-run checks itself and ends with ``BENCH PASS`` or ``BENCH FAIL``.
+from the specification and the interface document, without looking at the RTL. The
+rules for a flit with a protocol error and for an Ak above the unacknowledged flits were
+settled in the specification later, from what the RTL does, and the bench follows that
+text. Every run checks itself and ends with ``BENCH PASS`` or ``BENCH FAIL``.
 
 How it is built
 ---------------
@@ -19,7 +21,8 @@ The bench is three files, compiled after ``tb/models/ram_fault_pkg.sv``.
      - content
    * - ``model/steatite_ref_pkg.sv``
      - reference model: CRC-16, both slot formats with the S2M format tables, control
-       flits, M2S unpacking with the chunks owed, and the replay entry's SEC-DED code
+       flits, M2S unpacking with the chunks owed, the replay entries that an accepted
+       flit frees, and the replay entry's SEC-DED code
    * - ``tb/steatite_host_pkg.sv``
      - the host, a shadow of the DUT's receive side, and a monitor of every flit that
        leaves the DUT
@@ -48,13 +51,16 @@ The **host** sends Req and RwD messages on the credits that the DUT grants, taki
 two channels in turn, so reads and writes are equal. It packs them the way the
 specification describes: G-slots carry data chunks while any are owed, an all-data flit
 goes out while four or more are owed, and a MemWrPtl has a fifth chunk with its byte
-enables. It keeps every flit until the DUT acknowledges it, answers a RETRY.Req with a
-RETRY.Ack and a replay, and runs its own local retry with the 256-cycle timer and the
-limit of four sends. On the receive side it rebuilds every S2M header flit from the
-messages it decoded and compares the two bit for bit, which checks the greedy packing
-and the zero fill. It takes the following all-data flits as DRS lines and checks every
-NDR and DRS, header and line, against what the controller sent, in order. It grants 48
-NDR and 48 DRS credits at link start and returns one per message received.
+enables. In the stress runs, 30% of the header flits that start with nothing owed are
+group flits, which take an RwD header into every slot that credits allow, so that one
+all-data flit carries the end of one line and the start of the next. It keeps every flit
+until the DUT acknowledges it, answers a RETRY.Req with a RETRY.Ack and a replay, and
+runs its own local retry with the 256-cycle timer and the limit of four sends. On the
+receive side it rebuilds every S2M header flit from the messages it decoded and compares
+the two bit for bit, which checks the greedy packing and the zero fill. It takes the
+following all-data flits as DRS lines and checks every NDR and DRS, header and line,
+against what the controller sent, in order. It grants 48 NDR and 48 DRS credits at link
+start and returns one per message received.
 
 The **receive shadow** applies the receive rules (CRC, RETRY signature, ``eseq`` and
 ``inseq``, retry-wait, chunks owed) to every flit at the west pins. The M2S messages of
@@ -157,6 +163,10 @@ Test plan
        offers, random loss both ways, random RETRY.Req, partial writes (R4, R5, R15)
      - ``stress`` (two seeds)
      - all scoreboards, valids held until transfer, the CRC of every flit
+   * - group flits with up to four RwD headers, partial writes among them
+     - ``stress`` (two seeds)
+     - lines and byte enables whole where an all-data flit ends one line and starts
+       the next
    * - acks withheld until the DUT stops, then a request for the oldest flit (R6, R14)
      - ``replay_full``
      - never more than 255 unacknowledged, stop at 250 to 255, STATUS agrees, the whole
@@ -195,19 +205,26 @@ Test plan
    * - RETRY.Req outside the window
      - ``registers``
      - no RETRY.Ack, ERROR.PROTOCOL
-   * - a flit that leaves five RwD headers owed data, and a data chunk with nothing
-       owed beside a Req
+   * - an Ak 5 above the unacknowledged flits, at a quiet link with acks held before
+     - ``registers``
+     - STATUS shows none unacknowledged, the next flits are counted in full, no ERROR bit
+   * - a bad-CRC flit in nearly every cycle until 40 past 0xFFFF, every third RETRY.Req
+       answered
+     - ``registers``
+     - CRC_ERRORS reads 0xFFFF, RETRY_SENT counts every RETRY.Req, a write clears it
+   * - a reserved slot format, a fifth RwD header owed data, and a second chunk that
+       nothing owes, each in the flit after a MemWr with three of its chunks, carrying
+       the acks and S2M credits that the host held back
      - ``reset_ll``
-     - ERROR.PROTOCOL, none of the flit's messages at the east port, RX_FLITS counts it;
-       the host then stops and ``rst_ll_n`` restarts the link
-   * - reserved slot format
-     - ``reset_ll``
-     - its Req never reaches the east port, ERROR.PROTOCOL
-   * - no RETRY.Ack ever
+     - ERROR.PROTOCOL, none of the flit's messages at the east port, its Ak and credits
+       counted, RX_FLITS counts it; the MemWr completes with its chunk sent next, and
+       traffic runs on without a reset, the host short of the credits lost
+   * - no RETRY.Ack ever, S2M traffic until 20 cycles before the link goes down, with
+       ``tx_flit_ready`` low from then on
      - ``reset_ll``
      - four RETRY.Req 250 to 300 cycles apart, STATUS.LINK_DOWN and ERROR.LINK_DOWN,
-       nothing sent after (not even S2M messages offered then), ``rst_ll_n`` brings the
-       link back
+       nothing sent after (not even S2M messages offered then), every register the same
+       before and after ``tx_flit_ready`` rises again, ``rst_ll_n`` brings the link back
    * - ``rst_ll_n`` alone in mid-traffic, 16 ns
      - ``reset_ll``
      - ports closed at once and throughout, the link restarts at sequence 0 with every
@@ -248,8 +265,11 @@ Test plan
 Each run is chosen with ``+test=NAME``: ``workload``, ``retry``, ``stress`` (with
 ``+seed=1`` and ``+seed=2``), ``replay_full``, ``credits``, ``ecc``, ``registers``,
 ``reset_ll``, ``reset_fab``, ``reset_both`` (with ``+verilator+rand+reset+2`` for the
-random start) and ``rate``. A watchdog ends every run at 60 us of simulated time. On
-the RTL the twelve runs take about a second together.
+random start) and ``rate``. A watchdog ends every run at 60 us of simulated time, and
+the register run at 90 us, since it takes 62 us for the counter brought to 0xFFFF.
+In two sign-off bench checks on the RTL, on a shared machine, the twelve runs took 2.6
+and 3.4 s together, 1.4 and 2.1 s of it the register run (0.9 s in all before the
+counter was brought to 0xFFFF).
 
 Every check was seen to fail on a bad input. A DUT with the port list only fails every
 run, a 60-cycle round trip fails the throughput check, and a behavioural stand-in with
@@ -260,8 +280,39 @@ Empty bit, a valid not forced low in reset, a 256th unacknowledged flit) failed 
 for each of the fifteen. A copy of the RTL whose AHB slave takes a transfer while HREADY
 is low fails the register run.
 
+The checks added with the protocol-error and acknowledge rules, the counter at 0xFFFF
+and the link-down registers were each seen to fail on a copy of ``rtl/`` with one fault,
+switched on by a plusarg, and to pass on the RTL itself. These faults were planted by
+hand in a scratch copy and are not kept in ``tests/cases``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - fault
+     - run
+     - first failing line
+   * - an Ak frees as many entries as it says, above the unacknowledged flits too
+     - ``registers``
+     - ``after an Ak 5 above the unacknowledged flits: STATUS reads 3030fb00, expected
+       30300000``
+   * - counters wrap past 0xFFFF
+     - ``registers``
+     - ``with CRC_ERRORS past 0xFFFF: counter 010 reads 40``
+   * - a reserved slot format is no error
+     - ``reset_ll``
+     - ``Req tag 02ba at the east port that the host never sent``
+   * - the Ak and credit fields of a flit with a protocol error are dropped
+     - ``reset_ll``
+     - ``after a reserved slot format: STATUS reads 2f2e0300, expected 30300000``
+   * - ``!link_down`` stuck at 1 in ``advance`` (Surviving mutants below)
+     - ``reset_ll``
+     - ``register 008 reads 300d2303 with the link down and tx_flit_ready high again,
+       300d2103 before``
+
 The checks of the credit saturation, the withdrawn rate change, ``phy_rate_ack`` and the
 two protocol errors have their planted faults in ``tests/cases``, each a patch of ``rtl/``.
+The two protocol-error lines below are from the bench with the errors placed after a
+MemWr that still owes a chunk. The other three were not run again after that change.
 ``tests/cases/bench_fault.sh PATCH +test=RUN`` applies one to a copy of ``rtl/`` under
 ``build/bench_fault/``, builds the bench with Verilator and runs it, and exits 0 only
 when the run fails (with ``none`` for the patch it expects a pass instead).
@@ -280,10 +331,10 @@ when the run fails (with ``none`` for the patch it expects a pass instead).
      - ``phy_rate_ack 1 at rate A with no switch under way``
    * - ``bench_owed_overflow_ignored``
      - ``reset_ll``
-     - ``five RwD headers owed data: ERROR reads 00000000, expected 10``
+     - ``RwD at the east port is 20024bf091e17a20352123, expected 0078efd0b8a4d0f034e363``
    * - ``bench_orphan_chunk_ignored``
      - ``reset_ll``
-     - ``Req tag 02bb at the east port that the host never sent``
+     - ``Req tag 03eb at the east port that the host never sent``
    * - ``bench_rate_ack_before_running``
      - ``rate``
      - ``phy_rate_ack high at rate A with no switch under way``
@@ -302,15 +353,15 @@ either outcome where the ports cannot tell them apart.
 * An uncorrectable entry is sent with the body as read, so only its inverted CRC is
   checked.
 * REPLAYS may or may not count a RETRY.Ack with Empty set.
-* A flit with a format error is sent with its Ak and credit fields at zero, since the
-  specification does not say whether they count.
 * An access whose address phase falls in the two ``clk_fab`` edges in which the AHB
   slave is still in its reset synchronizer may end with any data. Only the next access
   is judged.
 * The controller lets its pending S2M offers go before the PHY changes
   ``phy_rate_sel``, so that no S2M transfer is pending while the bench moves to the
   other rate clock. The DUT's own traffic is in flight at every switch.
-* A data chunk in a header flit with nothing owed is a format error.
+* The specification says that nothing more is sent once the link is down. The bench
+  takes this to mean that no flit takes a sequence number or is counted in TX_FLITS
+  after that, so every register keeps its value until ``rst_ll_n``.
 * The PHY rule does not allow ``phy_rate_sel`` to return before ``phy_rate_ack``
   follows, but the specification gives the outcome when it does, so the rate run tests
   it. The ARB/MUX and controller hold their side from the change until 16 cycles after
@@ -322,14 +373,14 @@ either outcome where the ports cannot tell them apart.
 Not covered
 -----------
 
-Counter saturation at 0xFFFF is not reached, since that takes 65535 events. What a
-format error or a fifth owed RwD header does to the chunks owed is not tested, because
-the specification does not say how the owed count moves, so the bench resets the link
-after each such flit. An Ak larger than the number of unacknowledged flits is not sent,
-since the specification gives no outcome for it. Scan and ``test_mode`` are not
-exercised, so the reset bypass of the synchronizers is never used. Every run builds
-``HDR_QUEUE_DEPTH`` 4 only, since the bench does not override parameters. The open items
-stand in ``signoff/pending``.
+Only CRC_ERRORS is brought to 0xFFFF. The other six counters count events that come at
+most once a cycle too, but each would add another 58 us or more to a run. An Ak above
+the unacknowledged flits is sent only at a quiet link, so the case where it frees flits
+that have not reached the west pins yet is not run. Scan and ``test_mode`` are not
+exercised, so the reset bypass of the synchronizers is never used. The sign-off runs
+build ``HDR_QUEUE_DEPTH`` 4 only, since the bench does not override parameters. Depths 2
+and 6 are run by their own script (see Header queue depth). The open items stand in
+``signoff/pending``.
 
 Coverage
 --------
@@ -338,8 +389,11 @@ Coverage
 and branch coverage and adds up the twelve runs. Each figure must reach 90%. Before the
 credit saturation, the withdrawn rate change, the LLCRD losses and the two protocol
 errors were added, the bench reached 99.5% of lines (864 of 868) and 97.9% of branches
-(376 of 384). With them, and the four excluded points below, it reaches the figures in
-the table, on the RTL with the copied read selects of the east data pins.
+(376 of 384). The table gives the sign-off coverage check with the four excluded points
+below, on the RTL with the copied read selects of the east data pins. It was run on the
+bench before its last change, which made the protocol-error flits of ``reset_ll``
+carry acks and credits, and so was the mutants check below. The Ak above the unacknowledged flits now reaches the branch in
+``replay_buffer`` that was the other one left.
 
 .. list-table::
    :header-rows: 1
@@ -351,23 +405,23 @@ the table, on the RTL with the copied read selects of the east data pins.
      - 872 of 872
      - 100%
    * - branches
-     - 381 of 383
-     - 99.5%
+     - 382 of 383
+     - 99.7%
 
 Four points in ``tx_packer`` are excluded in the sign-off configuration. They handle a
 G-slot with three DRS, which needs at least five DRS in one header flit, and at
-``HDR_QUEUE_DEPTH`` 4 a flit holds at most four (two in the H-slot, two in G1). The two
-branches left are an Ak larger than the unacknowledged flits in ``replay_buffer`` and
-the ``test_mode`` bypass in ``reset_sync``, which no run reaches (both under Not covered above).
+``HDR_QUEUE_DEPTH`` 4 a flit holds at most four (two in the H-slot, two in G1). The one
+branch left is the ``test_mode`` bypass in ``reset_sync`` (``reset_sync.v`` line 23),
+which no run reaches (under Not covered above).
 
 Surviving mutants
 -----------------
 
-``signoff run signoff/steatite_ll.toml --only mutants`` on this bench catches every
-mutant of its draw, 30 of 30 over all modules and 20 of 20 in control logic, with two
-more in ``rate_ctrl`` proved equivalent. Before the check of ``phy_rate_ack`` after
-reset was added, ``running`` stuck at 1 in ``phy_rate_ack`` (``rate_ctrl.v`` line 135)
-survived.
+``signoff run signoff/steatite_ll.toml --only mutants`` on this bench catches
+every mutant of its draw, 30 of 30 over all modules and 20 of 20 in control logic, with
+two more in ``rate_ctrl`` proved equivalent, as it did before the changes below. Before
+the check of ``phy_rate_ack`` after reset was added, ``running`` stuck at 1 in
+``phy_rate_ack`` (``rate_ctrl.v`` line 135) survived.
 
 An earlier draw, on the RTL before the east output stage, left seven survivors. Four
 are in the current draw and caught: ``chunk_orphan`` stuck at 0 (``reset_ll``),
@@ -392,15 +446,111 @@ survived.
      - caught by ``rate``
    * - ``!link_down`` stuck at 1 in ``advance``
      - ``tx_output.v`` line 61
-     - survives, every run passes
+     - caught by ``reset_ll``
    * - a clock gate's clock pin inverted
-     - ``clock_gate.v``, instance not recorded
-     - not planted
+     - ``clock_gate.v``, each of the 68 instances alone
+     - 15 caught, 53 survive (below)
 
 With ``advance`` free after the link goes down, the port register is still held empty,
-so the ports show no difference. A trial read of TX_FLITS, RETRY_SENT and RX_FLITS after
-the link went down showed none either, so that read was not kept. Both open survivors
-stand in ``signoff/pending``.
+so the ports show no difference, and with ``tx_flit_ready`` high up to the link going
+down the transmit pipeline is already empty. The link-down case of ``reset_ll`` now
+stops ``tx_flit_ready`` 20 cycles before the link goes down, with S2M traffic running,
+and reads every register before and after ``tx_flit_ready`` rises again. On the mutant
+the held flits drain into the replay buffer: STATUS goes from ``300d2103`` to
+``300d2303`` (two more unacknowledged flits) and TX_FLITS from 390 to 394.
+
+The instance of the clock gate was not recorded, so each of the 68 ``clock_gate``
+instances was planted alone, as an ``ICGx2`` cell clocked from the inverted clock, in
+a copy of ``rtl/`` whose ``clock_gate`` takes the instance from a plusarg. A gated
+register then loads on the falling edge, half a cycle early, and its output is seen a
+cycle early by the registers after it. With the bench as it was, 10 were caught: both
+rate-mux branches, the packer, transmit pipeline and port registers, the replay read
+capture, both staging gates, and chunks 0 and 1 of the receive line buffer. The host
+never put two RwD headers in one flit, so no all-data flit ended one line and started
+the next, and the line buffer's chunk 2 and the four owed-header entries were never
+loaded while the older value was still to be read. The group flits of the stress runs
+do that, and now catch those five as well (``stress``, seed 1: ``RwD tag 0011 line
+differs at the east port`` for chunk 2, and a wrong RwD header at the east port for
+each entry).
+
+.. list-table::
+   :header-rows: 1
+
+   * - instances left
+     - why no run can catch them
+   * - 46 receive-queue entries (``u_req_queue``, ``u_rwd_queue``)
+     - an entry is never written in the cycle in which it is read, because the store
+       would need more places than the 24 credits allow, so loading half a cycle early
+       changes nothing
+   * - 4 receive-queue output slots
+     - a slot loads only while it is not shown with its valid high, so the early load
+       changes ``m2s_*_hdr`` and ``m2s_rwd_data`` only in the half cycle before the
+       valid rises; the interface document gives those pins no value while the valid is
+       low, so the bench does not judge them then
+   * - chunk 3 of the line buffer, the byte-enable register
+     - a flit can never carry the last chunk of one line and chunk 3 of the next, and a
+       MemWrPtl's byte enables are its last chunk, so they always come from the flit that
+       completes the line
+   * - the transmit skid
+     - the skid loads only in cycles with ``advance`` high, with a value that is steady
+       through the cycle, and is read only after ``advance`` has fallen
+
+These 53 stand in ``signoff/pending`` under the existing row.
+
+Header queue depth
+------------------
+
+The sign-off runs build ``HDR_QUEUE_DEPTH`` 4, the default. The design review also
+asks for depths 2 and 6 (R1), so ``scripts/bench/hdr_queue_depth.sh`` builds the bench once
+for each depth and runs ``+test=workload`` on the RTL. The bench itself is not changed:
+the script writes a copy of ``tb/steatite_ll_tb.sv`` whose DUT instance takes the
+depth, and fails unless exactly that one line differs. It builds with Verilator
+(``--binary --timing``, C++ at ``-O0``) and the same behavioural kit cells as
+``tests/cases/bench_fault.sh``.
+
+.. code-block:: text
+
+   scripts/bench/hdr_queue_depth.sh [--out DIR] [--depths 'N ...'] [--jobs N] [-- PLUSARG ...]
+
+Depths default to 2, 4 and 6, ``--jobs`` (default 4) sets the build threads, and
+plusargs after ``--`` go to every run. Each depth prints its transmit and receive
+protocol flits per 1000 cycles, from the bench's ``FIGURE`` lines. A depth fails when
+its build fails, its run exits non-zero or runs past 300 s, its last verdict is not
+``BENCH PASS`` or any ``BENCH FAIL`` is printed, or a figure is missing, does not parse
+or is below 990. The last line is ``HDR DEPTH PASS`` or ``HDR DEPTH FAIL``, and the
+exit status is non-zero on a fail. Output goes to ``build/bench/hdr_queue_depth``
+unless ``--out`` names another folder, one subfolder per depth with its bench copy,
+build log and run log.
+
+.. list-table:: Workload at each depth, one run of the script on the RTL of commit 55debad
+   :header-rows: 1
+
+   * - ``HDR_QUEUE_DEPTH``
+     - transmit flits per 1000 cycles
+     - receive flits per 1000 cycles
+     - verdict
+   * - 2
+     - 1000
+     - 1000
+     - ``BENCH PASS``
+   * - 4
+     - 1000
+     - 1000
+     - ``BENCH PASS``
+   * - 6
+     - 1000
+     - 1000
+     - ``BENCH PASS``
+
+A build takes about three minutes and a run one to two seconds. The figures count
+flits, not messages, so a smaller depth that sends fewer DRS per header flit still
+fills the link in this workload. Only the workload run is repeated at the other
+depths.
+
+``tests/cases/hdr_queue_depth_long_loop.sh`` runs the script at depth 4 with
+``+round_trip=60``. The 24 M2S credits then cover much less than the workload's rate,
+and the case exits 0 only when the script fails on a figure below 990. It did: transmit
+663 and receive 591 per 1000 cycles, ``HDR DEPTH FAIL``.
 
 Netlist simulations
 -------------------

@@ -426,7 +426,8 @@ package steatite_ref_pkg;
         endfunction
 
         // Messages of one accepted retryable flit (not a RETRY flit), in completion order.
-        // error_text names a format or protocol error, in which case the flit changes nothing.
+        // error_text names a format or protocol error, in which case the flit releases no
+        // message and leaves the chunks owed and the owed headers as they were.
         function void accept(body_t body, output m2s_message_t done [$], output string error_text,
                              output kind_t kind);
             m2s_message_t saved_headers [$] = owed_headers;
@@ -485,6 +486,13 @@ package steatite_ref_pkg;
             end
         endfunction
     endclass
+
+    // Replay entries that an accepted flit frees. Its Ak counts even when the flit has a
+    // protocol error, and an Ak above the unacknowledged flits frees them all and no more.
+    function automatic longint acks_freed(body_t body, kind_t kind, longint unacked);
+        longint ak = kind == KIND_DATA ? 0 : longint'(field_ak(body));
+        return ak > unacked ? unacked : ak;
+    endfunction
 
     // Replay entry SEC-DED, (128,120) per macro
 

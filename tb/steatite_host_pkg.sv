@@ -29,6 +29,11 @@ package steatite_host_pkg;
         longint number;
     } host_flit_t;
 
+    // Protocol errors that the host can place in a flit, each while one chunk is owed
+    localparam int ERROR_FORMAT   = 1;
+    localparam int ERROR_OVERFLOW = 2;
+    localparam int ERROR_ORPHAN   = 3;
+
     // M2S message expected at the east port
     typedef struct packed {
         m2s_message_t message;
@@ -57,11 +62,13 @@ package steatite_host_pkg;
         int llcrd_idle_wait = 4;
         bit four_req_next = 0;
         bit no_credit_req_next = 0;
-        bit format_error_next = 0;
         bit llcrd_next = 0;
-        int owed_overflow_step = 0;
-        bit orphan_chunk_next = 0;
-        bit quiet = 0;
+        int extra_acks_next = 0;
+        int error_kind = 0;
+        int error_step = 0;
+        int rwd_group_percent = 0;
+        bit babble = 0;
+        int answer_every = 1;
 
         // Transmit side
         bit           started;
@@ -77,6 +84,8 @@ package steatite_host_pkg;
         longint       replay_end;
         bit           request_pending;
         bit [7:0]     request_seq;
+        int           requests_unanswered;
+        int           last_error_returns;
         bit           rogue_pending;
         bit [7:0]     rogue_seq;
         int           req_credits;
@@ -175,13 +184,16 @@ package steatite_host_pkg;
             accepted = 0;
             bad_crc = 0;
             acks_received = 0;
+            requests_unanswered = 0;
+            last_error_returns = 0;
             four_req_next = 0;
             no_credit_req_next = 0;
-            format_error_next = 0;
             llcrd_next = 0;
-            owed_overflow_step = 0;
-            orphan_chunk_next = 0;
-            quiet = 0;
+            extra_acks_next = 0;
+            error_kind = 0;
+            error_step = 0;
+            babble = 0;
+            answer_every = 1;
         endfunction
 
         function bit idle();
@@ -284,6 +296,10 @@ package steatite_host_pkg;
             int     offset = int'(seq8(longint'(seq) - oldest));
             if (deaf)
                 return;
+            requests_unanswered++;
+            if (requests_unanswered < answer_every)
+                return;
+            requests_unanswered = 0;
             if (offset > unacked) begin
                 fail($sformatf("DUT asked for flit %0d outside the window %0d..%0d", seq, seq8(oldest),
                                seq8(next_number)));
@@ -431,11 +447,13 @@ package steatite_host_pkg;
             slot_item_t items [4];
             int         placed = 0;
             bit         dropped = 0;
+            bit         hold_returns = 0;
+            bit         error_flit = 0;
             bit [3:0]   ak;
             bit [3:0]   rsp;
             bit [3:0]   data_crd;
             out = '0;
-            if (link_down || quiet)
+            if (link_down)
                 return 0;
             if (request_pending) begin
                 out.flit = with_crc(retry_body(0, request_seq, 0));
@@ -453,6 +471,11 @@ package steatite_host_pkg;
             if (ack_pending) begin
                 out.flit = with_crc(retry_body(1, ack_seq, ack_empty));
                 ack_pending = 0;
+                return 1;
+            end
+            // A flit with a bad CRC in every cycle left free
+            if (babble) begin
+                out.flit = with_crc('0) ^ (528'd1 << 512);
                 return 1;
             end
             if (replay_next < replay_end) begin
@@ -480,13 +503,54 @@ package steatite_host_pkg;
 
             foreach (items[i])
                 items[i] = '{kind: ITEM_EMPTY, bits: '0};
-            if (format_error_next && owed == 0 && can_send_req()) begin
-                format_error_next = 0;
-                place_req(items[0]);
-                void'(sent_req.pop_back());
-                items[1].kind = ITEM_RESERVED;
+            if (error_step == 1 && owed == 0 && rwd_source.size() > 0 && rwd_credits > 0
+                && (error_kind == ERROR_OVERFLOW ? rwd_source.size() >= 5 && rwd_credits >= 5 : can_send_req())) begin
+                // A full line with three of its chunks, so that one chunk is still owed. Acks
+                // and credits wait for the flit with the error.
+                error_step = 2;
+                hold_returns = 1;
+                place_rwd(items[0]);
+                for (int slot = 1; slot < 4; slot++) begin
+                    items[slot].kind = ITEM_CHUNK;
+                    items[slot].bits = next_chunk();
+                end
+                placed = 4;
+            end else if (error_step == 2) begin
+                // The DUT keeps the chunks owed as they were, so the host takes back its own
+                // count too. Messages of the flit are lost, and so are their credits.
+                m2s_message_t saved_source [$] = chunk_source;
+                int           saved_next [$] = chunk_next;
+                int           saved_owed = owed;
+                error_step = 0;
+                error_flit = 1;
+                case (error_kind)
+                    ERROR_OVERFLOW: begin
+                        for (int slot = 0; slot < 4; slot++) begin
+                            place_rwd(items[slot]);
+                            void'(sent_rwd.pop_back());
+                        end
+                    end
+                    ERROR_ORPHAN: begin
+                        place_req(items[0]);
+                        void'(sent_req.pop_back());
+                        items[1].kind = ITEM_CHUNK;
+                        items[1].bits = next_chunk();
+                        items[2].kind = ITEM_CHUNK;
+                        items[2].bits = {4{32'hD15C_A4D5}};
+                    end
+                    default: begin
+                        place_req(items[0]);
+                        void'(sent_req.pop_back());
+                        items[1].kind = ITEM_CHUNK;
+                        items[1].bits = next_chunk();
+                        items[3].kind = ITEM_RESERVED;
+                    end
+                endcase
+                chunk_source = saved_source;
+                chunk_next = saved_next;
+                owed = saved_owed;
                 dropped = 1;
-                placed = 1;
+                placed = 4;
             end else if (no_credit_req_next && owed == 0 && req_source.size() > 0 && req_credits == 0) begin
                 no_credit_req_next = 0;
                 req_credits++;
@@ -494,44 +558,17 @@ package steatite_host_pkg;
                 void'(sent_req.pop_back());
                 dropped = 1;
                 placed = 1;
-            end else if (owed_overflow_step == 1 && owed == 0 && rwd_source.size() >= 5 && rwd_credits >= 5) begin
-                // One RwD with three of its chunks, so that it still owes data
-                owed_overflow_step = 2;
-                place_rwd(items[0]);
-                for (int slot = 1; slot < 4; slot++) begin
-                    items[slot].kind = ITEM_CHUNK;
-                    items[slot].bits = next_chunk();
-                end
-                placed = 4;
-            end else if (owed_overflow_step == 2) begin
-                // Four more RwD headers, five owed data in all; the host then falls silent
-                owed_overflow_step = 0;
-                quiet = 1;
-                for (int slot = 0; slot < 4; slot++) begin
-                    place_rwd(items[slot]);
-                    void'(sent_rwd.pop_back());
-                end
-                dropped = 1;
-                placed = 4;
-            end else if (orphan_chunk_next && owed == 0 && can_send_req()) begin
-                // A Req and a data chunk that no RwD header owes; the host then falls silent
-                orphan_chunk_next = 0;
-                quiet = 1;
-                place_req(items[0]);
-                void'(sent_req.pop_back());
-                items[1].kind = ITEM_CHUNK;
-                items[1].bits = {4{32'hD15C_A4D5}};
-                dropped = 1;
-                placed = 2;
             end else if (four_req_next && owed == 0 && req_source.size() >= 4 && req_credits >= 4) begin
                 four_req_next = 0;
                 for (int slot = 0; slot < 4; slot++)
                     place_req(items[slot]);
                 placed = 4;
             end else begin
+                // A group flit fills every slot with an RwD header where it can
+                bit group = owed == 0 && rwd_group_percent > 0 && int'($urandom_range(0, 99)) < rwd_group_percent;
                 for (int slot = 0; slot < 4; slot++) begin
                     bit want_req;
-                    if (slot > 0 && owed > 0) begin
+                    if (slot > 0 && owed > 0 && !group) begin
                         items[slot].kind = ITEM_CHUNK;
                         items[slot].bits = next_chunk();
                         placed++;
@@ -539,7 +576,7 @@ package steatite_host_pkg;
                     end
                     if (!can_send_req() && !can_send_rwd())
                         continue;
-                    want_req = can_send_req() && (!can_send_rwd() || req_placed <= rwd_placed);
+                    want_req = can_send_req() && (!can_send_rwd() || (req_placed <= rwd_placed && !group));
                     if (want_req)
                         place_req(items[slot]);
                     else
@@ -556,6 +593,10 @@ package steatite_host_pkg;
                     return 0;
                 llcrd_next = 0;
                 ak = take_count(acks_owed, hold_acks);
+                if (extra_acks_next > 0) begin
+                    ak = 4'(min2(15, int'(ak) + extra_acks_next));
+                    extra_acks_next = 0;
+                end
                 rsp = take_count(ndr_credits_owed, hold_ndr_credits);
                 data_crd = take_count(drs_credits_owed, hold_drs_credits);
                 ndr_granted += rsp;
@@ -565,11 +606,13 @@ package steatite_host_pkg;
             end
 
             idle_cycles = 0;
-            ak = take_count(acks_owed, hold_acks || dropped);
-            rsp = take_count(ndr_credits_owed, hold_ndr_credits || dropped);
-            data_crd = take_count(drs_credits_owed, hold_drs_credits || dropped);
+            ak = take_count(acks_owed, hold_acks || hold_returns);
+            rsp = take_count(ndr_credits_owed, hold_ndr_credits || hold_returns);
+            data_crd = take_count(drs_credits_owed, hold_drs_credits || hold_returns);
             ndr_granted += rsp;
             drs_granted += data_crd;
+            if (error_flit)
+                last_error_returns = int'(ak) + int'(rsp) + int'(data_crd);
             commit(m2s_header_body(items, ak, rsp, data_crd), dropped, 0, out);
             return 1;
         endfunction
@@ -588,6 +631,7 @@ package steatite_host_pkg;
         longint        accepted;
         longint        bad_crc;
         longint        acks_delivered;
+        longint        flits_sent;
         longint        format_errors;
         m2s_unpacker   unpacker;
         expected_m2s_t expected_req [$];
@@ -609,6 +653,7 @@ package steatite_host_pkg;
             accepted = 0;
             bad_crc = 0;
             acks_delivered = 0;
+            flits_sent = 0;
             format_errors = 0;
             unpacker.reset();
             expected_req.delete();
@@ -671,14 +716,13 @@ package steatite_host_pkg;
             eseq++;
             accepted++;
             unpacker.accept(body, done, error_text, kind);
+            acks_delivered += acks_freed(body, kind, flits_sent - acks_delivered);
             if (error_text != "") begin
                 format_errors++;
                 if (!item.dropped)
                     fail($sformatf("bench: host flit %0d has a format error: %s", item.number, error_text));
                 return 1;
             end
-            if (kind == KIND_HEADER || kind == KIND_LLCRD)
-                acks_delivered += field_ak(body);
             if (item.dropped)
                 return 1;
             foreach (done[i])

@@ -181,6 +181,8 @@ module steatite_ll_tb;
     bit           next_tx_ready = 1;
     bit           next_req_ready = 1;
     bit           next_rwd_ready = 1;
+    bit           tx_hold = 0;
+    bit           tx_may_drop = 0;
     int           tag_counter = 0;
 
     // Traffic from the host
@@ -238,8 +240,10 @@ module steatite_ll_tb;
     longint req_delivered = 0;
     longint rwd_delivered = 0;
 
-    // Expected register contents
+    // Expected register contents and credits
     bit [6:0] error_expected = '0;
+    int       req_credits_lost = 0;
+    int       rwd_credits_lost = 0;
     longint   counter_base [11];
     longint   ecc_corrected_expected = 0;
 
@@ -497,7 +501,7 @@ module steatite_ll_tb;
     function automatic void check_stable();
         if (steatite_host_pkg::cycle <= disturb_cycle + 1)
             return;
-        if (last_tx_valid && !last_tx_ready && (!tx_flit_valid || tx_flit_data != last_tx_data))
+        if (last_tx_valid && !last_tx_ready && !tx_may_drop && (!tx_flit_valid || tx_flit_data != last_tx_data))
             fail("tx_flit_valid fell or its data changed before the transfer");
         if (last_req_valid && !last_req_ready && (!m2s_req_valid || m2s_req_hdr != last_req_hdr))
             fail("m2s_req_valid fell or its header changed before the transfer");
@@ -590,7 +594,7 @@ module steatite_ll_tb;
             east_stall = int'($urandom_range(10, 60));
         next_req_ready = !east_hold && east_stall == 0 && percent(req_ready_percent);
         next_rwd_ready = !east_hold && east_stall == 0 && percent(rwd_ready_percent);
-        next_tx_ready = percent(tx_ready_percent);
+        next_tx_ready = !tx_hold && percent(tx_ready_percent);
     endfunction
 
     function automatic void sample_step();
@@ -644,6 +648,7 @@ module steatite_ll_tb;
 
         // West receive: the flit driven now is taken at the coming edge
         if (rx_now_valid) begin
+            shadow.flits_sent = monitor.next_number;
             void'(shadow.observe(rx_now, host, now));
             last_flit_cycle = now;
             if (!crc_good(rx_now.flit))
@@ -731,6 +736,10 @@ module steatite_ll_tb;
         last_req_valid = 0;
         last_rwd_valid = 0;
         error_expected = '0;
+        req_credits_lost = 0;
+        rwd_credits_lost = 0;
+        tx_hold = 0;
+        tx_may_drop = 0;
         foreach (counter_base[i])
             counter_base[i] = 0;
         ecc_corrected_expected = 0;
@@ -1096,7 +1105,7 @@ module steatite_ll_tb;
                 if (value < saturate16(low < 0 ? 0 : low) || value > saturate16(expected))
                     fail($sformatf("%s: REPLAYS reads %0d, expected %0d to %0d", when, value, low, expected));
             end else if (value != saturate16(expected))
-                fail($sformatf("%s: counter %h reads %0d, expected %0d", when, counters[i], value, expected));
+                fail($sformatf("%s: counter %h reads %0d, expected %0d", when, counters[i], value, saturate16(expected)));
         end
         reg_read(REG_ERROR, value);
         if (value[6:0] != error_expected || value[31:7] != 0)
@@ -1106,11 +1115,12 @@ module steatite_ll_tb;
         reg_expect(REG_ID, ID_VALUE, {when, ": ID"});
     endtask
 
-    // Credits all home at a quiet link
-    function automatic void check_credits_home(string when, int req_lost = 0);
-        if (host.req_credits != RX_CREDITS - req_lost || host.rwd_credits != RX_CREDITS)
+    // Credits all home at a quiet link, less those of messages lost to a protocol error
+    function automatic void check_credits_home(string when);
+        if (host.req_credits != RX_CREDITS - req_credits_lost || host.rwd_credits != RX_CREDITS - rwd_credits_lost)
             fail($sformatf("%s: host holds %0d Req and %0d RwD credits, expected %0d and %0d", when,
-                           host.req_credits, host.rwd_credits, RX_CREDITS - req_lost, RX_CREDITS));
+                           host.req_credits, host.rwd_credits, RX_CREDITS - req_credits_lost,
+                           RX_CREDITS - rwd_credits_lost));
     endfunction
 
     // Resets
@@ -1463,6 +1473,7 @@ module steatite_ll_tb;
         req_ready_percent = 75;
         rwd_ready_percent = 70;
         s2m_gap_percent = 20;
+        host.rwd_group_percent = 30;
         start_link();
         run_traffic(100);
         rx_corrupt_per_mille = 6;
@@ -1739,6 +1750,60 @@ module steatite_ll_tb;
             fail("ERROR sweep did not place the bad flit on both sides of the write");
     endtask
 
+    // An Ak above the unacknowledged flits frees them all, and the rest is not kept for
+    // later flits. Acks are held first, so that a few flits are unacknowledged.
+    task automatic ack_over_unacked();
+        longint unacked;
+        wait_quiet();
+        host.hold_acks = 1;
+        controller_send(3, 0);
+        wait_quiet();
+        unacked = monitor.next_number - shadow.acks_delivered;
+        if (unacked < 1 || unacked > 10 || host.acks_owed != unacked)
+            fail($sformatf("bench: %0d flits unacknowledged and %0d acks owed before the large Ak", unacked,
+                           host.acks_owed));
+        check_registers("with acks held");
+        host.hold_acks = 0;
+        host.extra_acks_next = 5;
+        host.llcrd_next = 1;
+        wait_quiet();
+        check_registers("after an Ak 5 above the unacknowledged flits");
+        host.hold_acks = 1;
+        controller_send(2, 0);
+        wait_quiet();
+        check_registers("with acks held after the large Ak");
+        host.hold_acks = 0;
+        wait_cycles(20);
+        wait_quiet();
+        check_registers("after the acks held");
+    endtask
+
+    // CRC_ERRORS brought to 0xFFFF and past it by a bad flit in nearly every cycle. The host
+    // answers every third RETRY.Req, so the link never goes down.
+    task automatic counter_saturation();
+        longint target;
+        longint start = steatite_host_pkg::cycle;
+        wait_quiet();
+        target = counter_base[counter_index(REG_CRC_ERRORS)] + 65535 + 40;
+        host.answer_every = 3;
+        host.babble = 1;
+        while (shadow.bad_crc < target) begin
+            @(cycle_done);
+            if (steatite_host_pkg::cycle - start > 70000) begin
+                fail($sformatf("bench: %0d bad flits after %0d cycles", shadow.bad_crc, steatite_host_pkg::cycle - start));
+                break;
+            end
+        end
+        host.babble = 0;
+        host.answer_every = 1;
+        $display("counter saturation: %0d bad flits in %0d cycles, %0d RETRY.Req", shadow.bad_crc,
+                 steatite_host_pkg::cycle - start, monitor.retry_requests);
+        wait_quiet();
+        check_registers("with CRC_ERRORS past 0xFFFF");
+        clear_counter(REG_CRC_ERRORS);
+        check_registers("after clearing CRC_ERRORS at 0xFFFF");
+    endtask
+
     task automatic test_registers();
         bit [31:0]   value;
         ahb_result_t result;
@@ -1811,8 +1876,10 @@ module steatite_ll_tb;
         error_expected[ERR_PROTOCOL] = 0;
         check_registers("after clearing ERROR.PROTOCOL");
 
+        ack_over_unacked();
         counter_write_sweep();
         error_clear_sweep();
+        counter_saturation();
         wait_quiet();
         reg_write(REG_ERROR, 32'h7F);
         error_expected = '0;
@@ -1860,39 +1927,66 @@ module steatite_ll_tb;
         wait_link_up();
     endtask
 
-    // A flit that leaves five RwD headers owed data, or one with a chunk that nothing owes.
-    // Either sets ERROR.PROTOCOL and loses its messages, and is still accepted. What it does
-    // to the chunks owed is not specified, so the host falls silent and the link is reset.
-    task automatic protocol_fault_trial(string what, bit overflow);
-        bit [31:0] value;
-        longint    errors_before = shadow.format_errors;
-        longint    start = steatite_host_pkg::cycle;
-        if (overflow) begin
-            for (int i = 0; i < 5; i++)
-                host.rwd_source.push_back(new_rwd(0));
-            host.owed_overflow_step = 1;
-        end else begin
+    // A flit with a protocol error while a full line still owes one chunk: a reserved slot
+    // format, a fifth RwD header owed data, or a second chunk that nothing owes. The flit
+    // counts for sequence, acks and credits, loses its messages with their credits, and
+    // leaves the chunks owed as they were, so the owed chunk sent next completes the line.
+    task automatic protocol_error_trial(string what, int kind);
+        longint errors_before = shadow.format_errors;
+        longint start = steatite_host_pkg::cycle;
+        reg_write(REG_ERROR, 32'h1 << ERR_PROTOCOL);
+        error_expected[ERR_PROTOCOL] = 0;
+        check_registers({"before ", what});
+
+        // Acks and S2M credits owed by the host, for the flit with the error to carry
+        host.hold_acks = 1;
+        host.hold_ndr_credits = 1;
+        host.hold_drs_credits = 1;
+        controller_send(2, 1);
+        wait_quiet();
+        host.hold_acks = 0;
+        host.hold_ndr_credits = 0;
+        host.hold_drs_credits = 0;
+
+        host.rwd_source.push_back(new_rwd(0));
+        if (kind == ERROR_OVERFLOW)
+            for (int i = 0; i < 4; i++)
+                host.rwd_source.push_back(new_rwd(i == 0));
+        else
             host.req_source.push_back(new_req());
-            host.orphan_chunk_next = 1;
-        end
-        while (!host.quiet) begin
+        host.error_kind = kind;
+        host.error_step = 1;
+        while (host.error_step != 0) begin
             @(cycle_done);
             if (steatite_host_pkg::cycle - start > 500) begin
                 fail($sformatf("bench: %s never sent", what));
+                host.error_step = 0;
                 break;
             end
         end
-        wait_cycles(60);
+        if (host.last_error_returns == 0)
+            fail($sformatf("bench: %s carried no acks or credits", what));
+        if (kind == ERROR_OVERFLOW)
+            rwd_credits_lost += 4;
+        else
+            req_credits_lost += 1;
+        error_expected[ERR_PROTOCOL] = 1;
+
+        wait_quiet();
         if (shadow.format_errors != errors_before + 1)
             fail($sformatf("bench: %s gave %0d flits with a protocol error", what, shadow.format_errors - errors_before));
-        reg_read(REG_ERROR, value);
-        if (value[6:0] != (error_expected | 7'(1 << ERR_PROTOCOL)))
-            fail($sformatf("%s: ERROR reads %h, expected %h", what, value, error_expected | 7'(1 << ERR_PROTOCOL)));
-        reg_expect(REG_RX_FLITS, saturate16(shadow.accepted - counter_base[counter_index(REG_RX_FLITS)]),
-                   {what, ": RX_FLITS"});
-        first_access_after_ll_reset();
-        wait_quiet();
+        check_credits_home({"after ", what});
         check_registers({"after ", what});
+        run_traffic(100);
+        wait_quiet();
+        check_credits_home({"traffic after ", what});
+        check_registers({"traffic after ", what});
+    endtask
+
+    // Every register, for comparisons over time
+    task automatic read_registers(output bit [31:0] values [11]);
+        for (int i = 1; i < 11; i++)
+            reg_read(12'(4 * i), values[i]);
     endtask
 
     task automatic test_reset_ll();
@@ -1922,19 +2016,13 @@ module steatite_ll_tb;
         wait_quiet();
         check_registers("after the rst_ll_n sweep");
 
-        protocol_fault_trial("five RwD headers owed data", 1);
-        protocol_fault_trial("a data chunk with nothing owed", 0);
+        protocol_error_trial("a reserved slot format", ERROR_FORMAT);
+        protocol_error_trial("five RwD headers owed data", ERROR_OVERFLOW);
+        protocol_error_trial("a data chunk with nothing owed", ERROR_ORPHAN);
 
-        // A flit with a reserved format: its Req is dropped, it still counts for acks
-        for (int i = 0; i < 2; i++)
-            host.req_source.push_back(new_req());
-        host.format_error_next = 1;
-        wait_quiet();
-        reg_read(REG_ERROR, value);
-        if (!value[ERR_PROTOCOL])
-            fail("ERROR.PROTOCOL not set by a reserved slot format");
-
-        // No RETRY.Ack ever: four RETRY.Req, then the link goes down
+        // No RETRY.Ack ever: four RETRY.Req, then the link goes down. S2M traffic runs until
+        // tx_flit_ready falls 20 cycles before, so the link goes down with flits held in the
+        // transmit pipeline, and they must stay there when tx_flit_ready rises again.
         host.deaf = 1;
         host.allow_link_down = 1;
         for (int i = 0; i < 4; i++)
@@ -1949,6 +2037,12 @@ module steatite_ll_tb;
                 @(cycle_done);
                 if (monitor.retry_requests != requests_before + request_cycles.size())
                     request_cycles.push_back(monitor.last_request_cycle);
+                if (request_cycles.size() == 4 && steatite_host_pkg::cycle - request_cycles[3] == 200)
+                    controller_send(40, 0);
+                if (request_cycles.size() == 4 && steatite_host_pkg::cycle - request_cycles[3] == 236) begin
+                    tx_hold = 1;
+                    tx_may_drop = 1;
+                end
             end
             if (request_cycles.size() != 4)
                 fail($sformatf("%0d RETRY.Req sent without an answer, expected 4", request_cycles.size()));
@@ -1959,18 +2053,26 @@ module steatite_ll_tb;
                 fail("flits sent after the link went down");
         end
         begin
-            longint sent = monitor.next_number + monitor.retry_requests;
+            bit [31:0] held [11];
+            bit [31:0] later [11];
+            longint    sent = monitor.next_number + monitor.retry_requests;
+            read_registers(held);
+            if (!held[REG_STATUS >> 2][0])
+                fail("STATUS.LINK_DOWN not set after four unanswered RETRY.Req");
+            if (!held[REG_ERROR >> 2][ERR_LINK_DOWN])
+                fail("ERROR.LINK_DOWN not set");
+            tx_hold = 0;
             controller_send(4, 2);
             wait_cycles(200);
             if (monitor.next_number + monitor.retry_requests != sent)
                 fail("S2M messages sent after the link went down");
+            read_registers(later);
+            for (int i = 1; i < 11; i++)
+                if (later[i] != held[i])
+                    fail($sformatf("register %h reads %h with the link down and tx_flit_ready high again, %h before",
+                                   12'(4 * i), later[i], held[i]));
         end
-        reg_read(REG_STATUS, value);
-        if (!value[0])
-            fail("STATUS.LINK_DOWN not set after four unanswered RETRY.Req");
-        reg_read(REG_ERROR, value);
-        if (!value[ERR_LINK_DOWN])
-            fail("ERROR.LINK_DOWN not set");
+        tx_may_drop = 0;
         host.deaf = 0;
         host.allow_link_down = 0;
 
@@ -2286,13 +2388,14 @@ module steatite_ll_tb;
     endfunction
 
     initial begin
-        real    limit_ns = 60000.0;
+        real    limit_ns;
         ram_fault_pkg::clear_replay_flips();
         foreach (counter_base[i])
             counter_base[i] = 0;
         if ($value$plusargs("period_ns=%f", period_a))
             period_b = 2.0 * period_a;
         void'($value$plusargs("test=%s", test_name));
+        limit_ns = test_name == "registers" ? 90000.0 : 60000.0;
         void'($value$plusargs("seed=%d", seed));
         void'($urandom(seed));
         host = new();

@@ -1,118 +1,335 @@
 Steatite-LL design review
 =========================
 
-The plan was reviewed before design work by reviewers who had no part in it, given only
-the requirements and the plan. A second reading of the plan against the requirements
-found the cases C1 to C5. Each row gives the failing case as found, the fix now in the
-specification, and the test or run that covers it. The run names are those of the
-testbench (Steatite-LL testbench) and of ``runs/``.
+The plan was reviewed before design work by reviewers who had no part in it and were
+given only the requirements and the plan. The design review lists nine serious findings
+(R1 to R9) and six minor ones (R10 to R15). A second reading of the plan against the
+requirements found the cases C1 to C5. Every fix now stands in the specification
+(Steatite-LL specification) and, where it concerns logic, in the RTL. This document
+gives each finding's fix, the commit that made it, and the test or run that covers it
+today, with the commit on which that coverage was last seen.
+
+Runs named below
+----------------
+
+The RTL is frozen at 55debad, and no later commit changes ``rtl/``, so every bench
+result below is on that RTL. Bench runs are named by their ``+test=`` name
+(Steatite-LL testbench, section Test plan). CI at 7434215 and r5 ran the bench of
+3622cc3. Commit 0a8de83 extends it (group flits in ``stress``, the link-down
+registers, CRC_ERRORS at 0xFFFF, the protocol-error outcomes) and keeps every case
+named below.
 
 .. list-table::
    :header-rows: 1
-   :widths: 6 34 8 30 22
+   :widths: 14 56 30
+
+   * - name
+     - what ran
+     - commit
+   * - CI
+     - on every landing, the sign-off checks lock, design, bench, coverage and mutants,
+       then the flow to placement, the early sign-off and the floorplan check
+     - passed at 7434215, with the bench of 3622cc3
+   * - r5
+     - the complete sign-off run of routed run r5 (routing record of placement 5):
+       bench, coverage, mutants, gatesim (the twelve runs on the synthesized and final
+       netlists, from three random starts and from all ones), equiv, crossings and ir
+       passed, and rtl, routing, lvs, slack, clocks and electrical are open
+     - RTL 55debad, the bench of 3622cc3
+   * - r5 scripts
+     - the project's scripts on r5's final netlist: four-state reset, scan flush, rate
+       switch and latency passed, the clock checks failed
+     - RTL 55debad
+   * - r11
+     - tree stage and global routing of placement 9 with the new clock network, clock
+       checks with placement parasitics (record of run r11)
+     - flow fce66b5, RTL 55debad
+   * - model
+     - ``make -C murphi model`` and the counterexample runs (Steatite-LL protocol
+       models, section Results), not part of CI
+     - c43fbea, models unchanged since
+   * - bench check
+     - one sign-off bench check on the testbench file and reference model of 0a8de83,
+       with an earlier edit of its host package: all twelve runs passed, 1000 and 1000
+       flits per 1000 cycles, replay latency 12, four Req at 4, 5, 6 and 7
+     - before 0a8de83
+
+Findings and fixes
+------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 34 18
 
    * - id
      - failing case
      - severity
      - fix
-     - covered by
+     - commit
    * - R1
-     - M2S credits tied to the header queue depth: four RwD credits carry 5 flits in 11 cycles, about 455 protocol flits per 1000 cycles against 990
+     - M2S credits tied to the header queue depth: four RwD credits carry 5 flits in 11
+       cycles, about 455 protocol flits per 1000 cycles against 990
      - serious
-     - M2S credits and receive queues sized from the credit loop (``RX_CREDITS``), ``HDR_QUEUE_DEPTH`` sizes the S2M header queues only
-     - workload run figures; builds at depths 2, 4 and 6
+     - M2S credits and receive queues sized from the credit loop (``RX_CREDITS``), and
+       ``HDR_QUEUE_DEPTH`` sizes the S2M header queues only
+     - specification 37dd61d, RTL 1dd1c61
    * - R2
      - with five receive stages the fourth Req of one flit reaches the east pins in cycle 8
      - serious
-     - four register stages, the queue's output stage drives the east port; the bound applies to a message that finds its queue empty and ready high
-     - bench latency assertion in every run, a flit with four Req in the workload
+     - four register stages, the bound taken for a message that finds its queue empty
+       and ready high
+     - 1dd1c61, east output stage a2a0669 and 55debad
    * - R3
      - the replay read meets the in-flight replay writes in the single-port macros
      - serious
-     - the read starts after the last decided flit is written; first replayed flit by cycle 12
-     - transmit pipeline model; retry run with traffic in flight
+     - the read starts after the last decided flit is written, and the first replayed
+       flit leaves by cycle 12
+     - specification 37dd61d, RTL 1dd1c61
    * - R4
      - a stall seen one cycle late drops a macro read
      - serious
-     - macros keep ``ce_in`` high at the last address while stalled; a staging slot is freed only once its data is registered
-     - transmit pipeline model; back-pressure run during DRS streams and a replay
+     - macros keep ``ce_in`` high at the last address while stalled, and a staging slot
+       is freed only once its data is registered
+     - 1dd1c61
    * - R5
-     - ``s2m_drs_ready`` cannot fall in the cycle of a staging bank conflict, so a line is lost
+     - ``s2m_drs_ready`` cannot fall in the cycle of a staging bank conflict, so a line is
+       lost
      - serious
-     - one-entry write buffer, ready registered low while it is full
-     - DRS stream with three DRS per header flit, data checked against the model
+     - one-entry write buffer in front of the staging macros
+     - 1dd1c61
    * - R6
-     - 256 unacknowledged flits make a RETRY.Req for the oldest flit equal to one for the next
+     - 256 unacknowledged flits make a RETRY.Req for the oldest flit equal to one for
+       the next
      - serious
      - at most 255 unacknowledged flits
-     - replay-full run
+     - 37dd61d, 1dd1c61
    * - R7
-     - 10 um ECC channels cannot hold their logic; the staging column overlapped the replay field
+     - 10 um ECC channels cannot hold their logic, and the staging column overlapped
+       the replay field
      - serious
-     - channels sized from content, staging macros as a 2x2 block above the replay field's east end
-     - first placement run record, channel utilization and congestion map
+     - channels sized from their content, staging macros as a 2x2 block above the replay
+       field's east end
+     - 01c972d, then b0d1dc8 (single replay macro at the west end, channel above the
+       field), 903df29 and 0246df6
    * - R8
-     - an RVT mux chain and macro clock pins hung on leaves give 366 ps of insertion
+     - an RVT mux chain and macro clock pins on leaves give 366 ps of insertion
      - serious
-     - LVT or SLVT root cells with 70 ps budgeted, macros as tree sinks with their load
-     - insertion and skew script after the clock tree, both rate modes
+     - SLVT root cells beside their pins, macros behind a matching stage in one tree
+     - fce66b5, root driver 98e0876, budget in the specification 6868af5
    * - R9
      - a bad-CRC flit advances the decoder's owed-data count
      - serious
      - decoder state commits only with a good CRC
-     - retry run corrupting a header flit that starts an RwD and a data flit in mid-line
+     - 1dd1c61
    * - R10
      - static drop judged at the typical corner understates the slow-voltage drop
      - minor
      - grid designed to 2.4% at the typical corner
-     - sign-off ``ir``, margin in the run record
+     - grid of 01c972d, unchanged
    * - R11
      - an asynchronous reset of a mux enable can meet the ICG latch as it closes
      - minor
      - each branch enable reset through a synchronizer on its own clock
-     - rate-switch netlist simulation with resets at random phases
+     - 1dd1c61
    * - R12
-     - an AHB access waiting across a reset hangs, or a stale acknowledge survives ``rst_fab_n``
+     - an AHB access waiting across a reset hangs, or a stale acknowledge survives
+       ``rst_fab_n``
      - minor
-     - four-phase handshake reset by either reset, ERROR while the link layer is in reset
-     - reset run, each reset in every cycle of a transfer between the clocks
+     - four-phase handshake cleared by either reset, ERROR while the link layer is in
+       reset
+     - 1dd1c61
    * - R13
      - control flits join after the transmit CRC tree
      - minor
      - control flits have a small CRC tree of their own
-     - bench checks the CRC of every flit leaving the block
+     - 37dd61d, 1dd1c61
    * - R14
      - a header flit commits the all-data flits after it
      - minor
-     - the decision reserves replay space and data for all of them
-     - replay-full run with DRS traffic
+     - the decision reserves replay space and staged data for all of them
+     - 1dd1c61
    * - R15
      - partial writes have no byte enables at the east
      - minor
-     - ``m2s_rwd_be[63:0]``, fifth chunk of a MemWrPtl
-     - partial-write case in the workload
+     - ``m2s_rwd_be[63:0]``, from the fifth chunk of a MemWrPtl
+     - 37dd61d, 1dd1c61
    * - C1
-     - LLCRD treated as a control flit outside the replay buffer lets the sequence numbers diverge; a corrupted flit after an LLCRD is never replayed
+     - LLCRD outside the replay buffer lets the sequence numbers diverge, and a corrupted
+       flit after an LLCRD is never replayed
      - serious
-     - LLCRD is retryable: it takes a sequence number, enters the replay buffer and is acknowledged; two replay entries are kept for it
-     - host model counts LLCRDs; retry run with an LLCRD before the corrupted flit
+     - LLCRD is retryable and takes a sequence number, with two replay entries kept for it
+     - 37dd61d, 1dd1c61
    * - C2
-     - a rate switch stops ``clk_ll`` with the ports open, so a neighbour on the other clock takes a flit twice or misses one
+     - a rate switch stops ``clk_ll`` with the ports open, so a neighbour takes a flit
+       twice or misses one
      - serious
-     - the ports close before the mux switches, ``phy_rate_ack`` follows the restart, and no receive flit is sent in between
-     - rate-switch run, and the rate-switch netlist simulation
+     - the ports close before the mux switches, and ``phy_rate_ack`` follows the restart
+     - 1dd1c61
    * - C3
      - twelve M2S credits cover only three cycles outside the pins
      - serious
-     - the outside round trip is stated as 16 cycles for the top owner; ``RX_CREDITS`` is 24 from the whole loop
-     - workload run with the host model's 16-cycle outside delay
+     - ``RX_CREDITS`` is 24, from the whole loop with 16 cycles outside the pins
+     - 37dd61d, 1dd1c61
    * - C4
-     - committed all-data flits after a header flit push the first replayed flit to cycle 15
+     - committed all-data flits after a header flit push the first replayed flit to
+       cycle 15
      - serious
-     - a retry stops the packer between committed all-data flits, which resume after the replay
-     - retry run with the request at every point of a header flit and three all-data flits
+     - a retry stops the packer between committed all-data flits, which resume after
+       the replay
+     - 1dd1c61
    * - C5
-     - the first AHB access after reset completes on a stale acknowledge before ``clk_ll`` has run
+     - the first AHB access after reset completes on a stale acknowledge before
+       ``clk_ll`` has run
      - serious
-     - the AHB side's copy of the link reset comes from the link layer's own reset synchronizer
-     - reset run with an access in the first cycle after each reset ends
+     - the AHB side's copy of the link reset comes from the link layer's own reset
+       synchronizer
+     - 1dd1c61
+
+Coverage
+--------
+
+A bench run passes only with ``BENCH PASS``, and the bench fails any run in which a
+receive latency exceeds 7 cycles, a replay latency 14, or the unacknowledged flits
+reach 256. Those checks apply to every run below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 50 44
+
+   * - id
+     - covered by
+     - seen on
+   * - R1
+     - ``workload``, at least 990 flits per 1000 cycles each way. Depths 2, 4 and 6 by
+       ``scripts/bench/hdr_queue_depth.sh`` (Steatite-LL testbench, section Header
+       queue depth)
+     - CI 7434215. r5 and gatesim: 1000 and 1000. The depth script (0a8de83), one run
+       before it was committed: 1000 and 1000 at each depth
+   * - R2
+     - four Req in one flit in ``retry``, and ``scripts/netlist/latency.sh``
+     - CI 7434215. r5, gatesim and r5 scripts: latencies 4, 5, 6 and 7
+   * - R3
+     - ``retry``, ``workload`` and ``stress`` with RETRY.Req under traffic, replayed
+       flits equal to their first copies. The pipeline model, where
+       ``pipeline_no_drain`` fails on a read started at the decision
+     - CI 7434215. r5 and gatesim: replay latency 12. Model c43fbea
+   * - R4
+     - ``stress`` (two seeds) with ``tx_flit_ready`` low 30% of the time and random
+       replays. The pipeline model, where ``pipeline_no_hold`` fails on macros that drop
+       their address
+     - CI 7434215, r5 and gatesim. Model c43fbea
+   * - R5
+     - ``stress`` (two seeds) with gaps in the S2M offers, and the position sweep of
+       ``retry`` with three DRS per header flit, every line checked against the
+       controller's
+     - CI 7434215, r5 and gatesim. r5's coverage check leaves two branch points
+       uncovered, neither in the staging buffer
+   * - R6
+     - ``replay_full``, acks withheld until the DUT stops, then a request for the oldest
+       flit
+     - CI 7434215. r5 and gatesim: the DUT stopped at 255
+   * - R7
+     - channel widths and congestion of the first placements (record of the macro
+       channels), floorplan check
+     - first placements, flow 01c972d on the RTL before 55debad. Floorplan check in CI
+       7434215 and on placement 9 (flow 0246df6). Run r11 overflows global routing by
+       47 at the staging block's lower east corner
+   * - R8
+     - ``scripts/clock/run.sh``: insertion, match of the two rate modes, skew, every
+       macro a ``clk_ll`` sink
+     - r11: 395.7 ps at SS (fails the 350 ps limit), modes 0.8 ps apart, skew 58.4 ps.
+       r5 scripts: 711 ps and 232 ps, both failing. Pending rows ``clk_ll_insertion`` and
+       ``clk_ll_skew``
+   * - R9
+     - ``retry``, host flits lost: a header starting an RwD, an all-data flit, and a
+       header with a chunk in mid-line
+     - CI 7434215, r5 and gatesim
+   * - R10
+     - sign-off ``ir`` on the routed block at TT, with the workload's power
+     - r5: 1.76% on VDD and 1.43% on VSS (Steatite-LL integration notes, section Power)
+   * - R11
+     - ``scripts/netlist/rate_switch.sh`` at four ``clk_rb`` offsets, with
+       ``phy_rate_sel`` changed during ``rst_ll_n``. The four-state reset run. Sign-off
+       ``crossings`` (reset released through a synchronizer on each receiving clock)
+     - r5 scripts, r5 (crossings). Resets at random phases are not run (below)
+   * - R12
+     - ``reset_ll`` and ``reset_fab``, each reset in every cycle of an LL register read,
+       and accesses from the first cycle after. ``reset_both``, and sign-off
+       ``crossings``
+     - CI 7434215, r5 and gatesim
+   * - R13
+     - the transmit monitor checks the CRC of every flit that leaves the block, LLCRD
+       and RETRY flits included, in every run
+     - CI 7434215, r5 and gatesim
+   * - R14
+     - ``replay_full`` with DRS traffic, DRS groups unbroken when the buffer fills and
+       on replay
+     - CI 7434215, r5 and gatesim
+   * - R15
+     - MemWrPtl in ``retry`` (25% of RwD) and ``stress`` (30%), byte enables checked at
+       the east port. From 0a8de83 ``stress`` also puts them in group flits
+     - CI 7434215, r5 and gatesim
+   * - C1
+     - ``retry``, the flit after an LLCRD lost in each direction. The message model,
+       where ``link_no_reserve`` fails without the LLCRD entries
+     - CI 7434215, r5 and gatesim (the case came with 3622cc3). Model c43fbea
+   * - C2
+     - ``rate``, switches with traffic, during a replay and a local retry, and two
+       changes withdrawn. ``rate_switch.sh`` checks the ``clk_ll`` pulses and every
+       flit at gate level
+     - CI 7434215, r5 and gatesim, r5 scripts
+   * - C3
+     - ``workload`` with a 16-cycle round trip outside the pins, and ``credits``, which
+       sends exactly 24 messages per channel with the east port stalled
+     - CI 7434215. r5 and gatesim: 1000 and 1000
+   * - C4
+     - position sweep of ``retry``, RETRY.Req at all five points of a header flit and
+       three all-data flits. The pipeline model passes with the bound at 12 and fails
+       at 11
+     - CI 7434215. r5, gatesim and r5 scripts: replay latency 12. Model c43fbea
+   * - C5
+     - ``reset_ll``, where an access in the first cycle after ``rst_ll_n`` ends gets
+       ERROR and ID is answered, and ``reset_both``
+     - CI 7434215, r5 and gatesim
+
+Questions left open by the review
+---------------------------------
+
+The review left three questions to later work. The credit margin is now derived in
+the specification (section Sizing ``RX_CREDITS``), which gives 24 credits per channel
+for the whole loop (C3). The first synthesis showed what the receive queues cost: 75,342
+cells at ``HDR_QUEUE_DEPTH`` 4, which the specification now takes as the planned size
+(section Floorplan), and r5's ``size`` check passed on it. Whether the staging channel
+can escape its four macros' pins is not answered yet (below).
+
+Not covered
+-----------
+
+Depths 2 and 6 (R1) are run only by the depth script, outside CI, and only the
+workload at each.
+
+The bench of 0a8de83 has not run at gate level. Gatesim in r5 ran the bench of
+3622cc3, and the register run now takes 62 us of simulated time (row
+``gatesim_registers_run``).
+
+No routed run has the floorplan of b0d1dc8 and later (R7). The first placements
+checked the channels, but the only routed run, r5, predates the channel above the
+field and left 22 routing markers and 6 LVS shorts at the staging corner (rows
+``steatite_ll:routing`` and ``steatite_ll:lvs``), and run r11 still overflows there.
+So the staging channel's pin escape is still open.
+
+Insertion at SS misses its limit (R8) in every measured run. The root driver of
+98e0876 has run only in tree-only experiments (356.6 ps at best, record of the clock
+structure). No routed run has the new network.
+
+The drop (R10) was measured at TT only, in r5, which passes the 2.4% target. The
+slow-voltage drop was not computed. The grid drop record's estimate of 19.5% from
+OpenROAD is unexplained, and no pending row carries it.
+
+No run applies resets at random phases of the rate clocks (R11). The rate test places
+``rst_ll_n`` at fixed times and the four offsets move only ``clk_rb``, and every
+netlist run is zero-delay, so the enable's timing at the ICG latch is left to static
+timing, which is open on r5 (row ``steatite_ll:slack``).
+
+The protocol models (R3, R4, C1, C4) model the specification's pipeline, not the RTL,
+and are not run in CI.

@@ -53,7 +53,6 @@ export FLOORPLAN_UTILIZATION = 53
 export FLOORPLAN_ASPECT      = 1.4
 export FLOORPLAN_MARGIN      = 2.16
 export IO_CONSTRAINTS        = $(PROJECT_DIR)/flow/pins.tcl
-export PRE_IO_PLACEMENT_TCL  = $(PROJECT_DIR)/flow/pins_east.tcl
 export PRE_GLOBAL_PLACE_TCL  = $(PROJECT_DIR)/flow/clock_root.tcl
 export IO_PLACER_H           = M4 M6
 export IO_PLACER_V           = M5 M7

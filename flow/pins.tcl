@@ -57,8 +57,14 @@ pin_region $rate left $transmit_high [expr {$transmit_high + $rate_span}]
 pin_region $receive left [expr {$transmit_high + $rate_span}] $west_high
 
 # East
-# The M2S and S2M pins take the east edge once the staging block is placed
-# (flow/pins_east.tcl).
+# M2S above S2M, again by pin count. Split at the staging block's middle
+# instead (placement 11), the 512 S2M data pins beside the east staging pair
+# had no way west on M4 and overflowed global routing by 540.
+set east_low $corner
+set east_high [expr {$die_top - $corner}]
+set east_split [expr {$east_low + ($east_high - $east_low) * [llength $s2m] / double([llength $s2m] + [llength $m2s])}]
+pin_region $s2m right $east_low $east_split
+pin_region $m2s right $east_split $east_high
 
 # North
 # The scan clock, test mode and link reset feed the root cells beside the

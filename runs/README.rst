@@ -130,6 +130,16 @@ records beside this file give the paths and the pictures.
      - not routed
      - not counted
      - run-r11.rst
+   * - placement 11
+     - 55debad (flow 98e0876)
+     - global routing, stopped during its repair
+     - -149.1 placed, -37.8 after placement repair, -102.7 after the tree and repair, -190.1 before repair at global routing
+     - -21.9 placed, -0.20 after repair, -2.76 after the tree, -16.9 before repair at global routing
+     - 8,055 hold buffers in the database; +9.6 ps after the tree (flow's mixed view)
+     - 540 after global routing (east port column beside the staging pair)
+     - not routed
+     - not counted
+     - placement-11.rst
 
 The floorplan and power grid studies on a development netlist are in
 ``2026-12-23-channels.rst`` and ``2026-12-23-grid-drop.rst``, the clock tree

@@ -14,6 +14,7 @@ read_db $::env(TRY_ODB)
 set ::clock_tree_built 1
 read_sdc $::env(TRY_SDC)
 source $platform/setRC.tcl
+set_wire_rc -clock -layer M5
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 set classes [dict create]

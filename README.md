@@ -20,8 +20,10 @@ LVS, setup, hold, clock skew, slew and the RTL match open, each with its row in
 SLVT tree, the root cells stand beside their pins, and `test_mode` gets a buffer tree.
 On placement 9's database (run r11) this took the hold buffers from 16,618 to 7,452,
 global routing overflow from 278 to 47 and `clk_ll` skew to 58 ps at SS; insertion at
-SS is still over its limit. The east pins are now split at the staging block's middle,
-where r11's remaining overflow lies.
+SS is still over its limit. r11's remaining overflow lies where the east pin groups
+meet beside the staging block's lower corner; splitting the pins at the block's middle
+instead (placement 11) made it 540, so the split by count stays and the port column
+beside the block is the next fix.
 
 ## Targets and results
 
@@ -115,9 +117,11 @@ Each stands in `signoff/pending` with its figure (the command takes one list, so
   stage (64 ps) and the trunk wire are what is left to take (specification, Insertion
   budget). No routed run has the new network yet.
 - Routing: run r11 overflows global routing by 47 at the staging block's lower east
-  corner, where the M2S and S2M data pins met; placement 11 splits them at the block's
-  middle. After repair at global routing one output net (`m2s_req_hdr[27]`) reads
-  -305 ps from a detoured route, and the east output paths -65 ps.
+  corner, where the M2S and S2M data pins meet. Placement 11 split them at the block's
+  middle and overflowed by 540 in the 2.16 um port column beside the east staging pair,
+  so that column must be sized from the pins that escape along it. After repair at
+  global routing one output net of r11 (`m2s_req_hdr[27]`) reads -305 ps from a
+  detoured route, and the east output paths -65 ps.
 - The scan chains, cut from the leaf order, begin and end up to 150 um from their
   north-edge ports; their port paths are the worst setup endpoints after the tree.
 - The gate copies' enables: with each gate copy at a leaf, an enable must arrive one

@@ -77,12 +77,16 @@ $(WORK_HOME)/placed.odb: $(STAMPS)/place.hash
 	cp $(RESULTS)/3_place.odb $@
 
 # Clock trees, then the flow SDC again with the tree built, and repair
-CTS_SCRIPTS = $(addprefix $(PROJECT_DIR)/flow/,cts_pre.tcl clock_gates.tcl cts_post.tcl scan_restitch.tcl) $(PROJECT_DIR)/constraints/common.tcl
+CTS_SCRIPTS = $(addprefix $(PROJECT_DIR)/flow/,cts_pre.tcl clock_gates.tcl cts_post.tcl scan_restitch.tcl shift_hold.tcl) \
+	$(PROJECT_DIR)/constraints/common.tcl $(PROJECT_DIR)/constraints/scan_shift.sdc
 $(STAMPS)/cts.hash: $(WORK_HOME)/placed.odb
 $(eval $(call stage_hash,cts,$(STAMPS)/place.hash $(CTS_SCRIPTS),$(BLOCK_DONT_USE_CELLS)))
 
+# Hold in scan_shift is repaired in a session of its own, with that mode's SDC
+# alone (flow/shift_hold.tcl), on the tree stage's database.
 $(WORK_HOME)/cts.odb: $(STAMPS)/cts.hash
 	$(ORFS) do-cts
+	$(ORFS) RUN_SCRIPT=$(PROJECT_DIR)/flow/shift_hold.tcl RUN_LOG_NAME_STEM=4_2_shift_hold run
 	cp $(RESULTS)/4_cts.sdc $(WORK_HOME)/cts.sdc
 	cp $(RESULTS)/4_cts.odb $@
 

@@ -110,6 +110,28 @@ order cuts them, up to about 150 um from their north-edge ports.
      - not measured (r5 routed: 232 ps)
      - 58.4 ps
 
+Hold, one corner at a time
+--------------------------
+
+``scripts/study/hold_by_corner.tcl`` read the global-routing database with the FF
+libraries alone, a mode's SDC and placement parasitics. Its first runs read the SDC
+without ``::clock_tree_built`` (port budgets from the ideal edge) and with the
+platform's average wire for the clock nets, and showed misses of -253 ps that came
+from those two settings alone. With both set as the flow sets them:
+
+.. code-block:: text
+
+    rate_a      HOLD_CLASSES FF:                 worst slack min   4.00
+    scan_shift  HOLD_CLASSES FF: D 373 SI 1      worst slack min -74.01
+
+The ``scan_shift`` misses start at the register handshake's synchronizer (-74.0 ps,
+fabric to link), then the handshake's request word (-17.9 ps) and the port registers
+(about -8 ps). The tree stage's repair never sees them, since the flow SDC holds
+``test_mode`` at 0. ``flow/shift_hold.tcl`` (commit a150681) repairs hold with the
+``scan_shift`` SDC alone after the tree stage; on a copy of r11's database it found
+723 endpoints at -74.0 ps in the flow's two-corner view and left +9.1 ps with 906
+buffers in 28 s.
+
 Detailed routing of r11 was started at 8 threads to learn its convergence; its
 result is in the run table if it ended before this record was written.
 What was not done: no extraction, no sign-off run, no hold check one corner at a time.

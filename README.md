@@ -127,8 +127,9 @@ Each stands in `signoff/pending` with its figure (the command takes one list, so
 - The gate copies' enables: with each gate copy at a leaf, an enable must arrive one
   gate delay ahead of the flops' clock; the transmit port gate's enable was -145 ps
   before repair on r11.
-- Hold is repaired in the flow's mixed-corner view, and `scan_shift` gets no repair of
-  its own (the fabric tree is delayed to the link tree's mean instead).
+- Hold is repaired in the flow's two-corner view under the flow SDC, and then in
+  `scan_shift` with that mode's SDC alone (commit a150681, tried on a copy of r11's
+  database: -74.0 ps to +9.1 ps with 906 buffers); no routed run has either yet.
 - OpenROAD's own drop estimate of the grid (19.5%) is unresolved; sign-off's drop is
   1.76% (grid drop record, routing record of placement 5).
 - Hand-off views: the models are more pessimistic than the flat view by up to 17.7 ps on

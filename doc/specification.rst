@@ -713,7 +713,7 @@ latest sink's path, which run about 5% under nominal).
      - 99
      - 100
    * - leaf
-     - BUFx16f, at most 20 clusters within 50 um
+     - BUFx16f, at most 16 clusters within 35 um (20 within 50 um when measured)
      - 64
      - 50
    * - cluster

@@ -81,10 +81,11 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export STEATITE_FLOW_SDC      = $(PROJECT_DIR)/constraints/flow.sdc
 # One tree for gates, flops and macros alike (flow/clock_gates.tcl puts a
 # gate or a buffer at every cluster, so no branch needs the builder's latency
-# balancing), SLVT buffers, leaf clusters of at most 20 within 50 um.
+# balancing), SLVT buffers, leaf clusters of at most 16 within 35 um (5 ps
+# faster at SS than 20 within 50 in the tree-only experiment e10).
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -no_insertion_delay \
                   -root_buf BUFx24_ASAP7_75t_SL -buf_list {BUFx16f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL} \
-                  -sink_clustering_size 20 -sink_clustering_max_diameter 50
+                  -sink_clustering_size 16 -sink_clustering_max_diameter 35
 
 # Routing layers
 export MIN_ROUTING_LAYER     = M2

@@ -146,3 +146,57 @@ The floorplan and power grid studies on a development netlist are in
 study in ``2026-12-23-clock-tree.rst``, the first runs of the clock scripts in
 ``2026-12-24-clock-checks.rst``, and the tree-only experiments that set today's clock
 network in ``clock-structure.rst``.
+
+Stage times
+-----------
+
+Wall times of the last runs of each stage, from the ORFS logs and file dates, to size
+``make signoff`` (the target is about 6.5 hours from a clean checkout):
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - threads
+     - wall time
+     - run
+   * - synthesis
+     - 8
+     - 4.3 min
+     - placement 11
+   * - floorplan, macros (7.2 min), taps, grid
+     - 8
+     - 9.8 min
+     - placement 11
+   * - global placement (20.0 min), resize, detailed placement, setup repair (25.4 min)
+     - 4
+     - 51.3 min
+     - placement 11
+   * - tree stage with the chain reorder and both repairs
+     - 8
+     - 34.3 min
+     - placement 11
+   * - hold repair in ``scan_shift``
+     - 4
+     - about 3 min
+     - trial on run r11's database
+   * - global routing with its repairs
+     - 8
+     - 30.8 min
+     - run r11
+   * - detailed routing, first round
+     - 8
+     - 54.6 min (38,617 markers, 38.5 GB peak)
+     - run r11
+   * - detailed routing, 20 rounds
+     - 12
+     - 4 h 03 min
+     - run r5
+   * - complete ``signoff run``
+     - ``-j 6``, beside other runs
+     - 3 h 57 min
+     - run r5
+
+Up to global routing the flow takes about 2 h 15 min. With detailed routing as on r5
+and a sign-off run as long as r5's, ``make signoff`` would take about 10 hours; the
+routing time has to come down with the congestion before the target is in reach.

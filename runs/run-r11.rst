@@ -115,8 +115,8 @@ SS ``rate_a``, placement parasitics): of the flops reached from a port through b
 and inverters alone (a scratch script on the tree stage's database, not committed), the
 450 on ``s2m_*`` lie within -16.7 and +16.8 ps of ``clk_ll``'s mean, the 799 on
 ``tx_flit_*`` within -16.1 and +23.1 ps, and the 39 on ``ahb_*`` within 2.2 ps of
-``clk_fab``'s. The ``m2s_*`` outputs and most ``rx_flit_*`` inputs pass through logic
-or hold buffers that the search does not follow, so they were not measured. Sign-off
+``clk_fab``'s. The ``m2s_*`` outputs pass through logic, and most ``rx_flit_*`` inputs through more
+hold buffers than the search's four levels, so they were not measured. Sign-off
 allows 44.4 ps; r5 had 115 ps.
 
 Hold, one corner at a time

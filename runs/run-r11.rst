@@ -141,6 +141,9 @@ fabric to link), then the handshake's request word (-17.9 ps) and the port regis
 723 endpoints at -74.0 ps in the flow's two-corner view and left +9.1 ps with 906
 buffers in 28 s.
 
-Detailed routing of r11 was started at 8 threads to learn its convergence; its
-result is in the run table if it ended before this record was written.
+Detailed routing of r11 ran at 8 threads to learn its convergence. Its first round
+ended with 38,617 markers after 54.6 min (38.5 GB at its peak), about r5's 39,475
+with sixteen times r5's overflow removed, so the first round's markers come from
+elsewhere than the overflow. It was stopped in its second round, to free the memory
+for the tree stage of run r12.
 What was not done: no extraction, no sign-off run, no hold check one corner at a time.

@@ -159,3 +159,12 @@ came last at up to 357 ps. The committed settings take clusters of 16 within 30 
 
 What was not done: the experiments did not repair setup or hold, and none of them was
 routed. The gate copies add cells (2,717 in run r11), which count towards the ceiling.
+
+Bad inputs
+----------
+
+The insertion check now takes the pin's arrival off every sink. Its bad-input cases
+were run again on experiment e8's tree: ``tests/cases/clock_macro_late.tcl`` (a replay
+macro's clock behind three delay cells) failed the insertion limit and named the
+macro, and ``tests/cases/clock_buffer_weak.tcl`` failed the skew limit and named a sink
+of the weakened buffer, as both must.

@@ -140,6 +140,26 @@ records beside this file give the paths and the pictures.
      - not routed
      - not counted
      - placement-11.rst
+   * - run r12 (placement 9's database)
+     - 55debad (flow 281ea94)
+     - global routing
+     - -144.9 after the tree and repair, -153.6 after repair at global routing (one output net; next -67.8)
+     - -0.81 at global routing
+     - 6,603 hold buffers and 1,036 for scan_shift; +7.0 ps after the tree, scan_shift +10.0 after its repair, -11.0 at global routing (flow's view)
+     - 39 after global routing
+     - not routed
+     - 91,244 standard cells after the tree stage
+     - run-r12.rst
+   * - placement 12 (make place from a clean folder)
+     - 55debad (flow 281ea94)
+     - detailed placement
+     - -12.3 after placement repair
+     - -0.11 after repair
+     - not read
+     - not read
+     - not routed
+     - 79,513 cells at the early check
+     - this table; the floorplan check and signoff --early pass
 
 The floorplan and power grid studies on a development netlist are in
 ``2026-12-23-channels.rst`` and ``2026-12-23-grid-drop.rst``, the clock tree

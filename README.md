@@ -18,9 +18,10 @@ LVS, setup, hold, clock skew, slew and the RTL match open, each with its row in
 `signoff/pending` (runs/routing-5.rst). Since then the clock network has been rebuilt
 (runs/clock-structure.rst): the clock gates are split into copies at the leaves of one
 SLVT tree, the root cells stand beside their pins, and `test_mode` gets a buffer tree.
-On placement 9's database (run r11) this took the hold buffers from 16,618 to 7,452,
-global routing overflow from 278 to 47 and `clk_ll` skew to 58 ps at SS; insertion at
-SS is still over its limit. r11's remaining overflow lies where the east pin groups
+On placement 9's database (runs r11 and r12) this took the hold buffers from 16,618 to
+7,639 (1,036 of them for `scan_shift`, now repaired in its own mode), global routing
+overflow from 278 to 39 and `clk_ll` skew to 55 ps at SS; insertion at SS is 6.6 ps
+over its limit. r11's remaining overflow lies where the east pin groups
 meet beside the staging block's lower corner; splitting the pins at the block's middle
 instead (placement 11) made it 540, so the split by count stays and the port column
 beside the block is the next fix.
@@ -33,16 +34,16 @@ beside the block is the next fix.
 | protocol flits per 1000 cycles, receive | at least 990 | 1000 | bench workload run |
 | receive latency | at most 7 cycles | 4 (workload), 7 bound asserted in every run | bench |
 | first replayed flit after a RETRY.Req | at most 14 cycles | 12 | bench |
-| `clk_ll` insertion from the rate pin, SS | at most 350 ps, modes within 20 ps | 395.7 ps after the tree stage (TT 314.5, FF 273.4), modes 0.8 ps apart; 356.6 ps in a tree-only experiment with the root driver (open) | run r11, placement parasitics; experiment e10 |
-| `clk_ll` skew, SS | at most 80 ps | 58.4 ps after the tree stage; routed r5 232 ps (open until routed) | run r11 |
-| `clk_fab` skew, SS | at most 80 ps | 11.9 ps | run r11 |
-| SLVT share | at most 32% | 10.95% of 90,988 standard cells | run r11, clock scripts |
-| hold buffers after the tree | none set | 7,452 (r10: 16,618) | run r11 |
-| global routing overflow | 0 | 47 (open), all at the staging block's lower east corner | run r11 |
-| setup slack after repair at global routing, SS | 0 | -305.4 ps on one output net, then -65.2 ps (open) | run r11 |
+| `clk_ll` insertion from the rate pin, SS | at most 350 ps, modes within 20 ps | 356.6 ps after the tree stage (open by 6.6 ps); TT 289.2, FF 255.9; modes 0.8 ps apart | run r12 (flow 281ea94), placement parasitics |
+| `clk_ll` skew, SS | at most 80 ps | 54.6 ps after the tree stage; routed r5 232 ps (open until routed) | run r12 |
+| `clk_fab` skew, SS | at most 80 ps | 11.9 ps | run r12 |
+| SLVT share | at most 32% | 11.06% of 91,244 standard cells | run r12, clock scripts |
+| hold buffers after the tree | none set | 6,603, and 1,036 for `scan_shift` (r10: 16,618) | run r12 |
+| global routing overflow | 0 | 39 (open), all at the staging block's lower east corner | run r12 |
+| setup slack after repair at global routing, SS | 0 | -153.6 ps on one output net, then -67.8 ps (open) | run r12 |
 | setup slack, sign-off, SS `rate_a` | 0 | -118.8 ps (open) | complete sign-off run of r5 |
 | hold, sign-off | 0 | -191.8 ps at SS, -195.5 at FF (open) | complete sign-off run of r5 |
-| cells | at most 100,000 | 75,342 synthesized; 90,988 standard cells after the tree stage, with 2,717 gate copies and 7,452 hold buffers | synthesis; run r11 |
+| cells | at most 100,000 | 75,342 synthesized; 91,244 standard cells after the tree stage, with 2,717 gate copies and 7,639 hold buffers | synthesis; run r12 |
 | die area | at most 51,900 um2 | 51,837 um2 (192.7 x 267.8 um), core 49,862 um2, 53.0% starting utilization | floorplan |
 | macro area | at least 13,000 um2 | 13,247 um2 | LEF sizes |
 | static drop at TT | 2.4% by design, 3% limit | 1.76% VDD, 1.43% VSS | complete sign-off run of r5 |
@@ -112,24 +113,25 @@ Each stands in `signoff/pending` with its figure (the command takes one list, so
   pins (the clock gates' SE on an unbuffered `test_mode`), 22 routing markers and 6
   LVS shorts at the staging corner, and the RTL match (the rate controller's encoding;
   a register match that differed between two runs on files of the same hashes).
-- Clock insertion at SS: 395.7 ps from the pin after the tree stage of run r11, 356.6
-  ps with the root driver and smaller leaf clusters in a tree-only experiment; the leaf
-  stage (64 ps) and the trunk wire are what is left to take (specification, Insertion
+- Clock insertion at SS: 356.6 ps from the pin after the tree stage of run r12; the
+  leaf stage and the trunk wire are what is left to take (specification, Insertion
   budget). No routed run has the new network yet.
 - Routing: run r11 overflows global routing by 47 at the staging block's lower east
   corner, where the M2S and S2M data pins meet. Placement 11 split them at the block's
   middle and overflowed by 540 in the 2.16 um port column beside the east staging pair,
-  so that column must be sized from the pins that escape along it. After repair at
-  global routing one output net of r11 (`m2s_req_hdr[27]`) reads -305 ps from a
-  detoured route, and the east output paths -65 ps.
+  so that column must be sized from the pins that escape along it (run r12: 39, at the
+  same corner). After repair at global routing one output net (`m2s_req_hdr[27]`)
+  reads -154 ps on r12 (-305 on r11) from a detoured route, and the east output paths
+  -68 ps.
 - The scan chains, cut from the leaf order, begin and end up to 150 um from their
   north-edge ports; their port paths are the worst setup endpoints after the tree.
 - The gate copies' enables: with each gate copy at a leaf, an enable must arrive one
   gate delay ahead of the flops' clock; the transmit port gate's enable was -145 ps
   before repair on r11.
 - Hold is repaired in the flow's two-corner view under the flow SDC, and then in
-  `scan_shift` with that mode's SDC alone (commit a150681, tried on a copy of r11's
-  database: -74.0 ps to +9.1 ps with 906 buffers); no routed run has either yet.
+  `scan_shift` with that mode's SDC alone (run r12: -67.8 ps to +10.0 ps with 1,036
+  buffers); no routed run has either yet, and hold one corner at a time was read only
+  on r11.
 - OpenROAD's own drop estimate of the grid (19.5%) is unresolved; sign-off's drop is
   1.76% (grid drop record, routing record of placement 5).
 - Hand-off views: the models are more pessimistic than the flat view by up to 17.7 ps on

@@ -160,6 +160,16 @@ records beside this file give the paths and the pictures.
      - not routed
      - 79,513 cells at the early check
      - this table; the floorplan check and signoff --early pass
+   * - run r13 (placement 12, ``make final`` in its folder)
+     - 55debad (flow 281ea94)
+     - global routing, then detailed routing
+     - -16.9 after repair at global routing (east outputs)
+     - -0.09 at global routing
+     - 6,362 hold buffers and 781 for scan_shift; -9.5 ps at global routing (flow's view)
+     - 50 after global routing
+     - see the record
+     - 90,643 standard cells after the tree stage
+     - run-r13.rst
 
 The floorplan and power grid studies on a development netlist are in
 ``2026-12-23-channels.rst`` and ``2026-12-23-grid-drop.rst``, the clock tree

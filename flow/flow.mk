@@ -133,27 +133,34 @@ $(WORK_HOME)/final.odb: $(STAMPS)/final.hash
 	$(ORFS) do-finish do-gds
 	cp $(RESULTS)/6_final.odb $@
 
-# ECO: timing repair against extracted parasitics, and routing of what it
-# touched, on a copy of the routed database in a work folder of its own. It is
-# not yet part of the final database: its first run is judged on its own.
+# ECO: setup and hold repair against extracted parasitics under the flow SDC,
+# then hold repair in scan_shift with that mode's SDC, each followed by routing
+# of what it touched (flow/eco.tcl), on a copy of the routed database in a
+# work folder of its own. It is not part of the final database: on run r13 its
+# setup repair stopped with RSZ-0074 on a net whose global route it could not
+# rebuild.
 ECO_HOME = $(WORK_HOME)-eco
 
 .PHONY: eco
 eco: $(ECO_HOME)/eco.odb
 
 $(STAMPS)/eco.hash: $(WORK_HOME)/routed.odb
-$(eval $(call stage_hash,eco,$(STAMPS)/route.hash $(PROJECT_DIR)/flow/eco.tcl,$(BLOCK_DONT_USE_CELLS) $(ROUTE_THREADS)))
+$(eval $(call stage_hash,eco,$(STAMPS)/route.hash $(PROJECT_DIR)/flow/eco.tcl $(PROJECT_DIR)/constraints/scan_shift.sdc $(PROJECT_DIR)/constraints/common.tcl,$(BLOCK_DONT_USE_CELLS) $(ROUTE_THREADS)))
+
+ECO_RUN = cd $(ECO_HOME) && $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(PROJECT_DIR)/flow/config.mk WORK_HOME=$(ECO_HOME) \
+	VERILOG_FILES='$(VERILOG_FILES)' SDC_FILE=$(SDC_FILE) \
+	DONT_USE_CELLS='$(BLOCK_DONT_USE_CELLS)' NUM_CORES=$(ROUTE_THREADS) \
+	RUN_SCRIPT=$(PROJECT_DIR)/flow/eco.tcl
 
 $(ECO_HOME)/eco.odb: $(STAMPS)/eco.hash
 	mkdir -p $(ECO_HOME)/results/asap7/steatite_ll/base
 	cp $(WORK_HOME)/routed.odb $(ECO_HOME)/results/asap7/steatite_ll/base/5_route.odb
 	cp $(WORK_HOME)/routed.sdc $(ECO_HOME)/results/asap7/steatite_ll/base/5_route.sdc
-	cd $(ECO_HOME) && $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-		DESIGN_CONFIG=$(PROJECT_DIR)/flow/config.mk WORK_HOME=$(ECO_HOME) \
-		VERILOG_FILES='$(VERILOG_FILES)' SDC_FILE=$(SDC_FILE) \
-		DONT_USE_CELLS='$(BLOCK_DONT_USE_CELLS)' NUM_CORES=$(ROUTE_THREADS) \
-		RUN_SCRIPT=$(PROJECT_DIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco run
-	cp $(ECO_HOME)/results/asap7/steatite_ll/base/5_4_eco.odb $@
+	$(ECO_RUN) ECO_MODE=flow RUN_LOG_NAME_STEM=5_4_eco run
+	$(ECO_RUN) ECO_MODE=scan_shift RUN_LOG_NAME_STEM=5_5_eco_shift run
+	cp $(ECO_HOME)/results/asap7/steatite_ll/base/5_4_eco.sdc $(ECO_HOME)/eco.sdc
+	cp $(ECO_HOME)/results/asap7/steatite_ll/base/5_5_eco_shift.odb $@
 
 # Hand-off views for chip integration, from the database and GDS that sign-off
 # reads. The sessions run in a work folder of their own under ORFS, which names

@@ -35,8 +35,8 @@ quarter period after the rate clock's rising edge and samples them three quarter
 the cycle, so that a netlist with the clock mux in front of ``clk_ll`` sees the same
 stimulus. The AHB master works the same way on ``clk_fab``. The period of ``clk_ra``
 comes from ``+period_ns``, ``clk_rb`` runs at twice that period and ``clk_fab`` at
-1.25 ns. ``clk_scan``, ``test_mode`` and ``scan_en`` are held low, since no run tests
-scan.
+1.25 ns. ``clk_scan``, ``test_mode`` and ``scan_en`` are held low in every run but
+``test_mode`` (under Test plan), and no run shifts a scan chain.
 
 Between the host and the west pins sits the outside loop, a delay line each way. The
 workload uses the 16-cycle round trip that the specification assumes for the ARB/MUX,
@@ -254,6 +254,14 @@ Test plan
    * - ``phy_rate_sel`` taken back after 3 and after 6 cycles at rate A, with traffic
      - ``rate``
      - no switch, ``phy_rate_ack`` never moves, no flit lost or repeated, STATUS.RATE
+   * - ``test_mode`` raised and lowered with every clock stopped, ``clk_scan`` running
+       with ``scan_en`` low in between, each reset asserted and released in it
+     - ``reset_both``, at its end
+     - an unmapped read answered ERROR at the first ``clk_scan`` edge after
+       ``rst_fab_n``, the first LLCRD after the sixth edge after ``rst_ll_n`` and 24
+       credits per channel in all, ports closed and AHB outputs idle at every assertion,
+       TX_FLITS kept across ``rst_fab_n`` and cleared by ``rst_ll_n``; then a clean link
+       start at rate A, traffic and every register
    * - ``phy_rate_ack`` outside a switch
      - every run
      - never high at rate A, in reset and the cycles after it included, and equal to
@@ -262,11 +270,27 @@ Test plan
      - every run
      - monitor
 
+The ``reset_both`` run ends in test mode. It stops every clock, raises ``test_mode`` and asserts both resets,
+and only then starts ``clk_scan`` (10 ns) and the rate clocks, with ``scan_en`` low and
+``clk_fab`` stopped. The AHB master then works on ``clk_scan``. Because the synchronized
+resets follow their pins in ``test_mode``, the AHB slave must take an address phase at the
+first ``clk_scan`` edge after ``rst_fab_n`` rises, which we see as the ERROR of an
+unmapped read (a slave still in reset would answer OKAY). The link layer must likewise run
+from the first edge after ``rst_ll_n`` rises, so its first LLCRD is decided in that cycle
+and is at the west pins after the sixth edge, where the two synchronizer edges would put
+it after the eighth. Each reset is then asserted again in ``test_mode``, ``rst_ll_n`` once
+while an LLCRD is at the port. Finally the run stops every clock, lowers ``test_mode`` and
+starts the link at rate A through both resets, with 200 cycles of traffic and the register
+and credit checks of the other reset runs. Run alone in a helper's bench check on the
+RTL, this part took 1.56 us of simulated time and 0.04 s. It is part of ``reset_both``
+because the design check allows at most twelve runs.
+
 Each run is chosen with ``+test=NAME``: ``workload``, ``retry``, ``stress`` (with
 ``+seed=1`` and ``+seed=2``), ``replay_full``, ``credits``, ``ecc``, ``registers``,
 ``reset_ll``, ``reset_fab``, ``reset_both`` (with ``+verilator+rand+reset+2`` for the
-random start) and ``rate``. A watchdog ends every run at 60 us of simulated time, and
-the register run at 90 us, since it takes 62 us for the counter brought to 0xFFFF.
+random start) and ``rate``. A watchdog ends every run at 60 us of
+simulated time, and the register run at 90 us, since it takes 62 us for the counter
+brought to 0xFFFF.
 In two sign-off bench checks on the RTL, on a shared machine, the twelve runs took 2.6
 and 3.4 s together, 1.4 and 2.1 s of it the register run (0.9 s in all before the
 counter was brought to 0xFFFF).
@@ -280,10 +304,10 @@ Empty bit, a valid not forced low in reset, a 256th unacknowledged flit) failed 
 for each of the fifteen. A copy of the RTL whose AHB slave takes a transfer while HREADY
 is low fails the register run.
 
-The checks added with the protocol-error and acknowledge rules, the counter at 0xFFFF
-and the link-down registers were each seen to fail on a copy of ``rtl/`` with one fault,
-switched on by a plusarg, and to pass on the RTL itself. These faults were planted by
-hand in a scratch copy and are not kept in ``tests/cases``.
+The checks added with the protocol-error and acknowledge rules, the counter at 0xFFFF,
+the link-down registers and the test-mode part of ``reset_both`` were each seen to fail on a copy of
+``rtl/`` with one fault, switched on by a plusarg, and to pass on the RTL itself. These
+faults were planted by hand in a scratch copy and are not kept in ``tests/cases``.
 
 .. list-table::
    :header-rows: 1
@@ -308,6 +332,10 @@ hand in a scratch copy and are not kept in ``tests/cases``.
      - ``reset_ll``
      - ``register 008 reads 300d2303 with the link down and tx_flit_ready high again,
        300d2103 before``
+   * - no reset bypass, ``reset_sync`` released from its second stage in ``test_mode`` too
+     - ``reset_both``
+     - ``unmapped read at the first clk_scan edge after rst_fab_n in test_mode ended with
+       AHB_OKAY``, then the first LLCRD after edge 8 at each of the three releases
 
 The checks of the credit saturation, the withdrawn rate change, ``phy_rate_ack`` and the
 two protocol errors have their planted faults in ``tests/cases``, each a patch of ``rtl/``.
@@ -369,6 +397,14 @@ either outcome where the ports cannot tell them apart.
 * The specification does not say whether the S2M credits held stop at 255 or only
   their STATUS fields do. The credits run reads STATUS with more than 255 of each held
   and then resets the link, so either reading passes.
+* The specification gives ``test_mode`` no function beyond the clock and reset paths
+  and the open clock gates, and no capture mode is timed. The test-mode part of ``reset_both`` takes
+  it that with ``scan_en`` low every flop works on ``clk_scan`` as it would on its own
+  clock, so that the LLCRDs after reset, the AHB slave and the register handshake
+  behave as in the rate modes.
+* While ``test_mode`` is high, ``clk_fab`` is stopped, since the integration notes give
+  it no part in ``scan_shift``, and both rate clocks run, since they must run in every
+  mode. ``test_mode`` changes only while all four clocks are stopped.
 
 Not covered
 -----------
@@ -376,24 +412,26 @@ Not covered
 Only CRC_ERRORS is brought to 0xFFFF. The other six counters count events that come at
 most once a cycle too, but each would add another 58 us or more to a run. An Ak above
 the unacknowledged flits is sent only at a quiet link, so the case where it frees flits
-that have not reached the west pins yet is not run. Scan and ``test_mode`` are not
-exercised, so the reset bypass of the synchronizers is never used. The sign-off runs
-build ``HDR_QUEUE_DEPTH`` 4 only, since the bench does not override parameters. Depths 2
-and 6 are run by their own script (see Header queue depth). The open items stand in
+that have not reached the west pins yet is not run. No run shifts a scan chain, and in
+``test_mode`` the block receives no flit or message, so only the resets, the LLCRDs after
+reset and the AHB slave are judged on ``clk_scan``. The sign-off runs build
+``HDR_QUEUE_DEPTH`` 4 only, since the bench does not override parameters. Depths 2 and 6
+are run by their own script (see Header queue depth). The open items stand in
 ``signoff/pending``.
 
 Coverage
 --------
 
 ``signoff run signoff/steatite_ll.toml --only coverage`` builds the bench with line
-and branch coverage and adds up the twelve runs. Each figure must reach 90%. Before the
+and branch coverage and adds up every run. Each figure must reach 90%. Before the
 credit saturation, the withdrawn rate change, the LLCRD losses and the two protocol
 errors were added, the bench reached 99.5% of lines (864 of 868) and 97.9% of branches
 (376 of 384). The table gives the sign-off coverage check with the four excluded points
-below, on the RTL with the copied read selects of the east data pins. It was run on the
-bench before its last change, which made the protocol-error flits of ``reset_ll``
-carry acks and credits, and so was the mutants check below. The Ak above the unacknowledged flits now reaches the branch in
-``replay_buffer`` that was the other one left.
+below, on the RTL with the copied read selects of the east data pins and on the bench
+with the test-mode part of ``reset_both``. The mutants check below was run on the bench
+before its last two changes, the acks and credits in the protocol-error flits of
+``reset_ll`` and the test-mode part of ``reset_both``. The Ak above the unacknowledged flits reaches the branch in
+``replay_buffer`` that was the other one left before that.
 
 .. list-table::
    :header-rows: 1
@@ -405,14 +443,14 @@ carry acks and credits, and so was the mutants check below. The Ak above the una
      - 872 of 872
      - 100%
    * - branches
-     - 382 of 383
-     - 99.7%
+     - 383 of 383
+     - 100%
 
 Four points in ``tx_packer`` are excluded in the sign-off configuration. They handle a
 G-slot with three DRS, which needs at least five DRS in one header flit, and at
-``HDR_QUEUE_DEPTH`` 4 a flit holds at most four (two in the H-slot, two in G1). The one
-branch left is the ``test_mode`` bypass in ``reset_sync`` (``reset_sync.v`` line 23),
-which no run reaches (under Not covered above).
+``HDR_QUEUE_DEPTH`` 4 a flit holds at most four (two in the H-slot, two in G1). Before
+the test-mode part of ``reset_both``, the check gave 382 of 383 branches, since no run reached the
+``test_mode`` bypass in ``reset_sync`` (``reset_sync.v`` line 23).
 
 Surviving mutants
 -----------------

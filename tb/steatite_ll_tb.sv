@@ -18,6 +18,7 @@ module steatite_ll_tb;
     localparam bit [11:0] REG_ECC_UNCORRECTABLE = 12'h020;
     localparam bit [11:0] REG_TX_FLITS          = 12'h024;
     localparam bit [11:0] REG_RX_FLITS          = 12'h028;
+    localparam bit [11:0] REG_UNMAPPED          = 12'h100;
     localparam bit [31:0] ID_VALUE              = 32'h5354_4C4C;
 
     localparam int ERR_CRC       = 0;
@@ -33,6 +34,7 @@ module steatite_ll_tb;
     localparam int  REPLAY_LATENCY_BOUND = 14;
     localparam int  THROUGHPUT_FLOOR     = 990;
     localparam real FAB_PERIOD           = 1.25;
+    localparam real SCAN_PERIOD          = 10.0;
     localparam real LL_RESET_NS          = 16.0;
     localparam real FAB_RESET_NS         = 8.0;
 
@@ -247,18 +249,26 @@ module steatite_ll_tb;
     longint   counter_base [11];
     longint   ecc_corrected_expected = 0;
 
-    // Clocks
+    // Clocks. A clock that is switched off stops low at its next edge and starts again
+    // with a whole high pulse, in its own phase.
+    bit rate_clocks_on = 1;
+    bit fab_clock_on = 1;
+    bit scan_clock_on = 0;
 
     task automatic run_clocks();
         fork
-            forever #(period_a / 2.0) clk_ra = !clk_ra;
+            forever #(period_a / 2.0) clk_ra = !clk_ra && rate_clocks_on;
             begin
                 #(period_a * 0.3);
-                forever #(period_b / 2.0) clk_rb = !clk_rb;
+                forever #(period_b / 2.0) clk_rb = !clk_rb && rate_clocks_on;
             end
             begin
                 #0.17;
-                forever #(FAB_PERIOD / 2.0) clk_fab = !clk_fab;
+                forever #(FAB_PERIOD / 2.0) clk_fab = !clk_fab && fab_clock_on;
+            end
+            begin
+                #0.41;
+                forever #(SCAN_PERIOD / 2.0) clk_scan = !clk_scan && scan_clock_on;
             end
         join_none
     endtask
@@ -2313,6 +2323,225 @@ module steatite_ll_tb;
         check_registers("after the resets across rate changes");
     endtask
 
+    // AHB master on clk_scan for test_mode. With release_fab, rst_fab_n rises at the drive
+    // point of the address phase, so the slave must take it at the first clk_scan edge after.
+    task automatic scan_read(input bit [11:0] address, input bit release_fab, output bit [31:0] rdata,
+                             output ahb_result_t result);
+        int waits = 0;
+        rdata = '0;
+        result = AHB_HUNG;
+        @(posedge clk_scan);
+        #(SCAN_PERIOD * 0.25);
+        if (release_fab) begin
+            rst_fab_n = 1;
+            fab_in_reset = 0;
+        end
+        ahb_hsel = 1;
+        ahb_htrans = 2'b10;
+        ahb_haddr = address;
+        ahb_hwrite = 0;
+        ahb_hsize = 3'd2;
+
+        // Address phase
+        #(SCAN_PERIOD * 0.5);
+        while (!ahb_hreadyout) begin
+            if (++waits > 40) begin
+                fail($sformatf("AHB address phase to %h never accepted in test_mode", address));
+                ahb_idle();
+                return;
+            end
+            @(posedge clk_scan);
+            #(SCAN_PERIOD * 0.75);
+        end
+        @(posedge clk_scan);
+        #(SCAN_PERIOD * 0.25);
+        ahb_idle();
+
+        // Data phase
+        #(SCAN_PERIOD * 0.5);
+        while (!ahb_hreadyout) begin
+            if (++waits > 40) begin
+                fail($sformatf("AHB access to %h hung in test_mode", address));
+                return;
+            end
+            @(posedge clk_scan);
+            #(SCAN_PERIOD * 0.75);
+        end
+        rdata = ahb_hrdata;
+        result = ahb_hresp ? AHB_ERROR : AHB_OKAY;
+    endtask
+
+    task automatic scan_expect(input bit [11:0] address, input bit [31:0] expected, input string what);
+        bit [31:0]   value;
+        ahb_result_t result;
+        scan_read(address, 0, value, result);
+        if (result != AHB_OKAY || value != expected)
+            fail($sformatf("%s in test_mode: %s %h, expected OKAY %h", what, result.name(), value, expected));
+    endtask
+
+    task automatic scan_expect_fab_idle(string when);
+        if (!ahb_hreadyout || ahb_hresp)
+            fail($sformatf("%s: ahb_hreadyout %0d ahb_hresp %0d in test_mode", when, ahb_hreadyout, ahb_hresp));
+    endtask
+
+    // In test_mode the synchronized resets follow their pins, so the link layer runs from the
+    // first clk_scan edge after rst_ll_n rises. The LLCRDs that return the M2S credits are
+    // decided from that cycle on, and the first is at the west pins after the sixth edge,
+    // where the two synchronizer edges would put it after the eighth.
+    localparam int SCAN_FIRST_LLCRD_EDGE = 6;
+
+    // With cut set, rst_ll_n falls again while the first LLCRD is at the west port
+    task automatic scan_link_start(input string when, input bit cut, output int flits);
+        int first_edge = 0;
+        int req_returned = 0;
+        int rwd_returned = 0;
+        flits = 0;
+        @(posedge clk_scan);
+        #(SCAN_PERIOD * 0.25);
+        rst_ll_n = 1;
+        ll_in_reset = 0;
+        for (int edge_count = 1; edge_count <= 12; edge_count++) begin
+            @(posedge clk_scan);
+            #(SCAN_PERIOD * 0.75);
+            if (m2s_req_valid || m2s_rwd_valid)
+                fail($sformatf("%s: M2S valid high after clk_scan edge %0d with nothing received", when, edge_count));
+            if (!tx_flit_valid)
+                continue;
+            flits++;
+            if (first_edge == 0)
+                first_edge = edge_count;
+            if (!crc_good(tx_flit_data) || !llcrd_fields_clean(tx_flit_data[511:0])
+                || field_ak(tx_flit_data[511:0]) != 0 || field_rsp_crd(tx_flit_data[511:0]) != 0)
+                fail($sformatf("%s: flit after clk_scan edge %0d is no LLCRD: %h", when, edge_count,
+                               tx_flit_data[127:0]));
+            req_returned += field_req_crd(tx_flit_data[511:0]);
+            rwd_returned += field_data_crd(tx_flit_data[511:0]);
+            if (cut) begin
+                ll_reset_assert();
+                #0.01;
+                check_closed_ports({when, ", at rst_ll_n assertion in test_mode"});
+                break;
+            end
+        end
+        if (cut && !ll_in_reset)
+            ll_reset_assert();
+        if (first_edge != SCAN_FIRST_LLCRD_EDGE)
+            fail($sformatf("%s: first LLCRD after clk_scan edge %0d from the release of rst_ll_n, expected %0d",
+                           when, first_edge, SCAN_FIRST_LLCRD_EDGE));
+        if (!cut && (req_returned != RX_CREDITS || rwd_returned != RX_CREDITS))
+            fail($sformatf("%s: LLCRDs returned %0d Req and %0d RwD credits in 12 edges, expected %0d each", when,
+                           req_returned, rwd_returned, RX_CREDITS));
+    endtask
+
+    task automatic test_test_mode();
+        bit [31:0]   value;
+        ahb_result_t result;
+        int          flits;
+        set_round_trip(16);
+
+        // test_mode rises with every clock stopped, and both resets take effect with none running
+        rate_clocks_on = 0;
+        fab_clock_on = 0;
+        #1.0;
+        test_mode = 1;
+        #1.0;
+        rst_fab_n = 0;
+        fab_in_reset = 1;
+        ll_reset_assert();
+        #0.01;
+        check_closed_ports("rst_ll_n low in test_mode, clocks stopped");
+        scan_expect_fab_idle("rst_fab_n low, clocks stopped");
+
+        // clk_scan and the rate clocks run, clk_fab stays stopped
+        rate_clocks_on = 1;
+        scan_clock_on = 1;
+        repeat (3) begin
+            @(posedge clk_scan);
+            #(SCAN_PERIOD * 0.75);
+            check_closed_ports("rst_ll_n low in test_mode");
+            scan_expect_fab_idle("rst_fab_n low");
+        end
+
+        // The AHB slave leaves reset at the release, so the first edge takes an access. An
+        // unmapped address shows it, since a slave still in reset answers OKAY.
+        scan_read(REG_UNMAPPED, 1, value, result);
+        if (result != AHB_ERROR)
+            fail($sformatf("unmapped read at the first clk_scan edge after rst_fab_n in test_mode ended with %s",
+                           result.name()));
+        scan_expect(REG_ID, ID_VALUE, "ID after rst_fab_n");
+        scan_read(REG_STATUS, 0, value, result);
+        if (result != AHB_ERROR)
+            fail($sformatf("STATUS read with rst_ll_n low in test_mode ended with %s", result.name()));
+
+        // Link layer out of reset
+        scan_link_start("rst_ll_n released in test_mode", 0, flits);
+        scan_expect(REG_STATUS, {16'd0, 8'(flits), 8'd0}, "STATUS after the LLCRDs");
+        scan_expect(REG_TX_FLITS, flits, "TX_FLITS after the LLCRDs");
+
+        // rst_fab_n alone, the link layer's counters kept
+        @(posedge clk_scan);
+        #(SCAN_PERIOD * 0.25);
+        rst_fab_n = 0;
+        fab_in_reset = 1;
+        #0.01;
+        scan_expect_fab_idle("at rst_fab_n assertion");
+        repeat (2) begin
+            @(posedge clk_scan);
+            #(SCAN_PERIOD * 0.75);
+            scan_expect_fab_idle("rst_fab_n low");
+        end
+        scan_read(REG_UNMAPPED, 1, value, result);
+        if (result != AHB_ERROR)
+            fail($sformatf("unmapped read at the first clk_scan edge after a second rst_fab_n in test_mode ended with %s",
+                           result.name()));
+        scan_expect(REG_TX_FLITS, flits, "TX_FLITS after rst_fab_n");
+
+        // rst_ll_n again, then once more while the first LLCRD is at the west port
+        @(posedge clk_scan);
+        #(SCAN_PERIOD * 0.25);
+        ll_reset_assert();
+        #0.01;
+        check_closed_ports("at rst_ll_n assertion in test_mode");
+        repeat (2) begin
+            @(posedge clk_scan);
+            #(SCAN_PERIOD * 0.75);
+            check_closed_ports("rst_ll_n low in test_mode");
+        end
+        scan_link_start("second release in test_mode", 1, flits);
+        repeat (2) begin
+            @(posedge clk_scan);
+            #(SCAN_PERIOD * 0.75);
+            check_closed_ports("rst_ll_n low again in test_mode");
+        end
+        scan_link_start("third release in test_mode", 0, flits);
+        scan_expect(REG_TX_FLITS, flits, "TX_FLITS after rst_ll_n");
+        scan_expect(REG_STATUS, {16'd0, 8'(flits), 8'd0}, "STATUS after rst_ll_n");
+
+        // test_mode falls with every clock stopped, then a normal start at rate A
+        @(posedge clk_scan);
+        #(SCAN_PERIOD * 0.25);
+        rst_fab_n = 0;
+        fab_in_reset = 1;
+        ll_reset_assert();
+        rate_clocks_on = 0;
+        scan_clock_on = 0;
+        #(SCAN_PERIOD);
+        test_mode = 0;
+        #1.0;
+        rate_clocks_on = 1;
+        fab_clock_on = 1;
+        judge = 1;
+        #(LL_RESET_NS + 4.0);
+        rst_fab_n = 1;
+        fab_in_reset = 0;
+        ll_reset_release();
+        wait_link_up();
+        run_traffic(200);
+        wait_quiet();
+        check_credits_home("after leaving test_mode");
+        check_registers("after leaving test_mode");
+    endtask
+
     // Main
 
     task automatic finish_run();
@@ -2421,7 +2650,10 @@ module steatite_ll_tb;
             "registers": test_registers();
             "reset_ll": test_reset_ll();
             "reset_fab": test_reset_fab();
-            "reset_both": test_reset_both();
+            "reset_both": begin
+                test_reset_both();
+                test_test_mode();
+            end
             "rate": test_rate();
             default: fail($sformatf("unknown test %s", test_name));
         endcase

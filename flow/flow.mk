@@ -123,13 +123,15 @@ $(WORK_HOME)/routed.odb: $(STAMPS)/route.hash
 	cp $(RESULTS)/5_route.sdc $(WORK_HOME)/routed.sdc
 	cp $(RESULTS)/5_route.odb $@
 
-# Final report, netlist and GDS, from the routed database
+# Final report, netlist and GDS, from the routed database, after nets named
+# like instances are renamed (flow/final_names.tcl)
 $(STAMPS)/final.hash: $(WORK_HOME)/routed.odb
-$(eval $(call stage_hash,final,$(STAMPS)/route.hash,$(BLOCK_DONT_USE_CELLS)))
+$(eval $(call stage_hash,final,$(STAMPS)/route.hash $(PROJECT_DIR)/flow/final_names.tcl,$(BLOCK_DONT_USE_CELLS)))
 
 $(WORK_HOME)/final.odb: $(STAMPS)/final.hash
 	cp $(WORK_HOME)/routed.odb $(RESULTS)/5_route.odb
 	cp $(WORK_HOME)/routed.sdc $(RESULTS)/5_route.sdc
+	$(ORFS) RUN_SCRIPT=$(PROJECT_DIR)/flow/final_names.tcl RUN_LOG_NAME_STEM=5_4_final_names run
 	$(ORFS) do-finish do-gds
 	cp $(RESULTS)/6_final.odb $@
 

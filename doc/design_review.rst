@@ -53,6 +53,16 @@ named below.
        with an earlier edit of its host package: all twelve runs passed, 1000 and 1000
        flits per 1000 cycles, replay latency 12, four Req at 4, 5, 6 and 7
      - before 0a8de83
+   * - gatesim 4b4f309
+     - sign-off's gatesim check alone on r5's synthesized and final netlists, with the
+       bench of 4b4f309 (test mode at the end of ``reset_both``): 24 of 24 runs passed
+     - RTL 55debad, bench of 4b4f309
+   * - r13
+     - the first routed run with the new clock network (record of run r13): sign-off
+       timing, layout, decks and logic groups and the project's scripts; its final
+       netlist differs from the synthesized one in seven gates, so its function results
+       do not count for any finding
+     - flow 281ea94 with the final stage of 616a1ce, RTL 55debad
 
 Findings and fixes
 ------------------

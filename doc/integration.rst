@@ -411,10 +411,10 @@ The table is that of the views built on run r5's database.
      - the three mode models merged under a Liberty ``mode_definition``
      - each mode's arcs, tagged with the mode, equal those of its own model
 
-Two items are open on r5's views. The ``scan_shift`` models at all three corners have
-no setup or hold arcs at ``scan_in`` and no delay arcs at ``scan_out``, so the
-cross-check fails there. The read-back sessions, which link the netlist, read the SPEF
-and time each mode's SDC against the committed one, have not yet finished. The r5 views
-were also written before the constraints moved the clock pins' driver to
-``BUFx8_ASAP7_75t_L``, so their SDCs still set ``BUFx2_ASAP7_75t_R`` there. The
-models carry no driving cell and are not affected.
+The views of release 1.0 were built again from r5's database with the scripts of the
+release commit (``make handoff-views``, four jobs, about 25 minutes on a loaded
+machine). Every check passed, 102 in all with none failed, the three read-back
+sessions among them, and the ``scan_shift`` models now carry setup and hold arcs at
+all 1,182 inputs with a budget and delay arcs at all 1,358 outputs with one. Their
+SDCs set ``BUFx8_ASAP7_75t_L`` at the four clock pins. The insertion delays in the table
+above are those of the rebuilt models.

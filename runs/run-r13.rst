@@ -8,12 +8,15 @@ comes from committed files: the tree stage (8 threads), the ``scan_shift`` hold
 repair, global routing (8 threads) and detailed routing (12 threads). Unlike run r12,
 the root cells were placed by ``flow/clock_root.tcl`` before global placement.
 
+.. image:: run-r13-routed.png
+   :width: 30%
 .. image:: run-r13.png
-   :width: 45%
+   :width: 30%
 .. image:: run-r13-rudy.png
-   :width: 45%
+   :width: 30%
 
-The pictures are of the database after global routing.
+The first picture is the final database, the other two the database after global
+routing and its congestion map.
 
 Tool lines
 ----------
@@ -99,3 +102,106 @@ it is the next floorplan change. It needs a new placement and is not in this run
    * - hold at global routing, flow view
      - -11.0 ps
      - -9.5 ps
+
+Detailed routing
+----------------
+
+The router ran on 12 threads for 1 h 37 min (43.9 GB peak) and ended its 20 rounds
+with two markers, against r5's 22 after 3 h 50 min:
+
+.. code-block:: text
+
+    round      0     1     2    3   4  5  6  7 ... 19
+    markers 40583  6210  4643  181  10  7  7  2 ...  2
+
+    violation type: Metal Spacing
+        srcs: inst:u_staging\/bank\[0\].half\[0\].u_ram\/u_macro net:u_staging\/bank\[1\].half\[0\].u_ram\/rdata\[0\]
+        bbox = (88.9560, 158.0160) - (88.9920, 158.0640) on Layer M4
+    violation type: Metal Spacing
+        srcs: inst:u_staging\/bank\[0\].half\[1\].u_ram\/u_macro net:u_staging\/bank\[1\].half\[1\].u_ram\/rdata\[0\]
+        bbox = (155.9520, 158.0160) - (155.9880, 158.0640) on Layer M4
+
+Both are the same spot of the two staging pairs, the first read data pin of the upper
+macro against the obstruction of the lower one, 36 nm long on M4. Wire length is
+1,127,430 um.
+
+ECO stage
+---------
+
+Read with extracted parasitics, each corner loaded by name, the routed database had
+-31.7 ps of setup at the slow corner (TNS -1.26 ns, the east outputs) and -3.0 and
+-7.8 ps of hold at the slow and fast corners, in the flow's view with the flow SDC.
+The ECO stage's setup repair stopped both times it ran, once with every move and once
+with sizing and flavour swaps alone, on the same local net of nine pins:
+
+.. code-block:: text
+
+    [ERROR RSZ-0074] Failed to build tree from global routes for pin 'place18525/Y' and
+    net 'net18484' at grid (115425, 253365): found route to 1 pins, expected 8
+
+A fresh global route in the session ahead of the repair did not help. The stage stays
+outside the final database, so the final stage reads the routed database, and the
+setup and hold misses above stand until sign-off reads them.
+
+Final stage
+-----------
+
+The first final netlist could not be read by yosys, Icarus or Verilator: the tree
+stage's fabric delay chain names each buffer and its output net alike
+(``clk_fab_delay_0`` to ``clk_fab_delay_11``), and Verilog gives nets and instances
+one name space. The final stage now renames such nets first
+(``flow/final_names.tcl``, 12 nets on this run) and the netlist reads. The tree stage
+keeps the names until it runs again, since a change there would re-run every stage
+after it. The final report took 13.4 min, and OpenROAD's drop estimate reads 1.19% on
+VDD and 1.11% on VSS.
+
+Netlist rewired in global placement
+-----------------------------------
+
+The four-state reset run on the final netlist left bit 128 of ``tx_flit_data`` unknown
+while ``tx_flit_valid`` was high. Traced back, the D input of
+``u_tx_output/write_body[128]`` came from ``u_rx/u_rwd_queue/entry[12].data[56]``
+through a buffer and an inverter, where the synthesized netlist has
+``u_tx_output/t2_body[128]``. ``scripts/study/driver_compare.py`` compares every gate's
+input drivers in the synthesized and final netlists, traced through buffers and hold
+cells, and finds seven gates with one input moved to an unrelated register:
+
+.. code-block:: text
+
+    gate      cell        driver in synthesis                  driver in r13's final netlist
+    _074867_  INVx1       u_tx_output/t2_body[128]             u_rx/u_rwd_queue/entry[12].data[56]
+    _075317_  XOR2x2      u_replay/ram[4].u_decode/held_data[43]  u_rx/u_rwd_queue/entry[5].data[586]
+    _097083_  OAI22x1     u_rx/u_rwd_queue/entry[11].data[273]  u_rx/u_rwd_queue/entry[6].data[443]
+    _097217_  OAI22x1     u_rx/u_rwd_queue/entry[2].data[265]   u_tx_output/tx_flit_data[227]
+    _097453_  OAI22x1     u_rx/u_rwd_queue/entry[14].data[252]  u_staging/line[256]
+    _098652_  OAI22x1     u_rx/u_rwd_queue/entry[9].data[181]   u_rx/u_rwd_queue/entry[11].data[2]
+    _099092_  OAI22x1     u_rx/u_rwd_queue/entry[20].data[155]  u_packer/dec_ndr_hdr[20]
+
+On r5's netlists the same script finds none (0 of 70,436 gates). Reading the stage
+databases in turn, the connection of ``_074867_`` is intact in ``3_2_place_iop.odb``
+and wrong in ``3_3_place_gp.odb``. ``scripts/study/place_connections.tcl`` repeats the
+steps of that stage ahead of ``global_placement`` (the root cells, ``remove_buffers``,
+``buffer_ports``) and leaves all three probed gates intact, so the change comes from
+``global_placement -timing_driven`` itself, whose repair of the design in the placer
+inserted 6,069 buffers. This is an OpenROAD fault, found by the project's scripts and
+by sign-off. One search of its public issues found no report of it.
+
+Sign-off's logic checks see the same damage:
+
+.. code-block:: text
+
+    equiv | registers | fail | 13 of 26825 registers' next states differ from the
+      synthesised netlist: u_rx.u_rwd_queue.slot[0].data[155], ...data[181], ...data[252],
+      ...data[265], ...data[273] and 8 more
+    rtl   | registers | fail | 13 of 27061 registers' next states differ from the RTL
+
+Apart from those 13, the RTL match finds no register differing: the rate controller's
+encoding, kept by the synthesis hook since commit e89922f, now matches. The crossings
+check fails on a name: the register that drives the mux synchronizers is now called
+``u_rate_ctrl.rate`` (the output it feeds) instead of ``u_rate_ctrl.select_reg``, so the
+``[[crossing]]`` entry that names ``select_reg`` matches nothing. The configuration
+keeps ``select_reg``, which r5's netlist has.
+
+Run r13 is therefore not a candidate for release. Placement 13 repeats placement 12
+with ``GPL_TIMING_DRIVEN=0`` given on the command line, to see whether the placer keeps
+the netlist without its timing-driven mode.

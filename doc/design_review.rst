@@ -60,8 +60,8 @@ named below.
    * - r13
      - the first routed run with the new clock network (record of run r13): sign-off
        timing, layout, decks and logic groups and the project's scripts; its final
-       netlist differs from the synthesized one in seven gates, so its function results
-       do not count for any finding
+       netlist differs from the synthesized one in seven gates (rewired by the tree
+       stage's chain reorder), so its function results do not count for any finding
      - flow 281ea94 with the final stage of 616a1ce, RTL 55debad
 
 Findings and fixes

@@ -155,8 +155,8 @@ keeps the names until it runs again, since a change there would re-run every sta
 after it. The final report took 13.4 min, and OpenROAD's drop estimate reads 1.19% on
 VDD and 1.11% on VSS.
 
-Netlist rewired in global placement
------------------------------------
+Netlist rewired by the chain reorder
+------------------------------------
 
 The four-state reset run on the final netlist left bit 128 of ``tx_flit_data`` unknown
 while ``tx_flit_valid`` was high. Traced back, the D input of
@@ -168,23 +168,33 @@ cells, and finds seven gates with one input moved to an unrelated register:
 
 .. code-block:: text
 
-    gate      cell        driver in synthesis                  driver in r13's final netlist
-    _074867_  INVx1       u_tx_output/t2_body[128]             u_rx/u_rwd_queue/entry[12].data[56]
+    gate      cell        driver in synthesis                     driver in r13's final netlist
+    _074867_  INVx1       u_tx_output/t2_body[128]                u_rx/u_rwd_queue/entry[12].data[56]
     _075317_  XOR2x2      u_replay/ram[4].u_decode/held_data[43]  u_rx/u_rwd_queue/entry[5].data[586]
-    _097083_  OAI22x1     u_rx/u_rwd_queue/entry[11].data[273]  u_rx/u_rwd_queue/entry[6].data[443]
-    _097217_  OAI22x1     u_rx/u_rwd_queue/entry[2].data[265]   u_tx_output/tx_flit_data[227]
-    _097453_  OAI22x1     u_rx/u_rwd_queue/entry[14].data[252]  u_staging/line[256]
-    _098652_  OAI22x1     u_rx/u_rwd_queue/entry[9].data[181]   u_rx/u_rwd_queue/entry[11].data[2]
-    _099092_  OAI22x1     u_rx/u_rwd_queue/entry[20].data[155]  u_packer/dec_ndr_hdr[20]
+    _097083_  OAI22x1     u_rx/u_rwd_queue/entry[11].data[273]    u_rx/u_rwd_queue/entry[6].data[443]
+    _097217_  OAI22x1     u_rx/u_rwd_queue/entry[2].data[265]     u_tx_output/tx_flit_data[227]
+    _097453_  OAI22x1     u_rx/u_rwd_queue/entry[14].data[252]    u_staging/line[256]
+    _098652_  OAI22x1     u_rx/u_rwd_queue/entry[9].data[181]     u_rx/u_rwd_queue/entry[11].data[2]
+    _099092_  OAI22x1     u_rx/u_rwd_queue/entry[20].data[155]    u_packer/dec_ndr_hdr[20]
 
-On r5's netlists the same script finds none (0 of 70,436 gates). Reading the stage
-databases in turn, the connection of ``_074867_`` is intact in ``3_2_place_iop.odb``
-and wrong in ``3_3_place_gp.odb``. ``scripts/study/place_connections.tcl`` repeats the
-steps of that stage ahead of ``global_placement`` (the root cells, ``remove_buffers``,
-``buffer_ports``) and leaves all three probed gates intact, so the change comes from
-``global_placement -timing_driven`` itself, whose repair of the design in the placer
-inserted 6,069 buffers. This is an OpenROAD fault, found by the project's scripts and
-by sign-off. One search of its public issues found no report of it.
+On r5's netlists the same script finds none (0 of 70,436 gates), and on r13's
+database after global placement (written out as Verilog) none either. Reading the
+stage databases in turn, the buffer ``place16850`` that placement's repair put on
+``t2_body[128]``'s output takes its input from that flop up to ``3_place.odb`` and
+from ``entry[12].data[56]`` from ``4_1_cts_tree.odb`` on. In between runs the chain
+reorder of the tree stage (``flow/scan_restitch.tcl``). ``t2_body[128]`` was the last
+flop of a chain as placement stitched it, and ``place16850`` drove both the inverter and
+a wire buffer on the way to the chain's ``scan_out`` port. The reorder moved the pin
+that joins a chain's end to its port, and took ``place16850``'s own input for that pin,
+so the inverter moved to the new chain's last flop with it. The same happened at seven
+of the 40 chain ends.
+
+The fix is in ``flow/scan_restitch.tcl``: the pin moved is the one at the deepest net
+on the way to the port that carries nothing else, and after the rewiring the script
+compares the source of every input of every cell but buffers, scan inputs and clocks
+with the one before, and stops the flow if any moved. A first probe of global placement
+(``scripts/study/place_connections.tcl``) had cleared the steps ahead of
+``global_placement``, before the stage databases showed where the change came from.
 
 Sign-off's logic checks see the same damage:
 
@@ -202,6 +212,5 @@ check fails on a name: the register that drives the mux synchronizers is now cal
 ``[[crossing]]`` entry that names ``select_reg`` matches nothing. The configuration
 keeps ``select_reg``, which r5's netlist has.
 
-Run r13 is therefore not a candidate for release. Placement 13 repeats placement 12
-with ``GPL_TIMING_DRIVEN=0`` given on the command line, to see whether the placer keeps
-the netlist without its timing-driven mode.
+Run r13 is therefore not a candidate for release. Run r14 repeats the tree stage and
+global routing on placement 12 with the fixed chain reorder.

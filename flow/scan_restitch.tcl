@@ -99,6 +99,92 @@ proc restitch_next_si {net depth} {
     return $found
 }
 
+# The pin that joins a chain's last flop to its scan_out port, at the deepest
+# net on the way that carries nothing else. Repair may put one buffer on the
+# flop's output for a functional load and the port alike, and moving that
+# buffer's input to another chain's end took the functional load with it (seven
+# gates on run r13).
+proc restitch_tail_pin {net chain} {
+    for {set depth 0} {$depth < 16} {incr depth} {
+        set pins {}
+        foreach bterm [$net getBTerms] {
+            if {[string match scan_out* [$bterm getName]]} {
+                lappend pins $bterm
+            }
+        }
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal] && [restitch_reaches_scan_out [$iterm getInst] 0]} {
+                lappend pins $iterm
+            }
+        }
+        if {[llength $pins] != 1} {
+            error "scan_restitch: chain $chain's last flop reaches [llength $pins] scan outputs, not one"
+        }
+        set pin [lindex $pins 0]
+        if {[string match *dbBTerm* $pin]} {
+            return $pin
+        }
+        set out [[[$pin getInst] findITerm Y] getNet]
+        set shared 0
+        foreach iterm [$out getITerms] {
+            if {[$iterm isInputSignal] && ![restitch_reaches_scan_out [$iterm getInst] 0]} {
+                incr shared
+            }
+        }
+        foreach bterm [$out getBTerms] {
+            if {![string match scan_out* [$bterm getName]]} {
+                incr shared
+            }
+        }
+        if {$shared == 0} {
+            return $pin
+        }
+        set net $out
+    }
+    error "scan_restitch: chain $chain's path to scan_out is deeper than 16 buffers"
+}
+
+# The cell output behind a net, through buffers
+proc restitch_source {net} {
+    for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver $iterm
+                break
+            }
+        }
+        if {$driver eq ""} {
+            return "net [$net getName]"
+        }
+        set inst [$driver getInst]
+        if {![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+            return "[$inst getName]/[[$driver getMTerm] getName]"
+        }
+        set net [[$inst findITerm A] getNet]
+    }
+    return "none"
+}
+
+# The source of every input of every cell but buffers, scan inputs and clocks
+proc restitch_functional_sources {} {
+    set sources [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock] || [regexp {^(BUF|HB)} [$master getName]]} {
+            continue
+        }
+        foreach iterm [$inst getITerms] {
+            set pin [[$iterm getMTerm] getName]
+            if {![$iterm isInputSignal] || $pin in {SI CLK} || [$iterm getNet] eq "NULL"} {
+                continue
+            }
+            dict set sources "[$inst getName]/$pin" [restitch_source [$iterm getNet]]
+        }
+    }
+    return $sources
+}
+
 # The chains as wired in the database, traced from each scan_in port
 set chains [dict create]
 set chain 0
@@ -268,22 +354,8 @@ foreach chain [lsort -integer [dict keys $chains]] {
     if {$head eq "NULL" || $tail eq "NULL"} {
         error "scan_restitch: chain $chain is not connected at its ends"
     }
-    set out_pins {}
-    foreach bterm [$tail getBTerms] {
-        if {[string match scan_out* [$bterm getName]]} {
-            lappend out_pins $bterm
-        }
-    }
-    foreach iterm [$tail getITerms] {
-        if {[$iterm isInputSignal] && [restitch_reaches_scan_out [$iterm getInst] 0]} {
-            lappend out_pins $iterm
-        }
-    }
-    if {[llength $out_pins] != 1} {
-        error "scan_restitch: chain $chain's last flop reaches [llength $out_pins] scan outputs, not one"
-    }
     lappend heads $head
-    lappend tails [lindex $out_pins 0]
+    lappend tails [restitch_tail_pin $tail $chain]
 }
 
 # New membership and order. As at the stitch, the last chain holds the clk_fab
@@ -302,6 +374,7 @@ for {set chain 0} {$chain < $link_chains} {incr chain} {
 lappend new_chains [restitch_order [lindex $old_chains end]]
 
 # Unhook every scan input and scan output, then wire the new chains
+set sources_before [restitch_functional_sources]
 set ::restitch_dropped 0
 set old_nets {}
 foreach flops $old_chains {
@@ -335,6 +408,20 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
 }
 foreach net [lsort -unique $old_nets] {
     restitch_drop_unloaded $net
+}
+
+# Only scan inputs and scan outputs may have changed their source
+set moved 0
+dict for {pin source} [restitch_functional_sources] {
+    if {![dict exists $sources_before $pin] || [dict get $sources_before $pin] ne $source} {
+        if {$moved < 10} {
+            puts "scan_restitch: $pin now reads [list $source]"
+        }
+        incr moved
+    }
+}
+if {$moved > 0} {
+    error "scan_restitch: the rewiring changed the source of $moved functional inputs"
 }
 
 set handle [open $listing_file w]

@@ -196,6 +196,20 @@ with the one before, and stops the flow if any moved. A first probe of global pl
 (``scripts/study/place_connections.tcl``) had cleared the steps ahead of
 ``global_placement``, before the stage databases showed where the change came from.
 
+The check was seen to fail on a bad input. On placement 12's database, a scratch copy of
+the reorder that takes the old pin stops with the seven gates:
+
+.. code-block:: text
+
+    scan_restitch: _074867_/A now reads {u_rx\/u_rwd_queue\/entry\[9\].data\[459\]$_DFF_P_/QN}
+    ...
+    scan_restitch: _099092_/A2 now reads {u_rx\/u_req_queue\/entry\[4\].data\[36\]$_DFF_P_/QN}
+    Error: run_bad.tcl, 3 scan_restitch: the rewiring changed the source of 7 functional inputs
+
+The fixed reorder passed its own check in run r14's tree stage (placement 12 again),
+and ``driver_compare.py`` finds 0 of 70,414 gates changed on r14's database after the
+reorder.
+
 Sign-off's logic checks see the same damage:
 
 .. code-block:: text

@@ -161,15 +161,15 @@ records beside this file give the paths and the pictures.
      - 79,513 cells at the early check
      - this table; the floorplan check and signoff --early pass
    * - run r13 (placement 12, ``make final`` in its folder)
-     - 55debad (flow 281ea94)
-     - global routing, then detailed routing
-     - -16.9 after repair at global routing (east outputs)
+     - 55debad (flow 281ea94, final stage 616a1ce)
+     - routed to GDS (20 router rounds), sign-off timing, layout, decks and logic groups
+     - -16.9 after repair at global routing; sign-off -30.1 at SS ``rate_a``
      - -0.09 at global routing
-     - 6,362 hold buffers and 781 for scan_shift; -9.5 ps at global routing (flow's view)
+     - 6,362 hold buffers and 781 for scan_shift; sign-off -1.6 ps at SS, -6.6 at FF
      - 50 after global routing
-     - see the record
+     - 2 markers after the router; LVS clean
      - 90,643 standard cells after the tree stage
-     - run-r13.rst
+     - run-r13.rst; its netlist has seven gates rewired by the chain reorder, so it is not released
 
 The floorplan and power grid studies on a development netlist are in
 ``2026-12-23-channels.rst`` and ``2026-12-23-grid-drop.rst``, the clock tree
@@ -220,6 +220,26 @@ Wall times of the last runs of each stage, from the ORFS logs and file dates, to
      - run r11
    * - detailed routing, 20 rounds
      - 12
+     - 97.5 min (2 markers left, 43.9 GB peak)
+     - run r13
+   * - tree stage with the chain reorder and both repairs
+     - 8
+     - 33.6 min
+     - run r13
+   * - hold repair in ``scan_shift``
+     - 8
+     - about 4 min
+     - run r13
+   * - global routing with its repairs
+     - 8
+     - about 29 min
+     - run r13
+   * - final stage (renames, fill, final report, GDS)
+     - 8
+     - about 19 min (final report 13.4 min)
+     - run r13
+   * - detailed routing, 20 rounds
+     - 12
      - 4 h 03 min
      - run r5
    * - complete ``signoff run``
@@ -227,6 +247,11 @@ Wall times of the last runs of each stage, from the ORFS logs and file dates, to
      - 3 h 57 min
      - run r5
 
-Up to global routing the flow takes about 2 h 15 min. With detailed routing as on r5
-and a sign-off run as long as r5's, ``make signoff`` would take about 10 hours; the
-routing time has to come down with the congestion before the target is in reach.
+Up to global routing the flow takes about 2 h 15 min. On run r13 detailed routing
+took 1 h 38 min and the final stage 19 min, so the flow reaches the GDS in about 4 h 10
+min from a clean checkout. The sign-off groups of r13 ran side by side with the project's
+scripts and other runs. Placement, grid, size, structure, LVS and equivalence ended
+within 10 minutes, the timing group's slack and electrical checks after 31 minutes,
+the macros check after 60 minutes, and the rest of the timing group and DRC were still
+running after 75 minutes. A complete ``make signoff`` has not run end to end in one
+command.

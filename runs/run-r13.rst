@@ -155,6 +155,66 @@ keeps the names until it runs again, since a change there would re-run every sta
 after it. The final report took 13.4 min, and OpenROAD's drop estimate reads 1.19% on
 VDD and 1.11% on VSS.
 
+Sign-off of run r13
+-------------------
+
+Four groups of ``signoff run`` ran side by side on the final database, each with its
+own folder (``--only timing -j 3``, ``layout``, ``decks`` and ``logic`` with ``-j 2``),
+beside the project's scripts. What had ended when this record was written:
+
+.. code-block:: text
+
+    PASS  parasitics   3 of 3 items passed
+    PASS  corners      14 of 14 items passed
+    OPEN  slack        52 of 63 items passed
+    OPEN  electrical   10 of 19 items passed
+    PASS  placement    4 of 4 items passed
+    PASS  grid         7 of 7 items passed
+    PASS  macros       11 of 11 items passed
+    FAIL  lvs          7 of 8 items passed
+            fail pending/*: nothing fails under the pending row steatite_ll:lvs: remove the row
+    PASS  size, structure
+    FAIL  equiv, crossings     OPEN rtl       (see below)
+
+LVS is clean on r13; its only failing item is the pending row, which stays for the
+release (r5). The clocks, sdc, constrained and exceptions checks of the timing group,
+the routing, power and drop checks of the layout group, and DRC had not ended. The
+worst slacks of each mode and corner, from the timing group's reports:
+
+.. code-block:: text
+
+    mode    corner  setup, ps  (paths failing)  hold, ps  (paths failing)
+    rate_a  SS        -30.1    (5)                -1.6    (1)
+    rate_a  TT        +35.9                       -2.2    (1)
+    rate_a  FF        +64.6                       -6.6    (5)
+    rate_b  SS       +271.5                       -1.6    (1)
+    rate_b  TT       +364.8                       -2.2    (1)
+    rate_b  FF       +393.5                       -6.6    (5)
+
+The worst setup path runs from ``u_reset_ll/stage2_reg`` to the fabric reset
+synchronizer ``u_reset_ll_fab``, and the next ones from the AHB request words into
+``u_cdc_handshake/ll_request``; the worst hold paths are scan links between
+``u_ahb_regs`` registers. 28 pins break the slew limit at SS (311 on r5), worst
+``u_staging/port_line[395]`` D at 499 ps against 320 ps, then two input buffers and a
+row of scan enables by under 4 ps.
+
+The project's clock scripts on the final database with its SPEF:
+
+.. code-block:: text
+
+    SS     rate_a  clk_ra    5.2  26756   267.4   322.1   344.2     372.3    56.1
+    TT     rate_a  clk_ra    4.0  26756   214.4   258.2   283.0     305.9    42.3
+    FF     rate_a  clk_ra    3.4  26756   187.1   225.1   252.1     272.5    34.6
+    PASS insertion SS rate_a: 344.2 ps at u_tx_output/skid_data[158]$_DFF_P_/CLK, at most 350.0
+    PASS modes SS: rate_a 344.2, rate_b 343.6, 0.7 ps apart, at most 20.0
+    SS     rate_a  clk_ll   26756   272.6   349.5    76.9
+    SS     rate_a  clk_fab     57   334.3   343.9     9.6
+
+Insertion and skew pass at every corner on the extracted parasitics. Insertion is 15.6
+ps under the placement estimate after the tree stage, and skew 4.4 ps over it. The scan flush passed;
+the four-state reset, rate switch and latency scripts failed, because of the rewired
+gates below.
+
 Netlist rewired by the chain reorder
 ------------------------------------
 

@@ -8,46 +8,48 @@ flat ASAP7 block, `steatite_ll`, with nine SRAM macros (five `fakeram_256x128` f
 replay, four `fakeram7_64x256` for DRS staging), in modes `rate_a`, `rate_b` and
 `scan_shift`.
 
-![routed layout of run r5](runs/routing-5.png)
+![routed layout of run r5, release 1.0](runs/routing-5.png)
 
-The design is **not signed off**, and release 1.0 is not cut yet. The picture is run
-r5 (RTL 55debad), the only routed run: it is routed to GDS with 22 routing markers
-left, and one complete `signoff run` on it ended SIGNOFF OPEN, with 22 checks passing
+The design is **not signed off**. Release 1.0 goes out from routed run r5 (RTL
+55debad), whose complete `signoff run` ended SIGNOFF OPEN with 22 checks passing
 (function, gate simulation, equivalence, DRC, power and drop among them) and routing,
 LVS, setup, hold, clock skew, slew and the RTL match open, each with its row in
-`signoff/pending` (runs/routing-5.rst). Since then the clock network has been rebuilt
-(runs/clock-structure.rst): the clock gates are split into copies at the leaves of one
-SLVT tree, the root cells stand beside their pins, and `test_mode` gets a buffer tree.
-On placement 9's database (runs r11 and r12) this took the hold buffers from 16,618 to
-7,639 (1,036 of them for `scan_shift`, now repaired in its own mode), global routing
-overflow from 278 to 39 and `clk_ll` skew to 55 ps at SS; insertion at SS is 6.6 ps
-over its limit. r11's remaining overflow lies where the east pin groups
-meet beside the staging block's lower corner; splitting the pins at the block's middle
-instead (placement 11) made it 540, so the split by count stays and the port column
-beside the block is the next fix.
+`signoff/pending` (runs/routing-5.rst). Its netlist matches the synthesized one, which
+is why it is the release and not the newer run r13.
+
+Run r13 (runs/run-r13.rst) is the first routed run with the rebuilt clock network
+(runs/clock-structure.rst) and the committed flow from placement on. On its extracted
+parasitics `clk_ll` insertion is 344.2 ps at SS (limit 350) and skew 76.9 ps, it routes
+with two markers left and passes LVS, and sign-off reads -30.1 ps of setup and -6.6 ps
+of hold at worst, against -118.8 and -195.5 ps on r5. Its netlist, though, is not the
+synthesized one: the tree stage's chain reorder moved one input of seven gates to
+unrelated registers, which the equivalence check, the four-state reset, the rate switch
+and the latency scripts all caught. The reorder is fixed and now checks itself; the
+tree stage and the stages after it must run again before r13's figures can be signed
+off.
 
 ## Targets and results
 
-| target | limit | result | from |
-|---|---|---|---|
-| protocol flits per 1000 cycles, transmit | at least 990 | 1000 | bench workload run, commit 55debad |
-| protocol flits per 1000 cycles, receive | at least 990 | 1000 | bench workload run |
-| receive latency | at most 7 cycles | 4 (workload), 7 bound asserted in every run | bench |
-| first replayed flit after a RETRY.Req | at most 14 cycles | 12 | bench |
-| `clk_ll` insertion from the rate pin, SS | at most 350 ps, modes within 20 ps | 356.6 ps after the tree stage (open by 6.6 ps); TT 289.2, FF 255.9; modes 0.8 ps apart | run r12 (flow 281ea94), placement parasitics |
-| `clk_ll` skew, SS | at most 80 ps | 54.6 ps after the tree stage; routed r5 232 ps (open until routed) | run r12 |
-| `clk_fab` skew, SS | at most 80 ps | 11.9 ps | run r12 |
-| SLVT share | at most 32% | 11.06% of 91,244 standard cells | run r12, clock scripts |
-| hold buffers after the tree | none set | 6,603, and 1,036 for `scan_shift` (r10: 16,618) | run r12 |
-| global routing overflow | 0 | 39 (open), all at the staging block's lower east corner | run r12 |
-| setup slack after repair at global routing, SS | 0 | -153.6 ps on one output net, then -67.8 ps (open) | run r12 |
-| setup slack, sign-off, SS `rate_a` | 0 | -118.8 ps (open) | complete sign-off run of r5 |
-| hold, sign-off | 0 | -191.8 ps at SS, -195.5 at FF (open) | complete sign-off run of r5 |
-| cells | at most 100,000 | 75,342 synthesized; 91,244 standard cells after the tree stage, with 2,717 gate copies and 7,639 hold buffers | synthesis; run r12 |
-| die area | at most 51,900 um2 | 51,837 um2 (192.7 x 267.8 um), core 49,862 um2, 53.0% starting utilization | floorplan |
-| macro area | at least 13,000 um2 | 13,247 um2 | LEF sizes |
-| static drop at TT | 2.4% by design, 3% limit | 1.76% VDD, 1.43% VSS | complete sign-off run of r5 |
-| power at TT, workload | none set | 140.7 mW, 80.0 of it in the macros (estimate: the macros have only a typical view) | complete sign-off run of r5 |
+| target | limit | release 1.0 (run r5) | run r13 | from |
+|---|---|---|---|---|
+| protocol flits per 1000 cycles, transmit and receive | at least 990 | 1000 and 1000 | same RTL | bench workload run, commit 55debad |
+| receive latency | at most 7 cycles | 4 (workload), 7 bound asserted in every run | same RTL | bench |
+| first replayed flit after a RETRY.Req | at most 14 cycles | 12 | same RTL | bench |
+| `clk_ll` insertion from the rate pin, SS | at most 350 ps, modes within 20 ps | 711 ps (open) | 344.2 ps; TT 283.0, FF 252.1; modes 0.7 ps apart | clock scripts on the final database with its SPEF |
+| `clk_ll` skew, SS | at most 80 ps | 232 ps (open) | 76.9 ps | clock scripts |
+| `clk_fab` skew, SS | at most 80 ps | passes | 9.6 ps | clock scripts |
+| setup slack, sign-off, SS `rate_a` | 0 | -118.8 ps (open) | -30.1 ps (open) | sign-off timing |
+| hold slack, sign-off | 0 | -191.8 ps at SS, -195.5 at FF (open) | -1.6 ps at SS, -6.6 at FF (open) | sign-off timing |
+| routing markers after the router | 0 | 22 (open) | 2 (open) | router's last round |
+| LVS | clean | 6 shorts (open) | clean | sign-off decks |
+| final netlist equal to the synthesized one | proved | yes | no: 7 gates rewired by the chain reorder (13 registers) | sign-off equiv |
+| global routing overflow | 0 | 756 | 50 (open), at the east staging macro's lower corner | global routing |
+| SLVT share | at most 32% | 6.07% | 11.07% of 90,643 standard cells | clock scripts |
+| cells | at most 100,000 | 75,342 synthesized | 90,643 standard cells after the tree stage, 7,143 of them hold buffers | synthesis, clock scripts |
+| die area | at most 51,900 um2 | 51,837 um2 (192.7 x 267.8 um), core 49,862 um2, 53.0% starting utilization | same floorplan | floorplan |
+| macro area | at least 13,000 um2 | 13,247 um2 | same | LEF sizes |
+| static drop at TT | 2.4% by design, 3% limit | 1.76% VDD, 1.43% VSS | not read by sign-off yet | complete sign-off run of r5 |
+| power at TT, workload | none set | 140.7 mW, 80.0 of it in the macros (estimate: the macros have only a typical view) | not read yet | complete sign-off run of r5 |
 
 The planned size was about 50,000 cells. The first synthesis gave 75,342 because the
 M2S RwD queue holds 24 lines of 663 bits (16,000 flops), sized from the credit loop
@@ -106,34 +108,35 @@ floorplan check. The closing line is `N passed, N failed`.
 
 ## Open items
 
-Each stands in `signoff/pending` with its figure (the command takes one list, so the testbench rows stand there too).
+Each stands in `signoff/pending` with its figure (the command takes one list, so the
+testbench rows stand there too). Release 1.0's sign-off is r5's; run r13's figures
+stand beside them.
 
-- Sign-off of routed run r5: setup -118.8 ps (packer to transmit CRC), output setup
-  -75 ps, hold -191.8 ps at SS and -195.5 at FF, port register skew 115 ps, 311 slew
-  pins (the clock gates' SE on an unbuffered `test_mode`), 22 routing markers and 6
-  LVS shorts at the staging corner, and the RTL match (the rate controller's encoding;
-  a register match that differed between two runs on files of the same hashes).
-- Clock insertion at SS: 356.6 ps from the pin after the tree stage of run r12; the
-  leaf stage and the trunk wire are what is left to take (specification, Insertion
-  budget). No routed run has the new network yet.
-- Routing: run r11 overflows global routing by 47 at the staging block's lower east
-  corner, where the M2S and S2M data pins meet. Placement 11 split them at the block's
-  middle and overflowed by 540 in the 2.16 um port column beside the east staging pair,
-  so that column must be sized from the pins that escape along it (run r12: 39, at the
-  same corner). After repair at global routing one output net (`m2s_req_hdr[27]`)
-  reads -154 ps on r12 (-305 on r11) from a detoured route, and the east output paths
-  -68 ps.
-- The scan chains, cut from the leaf order, begin and end up to 150 um from their
-  north-edge ports; their port paths are the worst setup endpoints after the tree.
-- The gate copies' enables: with each gate copy at a leaf, an enable must arrive one
-  gate delay ahead of the flops' clock; the transmit port gate's enable was -145 ps
-  before repair on r11.
-- Hold is repaired in the flow's two-corner view under the flow SDC, and then in
-  `scan_shift` with that mode's SDC alone (run r12: -67.8 ps to +10.0 ps with 1,036
-  buffers); no routed run has either yet, and hold one corner at a time was read only
-  on r11.
-- OpenROAD's own drop estimate of the grid (19.5%) is unresolved; sign-off's drop is
-  1.76% (grid drop record, routing record of placement 5).
+- The tree stage's chain reorder moved one input of seven gates to unrelated registers
+  on run r13 (runs/run-r13.rst), where a buffer on a chain's last flop also fed a
+  functional load. It is fixed and stops the flow if any functional input changes its
+  source; run r14 repeats the tree stage on placement 12 with the fix and is not yet
+  routed.
+- Timing of r13 at sign-off: setup -30.1 ps at SS in `rate_a` and hold -1.6 ps at SS
+  and -6.6 ps at FF. The ECO stage that should close them stops in its setup repair
+  with RSZ-0074 on a net whose global route it cannot rebuild, so it is outside the
+  final database.
+- Routing of r13: two M4 spacing markers at the upper staging macros' first read data
+  pins, and 50 overflow at global routing at the east staging macro's lower corner,
+  where pins on M4 beside the macro must turn below it. Pins on M6 beside the macro and
+  on M4 above and below it are the planned fix.
+- The crossings check names the rate controller's register `select_reg`, as r5's
+  netlist does. Since the synthesis hook of e89922f the register is called
+  `u_rate_ctrl.rate`, so the entry must follow the next released netlist.
+- Release 1.0 (r5): setup -118.8 ps, output setup -75 ps, hold -191.8 ps at SS and
+  -195.5 at FF, port register skew 115 ps, 311 slew pins, 22 routing markers and 6 LVS
+  shorts at the staging corner, `clk_ll` insertion 711 ps and skew 232 ps, and the
+  RTL match (the rate controller's encoding).
+- The gate copies' enables, the scan chains' port paths and the test-mode branch of the
+  testbench are covered as the records say; 53 clock-pin mutants of the clock gates are
+  unobservable (testbench document, section Surviving mutants).
+- OpenROAD's own drop estimate of the grid (19.5% on placement 5, 1.19% on r13) is
+  unresolved against sign-off's 1.76% on r5.
 - Hand-off views: the models are more pessimistic than the flat view by up to 17.7 ps on
   2,370 port-launched endpoints, because OpenSTA credits clock reconvergence only on a
   generated clock.
@@ -148,6 +151,13 @@ where such a reason may still come from.
 
 ## Release
 
-Release 1.0 is not cut. It will name its commit, its routed run and its sign-off
-state here; until a run ends SIGNOFF PASS, the release goes out from the best routed
-database with the list in `signoff/pending`.
+Release 1.0 is the commit that adds this section, tagged `release-1.0`. It hands out
+routed run r5 (RTL 55debad, the RTL freeze), not signed off: its complete sign-off run
+ended SIGNOFF OPEN with the list in `signoff/pending`. Its hand-off views were built again with
+the release's scripts by `make handoff-views` (the views alone, since `make handoff`
+would first rebuild r5's stages with today's flow), and every view check passed (102,
+none failed; doc/integration.rst). The project's scripts ran again on r5's final netlist with the
+release's scripts: the four-state reset, the scan flush, the rate switch and the
+latency bounds (receive 7 cycles, replay 14) passed, and the clock checks and the
+floorplan rules fail on r5 as their pending rows say. r5's database was built by the flow of its day;
+the release's flow builds run r13's kind of database, which is not released.

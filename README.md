@@ -108,8 +108,8 @@ floorplan check. The closing line is `N passed, N failed`.
 
 ## Open items
 
-Each stands in `signoff/pending` with its figure (the command takes one list, so the
-testbench rows stand there too). Release 1.0's sign-off is r5's; run r13's figures
+Each failing check stands in `signoff/pending` with its figure (the command takes one
+list, so the testbench rows stand there too). Release 1.0's sign-off is r5's; run r13's figures
 stand beside them.
 
 - The tree stage's chain reorder moved one input of seven gates to unrelated registers
@@ -132,9 +132,11 @@ stand beside them.
   -195.5 at FF, port register skew 115 ps, 311 slew pins, 22 routing markers and 6 LVS
   shorts at the staging corner, `clk_ll` insertion 711 ps and skew 232 ps, and the
   RTL match (the rate controller's encoding).
-- The gate copies' enables, the scan chains' port paths and the test-mode branch of the
-  testbench are covered as the records say; 53 clock-pin mutants of the clock gates are
-  unobservable (testbench document, section Surviving mutants).
+- The gate copies' enables and the scan chains' port paths, the worst endpoints after
+  the tree on runs r11 and r12, are not among the worst paths that sign-off reports on
+  r13. 53 clock-pin mutants of the clock gates are unobservable (testbench document,
+  section Surviving mutants). The bench now raises `test_mode` at the end of
+  `reset_both`, and coverage reaches 383 of 383 branches.
 - OpenROAD's own drop estimate of the grid (19.5% on placement 5, 1.19% on r13) is
   unresolved against sign-off's 1.76% on r5.
 - Hand-off views: the models are more pessimistic than the flat view by up to 17.7 ps on

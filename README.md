@@ -153,7 +153,7 @@ where such a reason may still come from.
 
 ## Release
 
-Release 1.0 is commit b92b75e (tag `release-1.0`); later commits change this README only, unless their messages say otherwise. It hands out
+Release 1.0 is commit b92b75e (tag `release-1.0`). It hands out
 routed run r5 (RTL 55debad, the RTL freeze), not signed off: its complete sign-off run
 ended SIGNOFF OPEN with the list in `signoff/pending`. Its hand-off views were built again with
 the release's scripts by `make handoff-views` (the views alone, since `make handoff`

@@ -173,12 +173,15 @@ beside the project's scripts. What had ended when this record was written:
     PASS  macros       11 of 11 items passed
     FAIL  lvs          7 of 8 items passed
             fail pending/*: nothing fails under the pending row steatite_ll:lvs: remove the row
+    PASS  drc          3 of 3 items passed, 4272 s
     PASS  size, structure
     FAIL  equiv, crossings     OPEN rtl       (see below)
 
 LVS is clean on r13; its only failing item is the pending row, which stays for the
-release (r5). The clocks, sdc, constrained and exceptions checks of the timing group,
-the routing, power and drop checks of the layout group, and DRC had not ended. The
+release (r5). The kit's DRC deck finds nothing in r13's GDS, so the router's two
+markers are not violations of the deck; the routing check, which reads the technology
+LEF's rules, had not ended. Nor had the clocks, sdc, constrained and exceptions checks
+of the timing group, or the power and drop checks. The
 worst slacks of each mode and corner, from the timing group's reports:
 
 .. code-block:: text

@@ -20,7 +20,7 @@ is why it is the release and not the newer run r13.
 Run r13 (runs/run-r13.rst) is the first routed run with the rebuilt clock network
 (runs/clock-structure.rst) and the committed flow from placement on. On its extracted
 parasitics `clk_ll` insertion is 344.2 ps at SS (limit 350) and skew 76.9 ps, it routes
-with two markers left and passes LVS, and sign-off reads -30.1 ps of setup and -6.6 ps
+with two markers left and passes DRC and LVS, and sign-off reads -30.1 ps of setup and -6.6 ps
 of hold at worst, against -118.8 and -195.5 ps on r5. Its netlist, though, is not the
 synthesized one: the tree stage's chain reorder moved one input of seven gates to
 unrelated registers, which the equivalence check, the four-state reset, the rate switch
@@ -41,7 +41,7 @@ off.
 | setup slack, sign-off, SS `rate_a` | 0 | -118.8 ps (open) | -30.1 ps (open) | sign-off timing |
 | hold slack, sign-off | 0 | -191.8 ps at SS, -195.5 at FF (open) | -1.6 ps at SS, -6.6 at FF (open) | sign-off timing |
 | routing markers after the router | 0 | 22 (open) | 2 (open) | router's last round |
-| LVS | clean | 6 shorts (open) | clean | sign-off decks |
+| DRC deck, LVS | clean | DRC clean, 6 LVS shorts (open) | both clean | sign-off decks |
 | final netlist equal to the synthesized one | proved | yes | no: 7 gates rewired by the chain reorder (13 registers) | sign-off equiv |
 | global routing overflow | 0 | 756 | 50 (open), at the east staging macro's lower corner | global routing |
 | SLVT share | at most 32% | 6.07% | 11.07% of 90,643 standard cells | clock scripts |

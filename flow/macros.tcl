@@ -284,14 +284,19 @@ if {$block_west < [$core xMin] + $replay_width} {
 if {$block_west > $field_east} {
   utl::warn FLW 912 "Staging block starts east of the replay field"
 }
+# Bank 1 stands two placement rows above bank 0. Abutted (runs r13 and r15),
+# the router left an M4 spacing marker at each upper macro's rdata[0], the
+# lowest pin of its west edge, against the lower macro's obstruction.
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set stack_gap [expr {2 * $row_height}]
 foreach first {0 2} {
-  set row_y [expr {$field_top + $above_field + ($first / 2) * $staging_height}]
+  set row_y [expr {$field_top + $above_field + ($first / 2) * ($staging_height + $stack_gap)}]
   place_at [lindex $staging $first] $block_west $row_y MY
   place_at [lindex $staging [expr {$first + 1}]] $east_x $row_y R0
 }
 set staging_bottom [expr {$field_top + $above_field}]
 set central_box [list [expr {$block_west + $staging_width}] $staging_bottom \
-  [expr {$block_west + $staging_width + $central}] [expr {$staging_bottom + 2 * $staging_height}]]
+  [expr {$block_west + $staging_width + $central}] [expr {$staging_bottom + 2 * $staging_height + $stack_gap}]]
 lappend channels $central_box
 
 # Keep-outs

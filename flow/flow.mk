@@ -36,7 +36,7 @@ $(STAMPS)/$(1).hash: FORCE
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "$(1): inputs changed"; fi
 endef
 
-.PHONY: synth floorplan place cts grt route swap final early fpcheck fpcheck-case FORCE
+.PHONY: synth floorplan place cts grt route swap fix final early fpcheck fpcheck-case FORCE
 FORCE:
 
 synth: $(WORK_HOME)/synth.odb
@@ -46,6 +46,7 @@ cts: $(WORK_HOME)/cts.odb
 grt: $(WORK_HOME)/grt.odb
 route: $(WORK_HOME)/routed.odb
 swap: $(WORK_HOME)/swapped.odb
+fix: $(WORK_HOME)/fixed.odb
 final: $(WORK_HOME)/final.odb
 
 # Synthesis
@@ -138,14 +139,43 @@ $(WORK_HOME)/swapped.odb: $(STAMPS)/swap.hash
 	cp $(RESULTS)/5_4_swap.sdc $(WORK_HOME)/swapped.sdc
 	cp $(RESULTS)/5_4_swap.odb $@
 
-# Final report, netlist and GDS, from the swapped database, after nets named
+# Repair ECO on the swapped database: plans at SS in rate_a, then at FF in
+# rate_a and scan_shift, each in a session with one corner and one mode
+# (flow/eco_fix_plan.tcl), against the parasitics that the swap stage
+# extracted; then new cells placed beside their targets with every other
+# cell locked, and the changed nets routed again (flow/eco_fix.tcl).
+FIX_DIR = $(WORK_HOME)/fix
+# $(1) corner, $(2) mode, $(3) the SS plan, read by the FF sessions
+fix_plan = cd $(FIX_DIR) && FIX_CORNER=$(1) FIX_MODE=$(2) FIX_PLAN=$(FIX_DIR)/$(1)_$(2).plan FIX_EARLY=$(3) \
+	FIX_ODB=$(WORK_HOME)/swapped.odb FIX_SPEF=$(RESULTS)/5_4_swap_before.spef FLOW_HOME=$(FLOW_HOME) \
+	openroad -no_splash -threads 4 -exit $(PROJECT_DIR)/flow/eco_fix_plan.tcl > $(FIX_DIR)/$(1)_$(2).log 2>&1
+FIX_PLANS = $(FIX_DIR)/SS_rate_a.plan $(FIX_DIR)/FF_rate_a.plan $(FIX_DIR)/FF_scan_shift.plan
+
+$(STAMPS)/fix.hash: $(WORK_HOME)/swapped.odb
+$(eval $(call stage_hash,fix,$(STAMPS)/swap.hash $(PROJECT_DIR)/flow/eco_fix_plan.tcl $(PROJECT_DIR)/flow/eco_fix.tcl \
+	$(PROJECT_DIR)/constraints/rate_a.sdc $(PROJECT_DIR)/constraints/scan_shift.sdc $(PROJECT_DIR)/constraints/common.tcl,$(BLOCK_DONT_USE_CELLS) $(ROUTE_THREADS)))
+
+$(WORK_HOME)/fixed.odb: $(STAMPS)/fix.hash
+	rm -rf $(FIX_DIR) && mkdir -p $(FIX_DIR)
+	$(call fix_plan,SS,rate_a,)
+	( $(call fix_plan,FF,rate_a,$(FIX_DIR)/SS_rate_a.plan) ) & first=$$!; \
+	( $(call fix_plan,FF,scan_shift,$(FIX_DIR)/SS_rate_a.plan) ) & second=$$!; \
+	wait $$first && wait $$second
+	grep -h '^eco_fix_plan:' $(FIX_DIR)/*.log
+	cp $(WORK_HOME)/swapped.odb $(RESULTS)/5_4_swap.odb
+	cp $(WORK_HOME)/swapped.sdc $(RESULTS)/5_4_swap.sdc
+	$(ORFS) NUM_CORES=$(ROUTE_THREADS) FIX_PLANS='$(FIX_PLANS)' RUN_SCRIPT=$(PROJECT_DIR)/flow/eco_fix.tcl RUN_LOG_NAME_STEM=5_5_fix run
+	cp $(RESULTS)/5_5_fix.sdc $(WORK_HOME)/fixed.sdc
+	cp $(RESULTS)/5_5_fix.odb $@
+
+# Final report, netlist and GDS, from the repaired database, after nets named
 # like instances are renamed (flow/final_names.tcl)
-$(STAMPS)/final.hash: $(WORK_HOME)/swapped.odb
-$(eval $(call stage_hash,final,$(STAMPS)/swap.hash $(PROJECT_DIR)/flow/final_names.tcl,$(BLOCK_DONT_USE_CELLS)))
+$(STAMPS)/final.hash: $(WORK_HOME)/fixed.odb
+$(eval $(call stage_hash,final,$(STAMPS)/fix.hash $(PROJECT_DIR)/flow/final_names.tcl,$(BLOCK_DONT_USE_CELLS)))
 
 $(WORK_HOME)/final.odb: $(STAMPS)/final.hash
-	cp $(WORK_HOME)/swapped.odb $(RESULTS)/5_route.odb
-	cp $(WORK_HOME)/swapped.sdc $(RESULTS)/5_route.sdc
+	cp $(WORK_HOME)/fixed.odb $(RESULTS)/5_route.odb
+	cp $(WORK_HOME)/fixed.sdc $(RESULTS)/5_route.sdc
 	$(ORFS) RUN_SCRIPT=$(PROJECT_DIR)/flow/final_names.tcl RUN_LOG_NAME_STEM=5_4_final_names run
 	$(ORFS) do-finish do-gds
 	cp $(RESULTS)/6_final.odb $@

@@ -1,0 +1,404 @@
+# Repair ECO on the routed steatite_ll, after the flavour-swap stage
+#
+# Applies the plans of flow/eco_fix_plan.tcl (SS rate_a, FF rate_a, FF
+# scan_shift), then places the new cells beside their targets with every
+# other cell locked, and routes again only the nets whose pins changed:
+#   early   a register's clock pin moves from its leaf stage buffer's output
+#           to the stage's input, when its own input paths keep the setup
+#           margin and its output paths the hold margin at FF in both modes;
+#   drive   a BUFx4f beside the net's driver (a port, or a cell's output);
+#   split   a twin of the tree leaf buffer on the same input net takes the
+#           loads on the far side of the loads' median;
+#   hold    a delay cell ahead of the endpoint pin, when its setup slack at
+#           SS under the flow SDC leaves room for it.
+# Run through ORFS's "run" target, with FIX_PLANS naming the plan files.
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_4_swap.odb 5_4_swap.sdc
+set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# Parasitics of the routed wires, for the setup guard of the hold cells
+foreach scene_name [sta::scenes] {
+    read_spef -corner $scene_name $::env(RESULTS_DIR)/5_4_swap_before.spef
+}
+
+set setup_margin 10.0
+set hold_margin 8.0
+set hold_margin_inside 2.0
+
+# Plans
+set early {}
+set hold_from {}
+set drives {}
+set splits {}
+set split_hold {}
+set holds {}
+foreach file $::env(FIX_PLANS) {
+    set channel [open $file]
+    foreach line [split [read $channel] \n] {
+        set fields [split $line \t]
+        switch -- [lindex $fields 0] {
+            early {
+                lassign $fields - reg stage slack into delay
+                dict set early $reg [list $stage $slack $into $delay]
+            }
+            hold_from {
+                lassign $fields - reg slack delay
+                dict lappend hold_from $reg [list $slack $delay]
+            }
+            drive {
+                dict set drives [lindex $fields 1] [lindex $fields 2]
+            }
+            split {
+                dict set splits [lindex $fields 1] [lindex $fields 2]
+            }
+            split_hold {
+                lassign $fields - leaf slack delay
+                dict lappend split_hold $leaf [list $slack $delay]
+            }
+            hold {
+                lassign $fields - pin slack start
+                if {![dict exists $holds $pin] || [dict get $holds $pin] > $slack} {
+                    dict set holds $pin $slack
+                }
+            }
+            note - "" {}
+            default {
+                utl::error FLW 950 "Unknown plan line in $file: $line"
+            }
+        }
+    }
+    close $channel
+}
+
+# Fill and decap cells go before the edits, so that the router finds pin
+# access as in the routing stage, which ran before fill: with the decaps in
+# place a first trial stopped on an untouched flop's SE pin (DRT-1231).
+# filler_placement puts them back after routing.
+remove_fillers
+set fill_count 0
+foreach inst [$block getInsts] {
+    if {[string match FILLER_* [$inst getName]]} {
+        odb::dbInst_destroy $inst
+        incr fill_count
+    }
+}
+puts "eco_fix: $fill_count fill and decap cells removed besides remove_fillers"
+global_route -start_incremental
+set touched {}
+set added {}
+proc touch {net} {
+    if {$net ne "NULL"} {
+        dict set ::touched [$net getName] 1
+    }
+}
+proc location_of {inst} {
+    set box [$inst getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+# A new instance at a place in DBU, left for detailed placement to legalize
+proc new_inst {master_name name x y} {
+    set master [[ord::get_db] findMaster $master_name]
+    if {$master eq "NULL"} {
+        utl::error FLW 951 "No master $master_name"
+    }
+    set inst [odb::dbInst_create [ord::get_db_block] $master $name]
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    lappend ::added $inst
+    return $inst
+}
+# The plans name objects as the timer does; the database escapes the
+# hierarchy's separators and bus brackets in its flat names
+proc db_inst {name} {
+    set cell [get_cells -quiet $name]
+    if {$cell eq ""} {
+        utl::error FLW 956 "No instance $name"
+    }
+    return [sta::sta_to_db_inst $cell]
+}
+proc db_net {name} {
+    set net [get_nets -quiet $name]
+    if {$net eq ""} {
+        utl::error FLW 957 "No net $name"
+    }
+    return [sta::sta_to_db_net $net]
+}
+# The buffer that insert_buffer made under a name (it may append a number)
+proc made_by_insert_buffer {name} {
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[string match ${name}* [$inst getName]] && [lsearch -exact $::added $inst] < 0} {
+            lappend found $inst
+        }
+    }
+    if {[llength $found] != 1} {
+        utl::error FLW 953 "insert_buffer made [llength $found] instances named like $name"
+    }
+    return [lindex $found 0]
+}
+proc um {dbu_value} {
+    return [expr {$dbu_value / double($::dbu)}]
+}
+
+# Early clock
+set count 0
+dict for {reg figures} $early {
+    lassign $figures stage slack into delay
+    set ok [expr {$into ne "none" && $into - $delay >= $setup_margin}]
+    set reasons "setup into it [expr {$into eq "none" ? "none" : "$into ps"}] less the stage's $delay ps"
+    if {[dict exists $hold_from $reg]} {
+        foreach pair [dict get $hold_from $reg] {
+            lassign $pair fast_slack fast_delay
+            append reasons ", hold from it $fast_slack ps less $fast_delay ps at FF"
+            if {$fast_slack ne "none" && $fast_slack - $fast_delay < $hold_margin} {
+                set ok 0
+            }
+        }
+    } else {
+        set ok 0
+        append reasons ", no FF figure"
+    }
+    if {!$ok} {
+        puts "eco_fix: early $reg left: $reasons"
+        continue
+    }
+    set inst [db_inst $reg]
+    set stage_inst [db_inst $stage]
+    set clock_pin [$inst findITerm CLK]
+    set from [$clock_pin getNet]
+    set to [[$stage_inst findITerm A] getNet]
+    touch $from
+    touch $to
+    $clock_pin disconnect
+    $clock_pin connect $to
+    incr count
+    puts "eco_fix: early $reg from [$from getName] to [$to getName] ($reasons)"
+}
+puts "eco_fix: $count registers clocked one stage earlier"
+
+# Drivers beside the driver of a net with a slow pin
+set count 0
+dict for {net_name slew} $drives {
+    set net [db_net $net_name]
+    set place ""
+    foreach bterm [$net getBTerms] {
+        set box [$bterm getBBox]
+        set place [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    }
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set place [location_of [$iterm getInst]]
+        }
+    }
+    # Inside the core
+    set core [$block getCoreArea]
+    lassign $place x y
+    set x [expr {min(max($x, [$core xMin]), [$core xMax] - 2 * $dbu)}]
+    set y [expr {min(max($y, [$core yMin]), [$core yMax] - $dbu)}]
+    set name eco_fix_drive_$count
+    insert_buffer -net $net_name -buffer_cell BUFx4f_ASAP7_75t_L -location [list [um $x] [um $y]] \
+        -buffer_name $name -net_name ${name}_net
+    set inst [made_by_insert_buffer $name]
+    lappend added $inst
+    touch $net
+    foreach iterm [$inst getITerms] {
+        touch [$iterm getNet]
+    }
+    incr count
+    puts "eco_fix: drive $net_name ($slew ps) by $name at [format %.2f,%.2f [um $x] [um $y]]"
+}
+puts "eco_fix: $count nets driven by a new buffer"
+
+# Twins of late leaf buffers
+set count 0
+dict for {leaf latency} $splits {
+    # The sinks move earlier by some part of the leaf's delay: half of it at
+    # FF is taken off the hold slack of the paths that they launch to
+    # registers under no split leaf; those read alike here and at sign-off,
+    # so the margin is that of paths between registers
+    set ok [dict exists $split_hold $leaf]
+    set reasons [expr {$ok ? "" : "no FF figure"}]
+    if {$ok} {
+        foreach pair [dict get $split_hold $leaf] {
+            lassign $pair fast_slack fast_delay
+            append reasons "hold from its registers $fast_slack ps, leaf $fast_delay ps at FF; "
+            if {$fast_slack ne "none" && $fast_slack - $fast_delay / 2.0 < $hold_margin_inside} {
+                set ok 0
+            }
+        }
+    }
+    if {!$ok} {
+        puts "eco_fix: split $leaf left: $reasons"
+        continue
+    }
+    set inst [db_inst $leaf]
+    set input [[$inst findITerm A] getNet]
+    set output [[$inst findITerm Y] getNet]
+    set loads {}
+    foreach iterm [$output getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend loads $iterm
+        }
+    }
+    if {[llength $loads] < 4} {
+        puts "eco_fix: split $leaf left: [llength $loads] loads"
+        continue
+    }
+    # The longer side of the loads' box, and the half away from the leaf
+    set xs [lmap iterm $loads {lindex [location_of [$iterm getInst]] 0}]
+    set ys [lmap iterm $loads {lindex [location_of [$iterm getInst]] 1}]
+    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= \
+                    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+    set sorted [lsort -integer -index 1 [lmap iterm $loads {list $iterm [lindex [location_of [$iterm getInst]] $axis]}]]
+    set half [expr {[llength $sorted] / 2}]
+    set low [lrange $sorted 0 [expr {$half - 1}]]
+    set high [lrange $sorted $half end]
+    set leaf_at [lindex [location_of $inst] $axis]
+    set median [lindex $sorted $half 1]
+    set moved [expr {$leaf_at < $median ? $high : $low}]
+    set sx 0
+    set sy 0
+    foreach pair $moved {
+        lassign [location_of [[lindex $pair 0] getInst]] x y
+        incr sx $x
+        incr sy $y
+    }
+    set n [llength $moved]
+    set name eco_fix_split_$count
+    set twin [new_inst [[$inst getMaster] getName] $name [expr {$sx / $n}] [expr {$sy / $n}]]
+    set net [odb::dbNet_create $block ${name}_net]
+    $net setSigType CLOCK
+    if {[$output getNonDefaultRule] ne "NULL"} {
+        $net setNonDefaultRule [$output getNonDefaultRule]
+    }
+    [$twin findITerm A] connect $input
+    [$twin findITerm Y] connect $net
+    foreach pair $moved {
+        set iterm [lindex $pair 0]
+        $iterm disconnect
+        $iterm connect $net
+    }
+    touch $input
+    touch $output
+    touch $net
+    incr count
+    puts "eco_fix: split $leaf ([format %.1f $latency] ps): $name takes $n of [llength $loads] loads, at [format %.2f,%.2f [um [expr {$sx / $n}]] [um [expr {$sy / $n}]]]"
+}
+puts "eco_fix: $count leaf buffers split"
+
+# Delay cells ahead of hold endpoints
+set count 0
+set slow [lindex [sta::scenes] 0]
+foreach scene_name [sta::scenes] {
+    if {[string match -nocase *slow* $scene_name]} {
+        set slow $scene_name
+    }
+}
+dict for {pin_name slack} $holds {
+    set pin [get_pins -quiet $pin_name]
+    if {$pin eq ""} {
+        puts "eco_fix: hold $pin_name left: not a pin"
+        continue
+    }
+    set ends [sta::find_timing_paths -path_delay max -to $pin -group_path_count 1 -endpoint_path_count 1 -scenes $slow]
+    set setup [expr {[llength $ends] ? [sta::time_sta_ui [[lindex $ends 0] slack]] : 1e6}]
+    if {$setup >= 60} {
+        set cell HB1xp67_ASAP7_75t_R
+    } elseif {$setup >= 30} {
+        set cell BUFx2_ASAP7_75t_R
+    } else {
+        puts "eco_fix: hold $pin_name ($slack ps) left: setup slack [format %.1f $setup] ps at SS"
+        continue
+    }
+    set sink [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    set iterm [$sink findITerm [file tail $pin_name]]
+    set box [$iterm getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set name eco_fix_hold_$count
+    set net [$iterm getNet]
+    insert_buffer -load_pins $pin -buffer_cell $cell -location [list [um $x] [um $y]] \
+        -buffer_name $name -net_name ${name}_net
+    set inst [made_by_insert_buffer $name]
+    lappend added $inst
+    touch $net
+    foreach iterm [$inst getITerms] {
+        touch [$iterm getNet]
+    }
+    incr count
+    puts "eco_fix: hold $pin_name ($slack ps, setup [format %.1f $setup] ps) by $name ($cell)"
+}
+puts "eco_fix: $count delay cells"
+
+# Placement of the new cells only: every other cell is locked meanwhile
+set status {}
+foreach inst [$block getInsts] {
+    if {[lsearch -exact $added $inst] >= 0} {
+        continue
+    }
+    set kept [$inst getPlacementStatus]
+    if {$kept in {PLACED}} {
+        dict set status [$inst getName] $kept
+        $inst setPlacementStatus LOCKED
+    }
+}
+# Two sites of padding beside each new cell: abutted, a new cell took the pin
+# access of a neighbour's pin in a first trial (DRT-1231)
+set_placement_padding -instances [get_cells eco_fix_*] -left 2 -right 2
+detailed_placement -max_displacement {30 6}
+set_placement_padding -instances [get_cells eco_fix_*] -left 0 -right 0
+dict for {name kept} $status {
+    [$block findInst $name] setPlacementStatus $kept
+}
+check_placement -verbose
+foreach inst $added {
+    puts "eco_fix: [$inst getName] [[$inst getMaster] getName] at [format %.2f,%.2f [um [lindex [$inst getLocation] 0]] [um [lindex [$inst getLocation] 1]]]"
+}
+
+# The changed nets lose their wires and are routed again
+foreach name [dict keys $touched] {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+}
+puts "eco_fix: [dict size $touched] nets to route again, [llength $added] cells added"
+global_route -end_incremental -allow_congestion
+# The router finds pin access for every cell again, and may stop on a pin of
+# a cell that the ECO did not touch (DRT-1231, no access point): that pin's
+# net then loses its wires too, and the router runs again, five times at most.
+# The message names the pin in the log only, so the log is read.
+set log_file $::env(LOG_DIR)/$::env(RUN_LOG_NAME_STEM).log
+for {set attempt 1} {1} {incr attempt} {
+    if {![catch {detailed_route -output_drc $::env(REPORTS_DIR)/5_5_fix_drc.rpt -droute_end_iter 20 -verbose 1} message]} {
+        break
+    }
+    set channel [open $log_file]
+    set text [read $channel]
+    close $channel
+    set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text]
+    if {$attempt >= 5 || ![llength $pins]} {
+        utl::error FLW 958 "detailed_route stopped: $message"
+    }
+    set pin_name [lindex $pins end]
+    set slash [string last / $pin_name]
+    set inst [$block findInst [string range $pin_name 0 [expr {$slash - 1}]]]
+    if {$inst eq "NULL"} {
+        utl::error FLW 959 "No instance for pin $pin_name"
+    }
+    set net [[$inst findITerm [string range $pin_name [expr {$slash + 1}] end]] getNet]
+    puts "eco_fix: router attempt $attempt stopped at $pin_name without access; net [$net getName] is routed again"
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+}
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+if {![design_is_routed]} {
+    utl::error FLW 955 "The ECO left nets unrouted"
+}
+orfs_write_db $::env(RESULTS_DIR)/5_5_fix.odb
+orfs_write_sdc $::env(RESULTS_DIR)/5_5_fix.sdc

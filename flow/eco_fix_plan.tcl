@@ -1,0 +1,345 @@
+# Plan of the repair ECO on the routed steatite_ll (flow/eco_fix.tcl applies it)
+#
+# One corner and one mode a session, since with several corners loaded a
+# generated clock's latency mixes them (clk_ll is generated at the test mux).
+# Reads the swapped database and the parasitics extracted from the routed
+# database (the swap changes no wire), and writes a plan, one action a line,
+# tab-separated:
+#   early REG STAGE slack into delay (SS) a register that launches a setup miss and
+#                             whose clock pin hangs on a leaf stage buffer: the
+#                             pin moves to the stage's input net, one buffer
+#                             earlier; with the setup slack into it and the
+#                             stage's delay
+#   drive NET slew            (SS) a net with a pin within the slew margin of its
+#                             limit: a buffer beside the net's driver drives it
+#   split LEAF latency        (SS) a tree leaf buffer ahead of clk_ll sinks later
+#                             than the insertion target: a twin on the same input
+#                             takes the half of its loads that lie furthest out
+#   hold PIN slack START      (FF) an endpoint within the hold margin: a delay
+#                             cell ahead of the pin
+#   hold_from REG slack delay (FF) worst hold slack of the paths that a register
+#                             of an 'early' line launches (lines read from
+#                             FIX_EARLY), and its stage buffer's delay here
+#   note TEXT                 what was seen and left
+#
+#   openroad -exit flow/eco_fix_plan.tcl, with FIX_ODB FIX_SPEF FIX_CORNER
+#   FIX_MODE FIX_PLAN (written) [FIX_EARLY] and FLOW_HOME set
+
+proc stop {text} {
+    puts "ERROR eco_fix_plan: $text"
+    exit 1
+}
+foreach name {FIX_ODB FIX_SPEF FIX_CORNER FIX_MODE FIX_PLAN FLOW_HOME} {
+    if {![info exists ::env($name)] || $::env($name) eq ""} {
+        stop "$name is not set"
+    }
+}
+set project [file normalize [file join [file dirname [info script]] ..]]
+set corner $::env(FIX_CORNER)
+set mode $::env(FIX_MODE)
+if {$corner ni {SS FF}} {
+    stop "corner $corner is neither SS nor FF"
+}
+
+# Margins, ps. This view's extraction reads a few ps from sign-off's own: on
+# run r15 sign-off had a scan_shift hold endpoint at -2.5 ps that the flow's
+# final parasitics read at +3.2 or better; so an endpoint within 8 ps of hold
+# or 10 ps of setup is planned for.
+set setup_margin 10.0
+set hold_margin 8.0
+# Paths between registers read alike here and at sign-off (run r15: the
+# same 1.9 ps at FF in rate_a), so there only a miss within 2 ps is planned
+set hold_margin_inside 2.0
+# Slew: 92% of each pin's limit (sign-off read 336 ps against 320 at a pin
+# that the flow had read under the limit after a repair with 15% margin)
+set slew_share 0.92
+# Insertion: the specification's limit (section Insertion budget) less 3 ps,
+# counted from the rate pin's loads, after the outside driver, as
+# scripts/clock/insertion.tcl counts it
+set insertion_target 347.0
+
+# Liberty of the corner, as in scripts/clock/arrivals.tcl
+set kit $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
+foreach flavour {L R SL} {
+    foreach {group release} {AO 211120 INVBUF 220122 OA 211120 SEQ 220123 SIMPLE 211120} {
+        set stem $kit/asap7sc7p5t_${group}_${flavour}VT_${corner}_nldm_$release.lib
+        set found [glob -nocomplain $stem $stem.gz]
+        if {[llength $found] != 1} {
+            stop "no single Liberty file for $stem"
+        }
+        read_liberty [lindex $found 0]
+    }
+}
+read_liberty $kit/fakeram_256x128.lib
+read_liberty $kit/fakeram7_64x256.lib
+read_db $::env(FIX_ODB)
+read_spef $::env(FIX_SPEF)
+set ::env(PROJECT_DIR) $project
+set ::clock_tree_built 1
+read_sdc $project/constraints/$mode.sdc
+set_propagated_clock [all_clocks]
+sta::find_timing -full_update
+
+set plan [open $::env(FIX_PLAN) w]
+proc emit {args} {
+    puts $::plan [join $args \t]
+    puts "eco_fix_plan: $::corner $::mode [join $args { }]"
+}
+proc ps {seconds} {
+    return [format %.1f [expr {$seconds * 1e12}]]
+}
+proc db_inst {name} {
+    return [sta::sta_to_db_inst [get_cells $name]]
+}
+# The instance that drives the net on an instance's pin
+proc driver_of {inst_name pin_name} {
+    set iterm [[db_inst $inst_name] findITerm $pin_name]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+        return ""
+    }
+    foreach other [[$iterm getNet] getITerms] {
+        if {[$other isOutputSignal]} {
+            return [[$other getInst] getName]
+        }
+    }
+    return ""
+}
+# Nominal clock arrival at a pin, ps: the mean of the early and late arrival
+# of its rising edge, as scripts/clock/arrivals.tcl reads them
+# (names are looked up by get_pins, since sta::find_pin misses names with
+# bus brackets)
+proc nominal_arrival {pin_name} {
+    if {[get_pins -quiet $pin_name] ne ""} {
+        set pin [get_pins $pin_name]
+    } else {
+        set pin [sta::get_port_pin_error port [get_ports $pin_name]]
+    }
+    set vertex [lindex [$pin vertices] 0]
+    set times {}
+    foreach side {min max} {
+        set best ""
+        set paths [$vertex path_iterator rise $side]
+        while {[$paths has_next]} {
+            set path [$paths next]
+            if {![string match "*(clock prop)*" [$path tag]]} {
+                continue
+            }
+            set time [expr {[$path arrival] * 1e12}]
+            if {$best eq "" || ($side eq "min" && $time < $best) || ($side eq "max" && $time > $best)} {
+                set best $time
+            }
+        }
+        $paths finish
+        if {$best eq ""} {
+            return ""
+        }
+        lappend times $best
+    }
+    return [expr {([lindex $times 0] + [lindex $times 1]) / 2.0}]
+}
+# The clock input of a tree cell: a buffer's A, a clock gate's CLK
+proc clock_input {inst_name} {
+    set master [[db_inst $inst_name] getMaster]
+    foreach name {CLK A} {
+        if {[$master findMTerm $name] ne "NULL"} {
+            return $name
+        }
+    }
+    return ""
+}
+
+if {$corner eq "SS"} {
+    # Setup misses within the margin, by the register that launches them
+    # (a later search frees the path ends of this one, so they are read first)
+    set misses {}
+    foreach end [sta::find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 \
+                     -slack_max [expr {$setup_margin * [sta::time_sta_ui 1e-12]}]] {
+        set pin [sta::get_property $end startpoint]
+        set port [$pin is_top_level_port]
+        lappend misses [list [get_full_name $pin] $port [expr {$port ? "" : [get_full_name [$pin instance]]}] [$end slack]]
+    }
+    set seen {}
+    foreach miss $misses {
+        lassign $miss pin_name port inst slack
+        if {$port} {
+            emit note "setup [ps $slack] ps from port $pin_name, left"
+            continue
+        }
+        if {[dict exists $seen $inst]} {
+            continue
+        }
+        dict set seen $inst 1
+        set stage [driver_of $inst CLK]
+        if {![string match clk_ll_stage_* $stage]} {
+            emit note "setup [ps $slack] ps from $inst, clocked by '$stage', not a leaf stage; left"
+            continue
+        }
+        set into [sta::find_timing_paths -path_delay max -to [get_cells $inst] -group_path_count 1 -endpoint_path_count 1]
+        set into [expr {[llength $into] ? [ps [[lindex $into 0] slack]] : "none"}]
+        set delay [format %.1f [expr {[nominal_arrival $stage/Y] - [nominal_arrival $stage/A]}]]
+        emit early $inst $stage [ps $slack] $into $delay
+    }
+
+    # Slew: the timer's report at the tighter limit
+    set_max_transition [expr {320.0 * $slew_share}] [current_design]
+    sta::redirect_string_begin
+    report_check_types -max_slew -violators
+    set listing [sta::redirect_string_end]
+    set driven {}
+    foreach line [split $listing \n] {
+        if {![regexp {^(\S+)\s+([\d.]+)\s+([\d.]+)\s+(-?[\d.]+)} $line -> name limit slew slack]} {
+            continue
+        }
+        if {[get_pins -quiet $name] ne ""} {
+            set net [get_nets -quiet -of_objects [get_pins $name]]
+        } elseif {[get_ports -quiet $name] ne ""} {
+            set net [get_nets -quiet $name]
+        } else {
+            stop "the slew report names $name, neither a pin nor a port"
+        }
+        if {$net eq ""} {
+            stop "$name has no net"
+        }
+        set net_name [get_full_name $net]
+        if {[get_pins -quiet $name] ne "" && [sta::is_clock [get_pins $name]]} {
+            emit note "slew $slew ps at $name on a clock net, left"
+            continue
+        }
+        if {![dict exists $driven $net_name] || [dict get $driven $net_name] < $slew} {
+            dict set driven $net_name $slew
+        }
+    }
+    dict for {net_name slew} $driven {
+        emit drive $net_name $slew
+    }
+
+    # Insertion: clk_ll sinks later than the target, from the rate pin
+    set rate_pin [expr {$mode eq "rate_b" ? "clk_rb" : "clk_ra"}]
+    set pin_time ""
+    foreach load [get_pins -of_objects [get_nets $rate_pin] -filter "direction == input"] {
+        set time [nominal_arrival [get_full_name $load]]
+        if {$time ne "" && ($pin_time eq "" || $time < $pin_time)} {
+            set pin_time $time
+        }
+    }
+    if {$pin_time eq ""} {
+        stop "no clock arrival at the loads of $rate_pin"
+    }
+    set leaves {}
+    foreach clock_pin [get_pins -of_objects [all_registers -clock clk_ll] -filter "direction == input"] {
+        set name [get_full_name $clock_pin]
+        if {![sta::is_clock $clock_pin]} {
+            continue
+        }
+        set time [nominal_arrival $name]
+        if {$time eq "" || $time - $pin_time <= $insertion_target} {
+            continue
+        }
+        # Up through clock gates and leaf stages to the tree's leaf buffer
+        set inst [file dirname $name]
+        set pin [file tail $name]
+        set leaf ""
+        for {set depth 0} {$depth < 4} {incr depth} {
+            set up [driver_of $inst $pin]
+            if {$up eq ""} {
+                break
+            }
+            if {[string match clkbuf_leaf_* $up]} {
+                set leaf $up
+                break
+            }
+            set inst $up
+            set pin [clock_input $up]
+        }
+        if {$leaf eq ""} {
+            emit note "insertion [format %.1f [expr {$time - $pin_time}]] ps at $name under no tree leaf buffer; left"
+            continue
+        }
+        set latency [expr {$time - $pin_time}]
+        if {![dict exists $leaves $leaf] || [dict get $leaves $leaf] < $latency} {
+            dict set leaves $leaf $latency
+        }
+    }
+    dict for {leaf latency} $leaves {
+        emit split $leaf [format %.1f $latency]
+    }
+} else {
+    # Hold endpoints within the margin
+    set misses {}
+    foreach end [sta::find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 \
+                     -slack_max [expr {$hold_margin * [sta::time_sta_ui 1e-12]}]] {
+        set start [sta::get_property $end startpoint]
+        lappend misses [list [get_full_name [sta::get_property $end endpoint]] [ps [$end slack]] \
+                           [get_full_name $start] [$start is_top_level_port]]
+    }
+    foreach miss $misses {
+        lassign $miss end slack start from_port
+        if {$from_port || $slack < $hold_margin_inside} {
+            emit hold $end $slack $start
+        }
+    }
+    # Hold of the registers that the SS plan clocks earlier: for an 'early'
+    # register every path it launches; for a leaf to be split, the paths
+    # from the registers under it to endpoints under no leaf to be split
+    # (those move alike)
+    if {[info exists ::env(FIX_EARLY)] && $::env(FIX_EARLY) ne ""} {
+        set early [open $::env(FIX_EARLY)]
+        set lines [split [read $early] \n]
+        close $early
+        set under {}
+        set moving {}
+        foreach line $lines {
+            lassign [split $line \t] action leaf
+            if {$action ne "split"} {
+                continue
+            }
+            # The registers under the leaf, through gates and stages
+            set cells {}
+            set level [list $leaf/Y]
+            for {set depth 0} {$depth < 3 && [llength $level]} {incr depth} {
+                set next {}
+                foreach out $level {
+                    foreach load [get_pins -of_objects [get_nets -of_objects [get_pins $out]] -filter "direction == input"] {
+                        set cell [get_cells -of_objects $load]
+                        set cell_name [get_full_name $cell]
+                        if {[string match ICG* [get_property $cell ref_name]]} {
+                            lappend next $cell_name/GCLK
+                        } elseif {[string match clk_ll_stage_* $cell_name]} {
+                            lappend next $cell_name/Y
+                        } else {
+                            lappend cells $cell
+                            dict set moving $cell_name 1
+                        }
+                    }
+                }
+                set level $next
+            }
+            dict set under $leaf $cells
+        }
+        dict for {leaf cells} $under {
+            set found {}
+            foreach end [sta::find_timing_paths -path_delay min -from $cells -group_path_count 2000 -endpoint_path_count 1 \
+                             -slack_max [expr {100.0 * [sta::time_sta_ui 1e-12]}]] {
+                set end_pin [sta::get_property $end endpoint]
+                set end_name [expr {[$end_pin is_top_level_port] ? "" : [get_full_name [$end_pin instance]]}]
+                if {![dict exists $moving $end_name]} {
+                    lappend found [$end slack]
+                }
+            }
+            set slack [expr {[llength $found] ? [ps [tcl::mathfunc::min {*}$found]] : "none"}]
+            set delay [format %.1f [expr {[nominal_arrival $leaf/Y] - [nominal_arrival $leaf/A]}]]
+            emit split_hold $leaf $slack $delay [llength $cells]
+        }
+        foreach line $lines {
+            lassign [split $line \t] action reg stage
+            if {$action ne "early"} {
+                continue
+            }
+            set ends [sta::find_timing_paths -path_delay min -from [get_cells $reg] -group_path_count 1 -endpoint_path_count 1]
+            set slack [expr {[llength $ends] ? [ps [[lindex $ends 0] slack]] : "none"}]
+            set delay [format %.1f [expr {[nominal_arrival $stage/Y] - [nominal_arrival $stage/A]}]]
+            emit hold_from $reg $slack $delay
+        }
+    }
+}
+close $plan

@@ -138,6 +138,17 @@ proc made_by_insert_buffer {name} {
     }
     return [lindex $found 0]
 }
+# A buffer by insert_buffer at a place in DBU (the other arguments name the
+# net or the loads); the nets on its pins are routed again
+proc eco_insert_buffer {name cell x y args} {
+    insert_buffer {*}$args -buffer_cell $cell -location [list [um $x] [um $y]] \
+        -buffer_name $name -net_name ${name}_net
+    set inst [made_by_insert_buffer $name]
+    lappend ::added $inst
+    foreach iterm [$inst getITerms] {
+        touch [$iterm getNet]
+    }
+}
 proc um {dbu_value} {
     return [expr {$dbu_value / double($::dbu)}]
 }
@@ -198,14 +209,8 @@ dict for {net_name slew} $drives {
     set x [expr {min(max($x, [$core xMin]), [$core xMax] - 2 * $dbu)}]
     set y [expr {min(max($y, [$core yMin]), [$core yMax] - $dbu)}]
     set name eco_fix_drive_$count
-    insert_buffer -net $net_name -buffer_cell BUFx4f_ASAP7_75t_L -location [list [um $x] [um $y]] \
-        -buffer_name $name -net_name ${name}_net
-    set inst [made_by_insert_buffer $name]
-    lappend added $inst
     touch $net
-    foreach iterm [$inst getITerms] {
-        touch [$iterm getNet]
-    }
+    eco_insert_buffer $name BUFx4f_ASAP7_75t_L $x $y -net $net_name
     incr count
     puts "eco_fix: drive $net_name ($slew ps) by $name at [format %.2f,%.2f [um $x] [um $y]]"
 }
@@ -318,15 +323,8 @@ dict for {pin_name slack} $holds {
     set x [expr {([$box xMin] + [$box xMax]) / 2}]
     set y [expr {([$box yMin] + [$box yMax]) / 2}]
     set name eco_fix_hold_$count
-    set net [$iterm getNet]
-    insert_buffer -load_pins $pin -buffer_cell $cell -location [list [um $x] [um $y]] \
-        -buffer_name $name -net_name ${name}_net
-    set inst [made_by_insert_buffer $name]
-    lappend added $inst
-    touch $net
-    foreach iterm [$inst getITerms] {
-        touch [$iterm getNet]
-    }
+    touch [$iterm getNet]
+    eco_insert_buffer $name $cell $x $y -load_pins $pin
     incr count
     puts "eco_fix: hold $pin_name ($slack ps, setup [format %.1f $setup] ps) by $name ($cell)"
 }

@@ -58,20 +58,14 @@ set slew_share 0.92
 # scripts/clock/insertion.tcl counts it
 set insertion_target 347.0
 
-# Liberty of the corner, as in scripts/clock/arrivals.tcl
-set kit $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
-foreach flavour {L R SL} {
-    foreach {group release} {AO 211120 INVBUF 220122 OA 211120 SEQ 220123 SIMPLE 211120} {
-        set stem $kit/asap7sc7p5t_${group}_${flavour}VT_${corner}_nldm_$release.lib
-        set found [glob -nocomplain $stem $stem.gz]
-        if {[llength $found] != 1} {
-            stop "no single Liberty file for $stem"
-        }
-        read_liberty [lindex $found 0]
-    }
+# Liberty of the corner, as scripts/clock/arrivals.tcl reads it
+source $project/scripts/clock/corner_libraries.tcl
+if {[catch {corner_libraries $::env(FLOW_HOME) $corner} libraries]} {
+    stop $libraries
 }
-read_liberty $kit/fakeram_256x128.lib
-read_liberty $kit/fakeram7_64x256.lib
+foreach library $libraries {
+    read_liberty $library
+}
 read_db $::env(FIX_ODB)
 read_spef $::env(FIX_SPEF)
 set ::env(PROJECT_DIR) $project

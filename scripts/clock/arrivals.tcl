@@ -26,26 +26,12 @@ foreach file [list $::env(CLOCK_ODB) $sdc] {
     }
 }
 
-# Liberty of the corner
-# The platform's own sets for each flavour. The macros have only a typical
-# view, which stands at every corner.
-set kit $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
-set libraries {}
-foreach flavour {L R SL} {
-    foreach {group release} {AO 211120 INVBUF 220122 OA 211120 SEQ 220123 SIMPLE 211120} {
-        set stem $kit/asap7sc7p5t_${group}_${flavour}VT_${corner}_nldm_$release.lib
-        set found [glob -nocomplain $stem $stem.gz]
-        if {[llength $found] != 1} {
-            stop "no single Liberty file for $stem"
-        }
-        lappend libraries [lindex $found 0]
-    }
+# Liberty of the corner (scripts/clock/corner_libraries.tcl)
+source [file join [file dirname [info script]] corner_libraries.tcl]
+if {[catch {corner_libraries $::env(FLOW_HOME) $corner} libraries]} {
+    stop $libraries
 }
-lappend libraries $kit/fakeram_256x128.lib $kit/fakeram7_64x256.lib
 foreach library $libraries {
-    if {![file exists $library]} {
-        stop "$library does not exist"
-    }
     read_liberty $library
 }
 

@@ -284,11 +284,13 @@ if {$block_west < [$core xMin] + $replay_width} {
 if {$block_west > $field_east} {
   utl::warn FLW 912 "Staging block starts east of the replay field"
 }
-# Bank 1 stands two placement rows above bank 0. Abutted (runs r13 and r15),
-# the router left an M4 spacing marker at each upper macro's rdata[0], the
-# lowest pin of its west edge, against the lower macro's obstruction.
-set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
-set stack_gap [expr {2 * $row_height}]
+# Bank 1 stands one vertical grid step (2.16 um, eight rows and a whole
+# number of M4 tracks) above bank 0. Abutted (runs r13 and r15), the router
+# left an M4 spacing marker at each upper macro's rdata[0], the lowest pin of
+# its west edge, against the lower macro's obstruction; two rows (0.54 um,
+# run r16) put the upper macros' M4 pins off the tracks, and the router found
+# no path to them (DRT-0255).
+set stack_gap [[odb::dbIntProperty_find $block grid_step_y] getValue]
 foreach first {0 2} {
   set row_y [expr {$field_top + $above_field + ($first / 2) * ($staging_height + $stack_gap)}]
   place_at [lindex $staging $first] $block_west $row_y MY

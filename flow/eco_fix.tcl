@@ -7,8 +7,6 @@
 #           to the stage's input, when its own input paths keep the setup
 #           margin and its output paths the hold margin at FF in both modes;
 #   drive   a BUFx4f beside the net's driver (a port, or a cell's output);
-#   split   a twin of the tree leaf buffer on the same input net takes the
-#           loads on the far side of the loads' median;
 #   hold    a delay cell ahead of the endpoint pin, when its setup slack at
 #           SS under the flow SDC leaves room for it.
 # Run through ORFS's "run" target, with FIX_PLANS naming the plan files.
@@ -25,14 +23,11 @@ foreach scene_name [sta::scenes] {
 
 set setup_margin 10.0
 set hold_margin 8.0
-set hold_margin_inside 2.0
 
 # Plans
 set early {}
 set hold_from {}
 set drives {}
-set splits {}
-set split_hold {}
 set holds {}
 foreach file $::env(FIX_PLANS) {
     set channel [open $file]
@@ -49,13 +44,6 @@ foreach file $::env(FIX_PLANS) {
             }
             drive {
                 dict set drives [lindex $fields 1] [lindex $fields 2]
-            }
-            split {
-                dict set splits [lindex $fields 1] [lindex $fields 2]
-            }
-            split_hold {
-                lassign $fields - leaf slack delay
-                dict lappend split_hold $leaf [list $slack $delay]
             }
             hold {
                 lassign $fields - pin slack start
@@ -96,18 +84,6 @@ proc touch {net} {
 proc location_of {inst} {
     set box [$inst getBBox]
     return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-}
-# A new instance at a place in DBU, left for detailed placement to legalize
-proc new_inst {master_name name x y} {
-    set master [[ord::get_db] findMaster $master_name]
-    if {$master eq "NULL"} {
-        utl::error FLW 951 "No master $master_name"
-    }
-    set inst [odb::dbInst_create [ord::get_db_block] $master $name]
-    $inst setLocation $x $y
-    $inst setPlacementStatus PLACED
-    lappend ::added $inst
-    return $inst
 }
 # The plans name objects as the timer does; the database escapes the
 # hierarchy's separators and bus brackets in its flat names
@@ -215,83 +191,6 @@ dict for {net_name slew} $drives {
     puts "eco_fix: drive $net_name ($slew ps) by $name at [format %.2f,%.2f [um $x] [um $y]]"
 }
 puts "eco_fix: $count nets driven by a new buffer"
-
-# Twins of late leaf buffers
-set count 0
-dict for {leaf latency} $splits {
-    # The sinks move earlier by some part of the leaf's delay: half of it at
-    # FF is taken off the hold slack of the paths that they launch to
-    # registers under no split leaf; those read alike here and at sign-off,
-    # so the margin is that of paths between registers
-    set ok [dict exists $split_hold $leaf]
-    set reasons [expr {$ok ? "" : "no FF figure"}]
-    if {$ok} {
-        foreach pair [dict get $split_hold $leaf] {
-            lassign $pair fast_slack fast_delay
-            append reasons "hold from its registers $fast_slack ps, leaf $fast_delay ps at FF; "
-            if {$fast_slack ne "none" && $fast_slack - $fast_delay / 2.0 < $hold_margin_inside} {
-                set ok 0
-            }
-        }
-    }
-    if {!$ok} {
-        puts "eco_fix: split $leaf left: $reasons"
-        continue
-    }
-    set inst [db_inst $leaf]
-    set input [[$inst findITerm A] getNet]
-    set output [[$inst findITerm Y] getNet]
-    set loads {}
-    foreach iterm [$output getITerms] {
-        if {[$iterm isInputSignal]} {
-            lappend loads $iterm
-        }
-    }
-    if {[llength $loads] < 4} {
-        puts "eco_fix: split $leaf left: [llength $loads] loads"
-        continue
-    }
-    # The longer side of the loads' box, and the half away from the leaf
-    set xs [lmap iterm $loads {lindex [location_of [$iterm getInst]] 0}]
-    set ys [lmap iterm $loads {lindex [location_of [$iterm getInst]] 1}]
-    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= \
-                    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
-    set sorted [lsort -integer -index 1 [lmap iterm $loads {list $iterm [lindex [location_of [$iterm getInst]] $axis]}]]
-    set half [expr {[llength $sorted] / 2}]
-    set low [lrange $sorted 0 [expr {$half - 1}]]
-    set high [lrange $sorted $half end]
-    set leaf_at [lindex [location_of $inst] $axis]
-    set median [lindex $sorted $half 1]
-    set moved [expr {$leaf_at < $median ? $high : $low}]
-    set sx 0
-    set sy 0
-    foreach pair $moved {
-        lassign [location_of [[lindex $pair 0] getInst]] x y
-        incr sx $x
-        incr sy $y
-    }
-    set n [llength $moved]
-    set name eco_fix_split_$count
-    set twin [new_inst [[$inst getMaster] getName] $name [expr {$sx / $n}] [expr {$sy / $n}]]
-    set net [odb::dbNet_create $block ${name}_net]
-    $net setSigType CLOCK
-    if {[$output getNonDefaultRule] ne "NULL"} {
-        $net setNonDefaultRule [$output getNonDefaultRule]
-    }
-    [$twin findITerm A] connect $input
-    [$twin findITerm Y] connect $net
-    foreach pair $moved {
-        set iterm [lindex $pair 0]
-        $iterm disconnect
-        $iterm connect $net
-    }
-    touch $input
-    touch $output
-    touch $net
-    incr count
-    puts "eco_fix: split $leaf ([format %.1f $latency] ps): $name takes $n of [llength $loads] loads, at [format %.2f,%.2f [um [expr {$sx / $n}]] [um [expr {$sy / $n}]]]"
-}
-puts "eco_fix: $count leaf buffers split"
 
 # Delay cells ahead of hold endpoints
 set count 0

@@ -12,9 +12,6 @@
 #                             stage's delay
 #   drive NET slew            (SS) a net with a pin within the slew margin of its
 #                             limit: a buffer beside the net's driver drives it
-#   split LEAF latency        (SS) a tree leaf buffer ahead of clk_ll sinks later
-#                             than the insertion target: a twin on the same input
-#                             takes the half of its loads that lie furthest out
 #   hold PIN slack START      (FF) an endpoint within the hold margin: a delay
 #                             cell ahead of the pin
 #   hold_from REG slack delay (FF) worst hold slack of the paths that a register
@@ -53,10 +50,6 @@ set hold_margin_inside 2.0
 # Slew: 92% of each pin's limit (sign-off read 336 ps against 320 at a pin
 # that the flow had read under the limit after a repair with 15% margin)
 set slew_share 0.92
-# Insertion: the specification's limit (section Insertion budget) less 3 ps,
-# counted from the rate pin's loads, after the outside driver, as
-# scripts/clock/insertion.tcl counts it
-set insertion_target 347.0
 
 # Liberty of the corner, as scripts/clock/arrivals.tcl reads it
 source $project/scripts/clock/corner_libraries.tcl
@@ -131,17 +124,6 @@ proc nominal_arrival {pin_name} {
     }
     return [expr {([lindex $times 0] + [lindex $times 1]) / 2.0}]
 }
-# The clock input of a tree cell: a buffer's A, a clock gate's CLK
-proc clock_input {inst_name} {
-    set master [[db_inst $inst_name] getMaster]
-    foreach name {CLK A} {
-        if {[$master findMTerm $name] ne "NULL"} {
-            return $name
-        }
-    }
-    return ""
-}
-
 if {$corner eq "SS"} {
     # Setup misses within the margin, by the register that launches them
     # (a later search frees the path ends of this one, so they are read first)
@@ -206,57 +188,6 @@ if {$corner eq "SS"} {
     dict for {net_name slew} $driven {
         emit drive $net_name $slew
     }
-
-    # Insertion: clk_ll sinks later than the target, from the rate pin
-    set rate_pin [expr {$mode eq "rate_b" ? "clk_rb" : "clk_ra"}]
-    set pin_time ""
-    foreach load [get_pins -of_objects [get_nets $rate_pin] -filter "direction == input"] {
-        set time [nominal_arrival [get_full_name $load]]
-        if {$time ne "" && ($pin_time eq "" || $time < $pin_time)} {
-            set pin_time $time
-        }
-    }
-    if {$pin_time eq ""} {
-        stop "no clock arrival at the loads of $rate_pin"
-    }
-    set leaves {}
-    foreach clock_pin [get_pins -of_objects [all_registers -clock clk_ll] -filter "direction == input"] {
-        set name [get_full_name $clock_pin]
-        if {![sta::is_clock $clock_pin]} {
-            continue
-        }
-        set time [nominal_arrival $name]
-        if {$time eq "" || $time - $pin_time <= $insertion_target} {
-            continue
-        }
-        # Up through clock gates and leaf stages to the tree's leaf buffer
-        set inst [file dirname $name]
-        set pin [file tail $name]
-        set leaf ""
-        for {set depth 0} {$depth < 4} {incr depth} {
-            set up [driver_of $inst $pin]
-            if {$up eq ""} {
-                break
-            }
-            if {[string match clkbuf_leaf_* $up]} {
-                set leaf $up
-                break
-            }
-            set inst $up
-            set pin [clock_input $up]
-        }
-        if {$leaf eq ""} {
-            emit note "insertion [format %.1f [expr {$time - $pin_time}]] ps at $name under no tree leaf buffer; left"
-            continue
-        }
-        set latency [expr {$time - $pin_time}]
-        if {![dict exists $leaves $leaf] || [dict get $leaves $leaf] < $latency} {
-            dict set leaves $leaf $latency
-        }
-    }
-    dict for {leaf latency} $leaves {
-        emit split $leaf [format %.1f $latency]
-    }
 } else {
     # Hold endpoints within the margin
     set misses {}
@@ -272,58 +203,12 @@ if {$corner eq "SS"} {
             emit hold $end $slack $start
         }
     }
-    # Hold of the registers that the SS plan clocks earlier: for an 'early'
-    # register every path it launches; for a leaf to be split, the paths
-    # from the registers under it to endpoints under no leaf to be split
-    # (those move alike)
+    # Hold of the registers that the SS plan clocks earlier: every path that
+    # such a register launches
     if {[info exists ::env(FIX_EARLY)] && $::env(FIX_EARLY) ne ""} {
         set early [open $::env(FIX_EARLY)]
         set lines [split [read $early] \n]
         close $early
-        set under {}
-        set moving {}
-        foreach line $lines {
-            lassign [split $line \t] action leaf
-            if {$action ne "split"} {
-                continue
-            }
-            # The registers under the leaf, through gates and stages
-            set cells {}
-            set level [list $leaf/Y]
-            for {set depth 0} {$depth < 3 && [llength $level]} {incr depth} {
-                set next {}
-                foreach out $level {
-                    foreach load [get_pins -of_objects [get_nets -of_objects [get_pins $out]] -filter "direction == input"] {
-                        set cell [get_cells -of_objects $load]
-                        set cell_name [get_full_name $cell]
-                        if {[string match ICG* [get_property $cell ref_name]]} {
-                            lappend next $cell_name/GCLK
-                        } elseif {[string match clk_ll_stage_* $cell_name]} {
-                            lappend next $cell_name/Y
-                        } else {
-                            lappend cells $cell
-                            dict set moving $cell_name 1
-                        }
-                    }
-                }
-                set level $next
-            }
-            dict set under $leaf $cells
-        }
-        dict for {leaf cells} $under {
-            set found {}
-            foreach end [sta::find_timing_paths -path_delay min -from $cells -group_path_count 2000 -endpoint_path_count 1 \
-                             -slack_max [expr {100.0 * [sta::time_sta_ui 1e-12]}]] {
-                set end_pin [sta::get_property $end endpoint]
-                set end_name [expr {[$end_pin is_top_level_port] ? "" : [get_full_name [$end_pin instance]]}]
-                if {![dict exists $moving $end_name]} {
-                    lappend found [$end slack]
-                }
-            }
-            set slack [expr {[llength $found] ? [ps [tcl::mathfunc::min {*}$found]] : "none"}]
-            set delay [format %.1f [expr {[nominal_arrival $leaf/Y] - [nominal_arrival $leaf/A]}]]
-            emit split_hold $leaf $slack $delay [llength $cells]
-        }
         foreach line $lines {
             lassign [split $line \t] action reg stage
             if {$action ne "early"} {

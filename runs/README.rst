@@ -190,6 +190,36 @@ records beside this file give the paths and the pictures.
      - 2 markers after the router (the staging macros' rdata[0], as r13)
      - 92,585 standard cells in the final database
      - run-r15.rst; equiv and rtl pass, the project's final-netlist scripts pass
+   * - run r16 (placement 14: staging banks 0.54 um apart, ``make grt``, then ``make signoff``)
+     - 55debad (flow 200c4b2)
+     - stopped in detailed routing's first round (DRT-0255 at the upper west staging macro's pins, off the M4 tracks)
+     - -3.1 after the repairs at global routing
+     - -0.003 at global routing (the repair table's end TNS)
+     - 1,115 at global routing; +10.0 ps there
+     - 0 after global routing
+     - not routed
+     - not read
+     - run-r16.rst
+   * - run r15c (run r15's routed database through the fix stage of 367cfeb, then the final stage)
+     - 55debad (flow 367cfeb)
+     - routed to GDS, fix ECO, complete sign-off run and the project's scripts (as ``make signoff`` runs them)
+     - sign-off -4.3 at SS ``rate_a`` (7 east outputs from RwD select copies 16 and 19; r15's 12 from request select copy 1 pass)
+     - -0.02 at SS ``rate_a`` (sign-off, 7 endpoints)
+     - 11 delay cells added; sign-off -6.3 ps at FF in ``rate_a`` and ``rate_b``, -10.0 ps in ``scan_shift`` (11 endpoints each, under the leaves that the twins slowed)
+     - 0 (r15's)
+     - 2 markers after the stage's router (r15's two at the staging macros' rdata[0]); the ECO added none
+     - 92,605 standard cells (r15's and 20 new)
+     - run-r15c.rst; electrical passes (r15: 4 slew pins)
+   * - run r17 (placement 15: staging banks 2.16 um apart, ``make grt``)
+     - 55debad (flow 767c64d)
+     - global routing
+     - +4.2 after the repairs at global routing (25 ps margin read)
+     - 0.0 at global routing (the repair table's end TNS)
+     - 7,879 in the tree stage, 179 for scan_shift, 1,281 at global routing; +10.0 ps there
+     - 0 after global routing
+     - not routed
+     - not read
+     - run-r17.rst
 
 The floorplan and power grid studies on a development netlist are in
 ``2026-12-23-channels.rst`` and ``2026-12-23-grid-drop.rst``, the clock tree
@@ -300,14 +330,17 @@ above are from the earlier machine):
    * - flavour-swap ECO
      - 8
      - 4.7 min
+   * - fix ECO (run r15c): plans, then edits and the router
+     - 4 (plans), 12 (router)
+     - 43 min (plans 4 min; the router ran twice, 8 min to its DRT-1231 stop and 24.5 min after, 44.9 GB peak)
    * - final stage
      - 8
-     - 8.3 min
+     - 8.3 min (7 min on r15c)
    * - complete sign-off run and the project's scripts
-     - 12
-     - over 1 h 35 min (its timing audits had not ended at landing)
+     - 10
+     - 1 h 20 min and 14 min (run r15c; r15's at 12 had not ended after 1 h 35 min beside other runs)
 
-From a clean checkout to the GDS this is about 2 h 40 min on this machine.
+From a clean checkout to the GDS this is about 3 h 25 min on this machine with the fix stage (about 2 h 40 min without it).
 
 On the earlier machine, up to global routing the flow took about 2 h 15 min. On run r13 detailed routing
 took 1 h 38 min and the final stage 19 min, so the flow reaches the GDS in about 4 h 10

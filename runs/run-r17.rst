@@ -1,0 +1,32 @@
+Run r17: staging banks one grid step apart (to global routing)
+==============================================================
+
+Commit 767c64d (flow/macros.tcl: bank 1 of the staging block 2.16 um, one
+vertical grid step, above bank 0), RTL 55debad. ``make grt`` in the project
+folder, whose synthesis stage (run r16's, hash unchanged) was kept; every stage
+from the floorplan on ran from scratch. The run stopped at global routing by
+plan: its detailed routing (43 GB on 12 threads) could not run beside the
+sign-off run of r15c, and the session's landing time came first.
+
+Congestion map after global routing: ``run-r17-grt-rudy.png``.
+
+Figures
+-------
+
+- Floorplan: the upper staging macros at y = 160.176 um (r15: 158.016, abutted;
+  r16: 158.556, off the M4 tracks). The floorplan check passes on placement 15
+  (``make -o .../placed.odb fpcheck``, 0 failed).
+- Placement repair (ideal clocks): -145.1 ps before and -0.6 ps after (the repair table's ``final`` row reads -0.3).
+- Tree stage: 7,879 hold buffers; ``scan_shift`` hold: 179 (r15: 7,151 and 598).
+- Global routing: overflow 0 on every layer; setup repair ``final`` row at
+  +4.2 ps with the 25 ps margin read (r15: -28.7, r16: -3.1), 68 buffers and
+  935 cells resized; hold repair 1,281 buffers, +10.0 ps (the flow's margin).
+- Stage times beside run r15c's ECO router and sign-off: floorplan 3.5 min,
+  placement 24 min (4 threads), tree stage 17 min, global routing 30 min.
+
+Next
+----
+
+``make signoff SIGNOFF_FLAGS=--record`` in the project folder takes it on from
+detailed routing (routing, swap, fix and final stages, then the sign-off and
+the project's scripts).

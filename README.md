@@ -14,47 +14,54 @@ The design is **not signed off**. Release 1.0 goes out from routed run r5 (RTL
 55debad), whose complete `signoff run` ended SIGNOFF OPEN with routing, LVS, setup,
 hold, clock skew, slew and the RTL match open (runs/routing-5.rst).
 
-Run r15 (runs/run-r15.rst, picture runs/run-r15-routed.png) is the newest routed run
-and the best one, and the candidate for the next release: the committed flow with the
-east pins beside the east staging macros on M6 (global routing overflow 0), repairs at
-global routing with margins, and a flavour-swap ECO after detailed routing. Its
-complete `make signoff` run had not ended at landing (its routing, goals, faults and
-record checks were outstanding); it had passed function, bench, coverage, mutants, gate simulation
-(24 of 24), equivalence, the RTL match, crossings, structure, placement, grid, macros,
-corners, parasitics, clocks, sdc, constrained, exceptions, power and drop; setup misses by 14.5 ps on 12 east outputs at SS in `rate_a`,
-hold by 2.5 ps on one scan input at FF in `scan_shift`, and 4 input buffers break the
-slew limit. That run's GDS came from a database that extraction had re-encoded, and
-failed DRC and LVS; the swap stage was fixed (49c600d) and the same routed database
-taken through it and the final stage again: its netlist is byte-equal, the kit's DRC
-deck passes on its GDS (3 of 3) and LVS is clean (`signoff run --only drc,lvs,routing`). The project's four-state
-reset, scan flush, rate switch, latency and floorplan scripts pass on r15's final
-netlist, and the clock scripts fail on insertion at SS by 5.5 ps (355.5 ps against
-350). It is not released yet: the integration notes still give r5's figures. Each open
-item stands in `signoff/pending` with r15's figure.
+Run r15c (runs/run-r15c.rst, picture runs/run-r15c-routed.png) is the newest routed
+run with a complete sign-off: run r15's routed database (east pins beside the east
+staging macros on M6, global routing overflow 0, repairs at global routing with
+margins, the flavour-swap ECO) taken through the new repair ECO stage `fix` and the
+final stage, then the sign-off command and the project's scripts as `make signoff`
+runs them. Its verdict is SIGNOFF FAIL on a stale pending row (electrical now passes),
+with slack and routing open: 7 east outputs miss setup by up to 4.3 ps at SS in
+`rate_a` (r15: 12 by 14.5 ps, now passing), hold misses by 6.3 ps at FF in the rate
+modes and by 10.0 ps in `scan_shift` under two tree leaves that the stage's leaf-buffer
+twins slowed, and the router's two M4 markers at the upper staging macros' first read
+data pins remain. Everything else passes: function, bench, coverage, mutants, gate
+simulation (24 of 24), equivalence, the RTL match, crossings, LVS, DRC, clocks, sdc,
+power, drop and the rest. The project's four-state reset, scan flush, rate switch,
+latency and floorplan scripts pass on its final netlist; the clock scripts fail on
+insertion (359.2 ps at SS against 350; r15 355.5). The twins are out of the stage since
+7db140b.
+
+Run r17 (runs/run-r17.rst) stands the two staging banks one grid step (2.16 um) apart
+to clear those markers (run r16's 0.54 um put the macro pins off the M4 tracks and its
+router stopped, runs/run-r16.rst); it reached global routing with overflow 0 and
++4.2 ps after the repairs there, and its detailed routing started at the end of the
+session (see runs/README.rst). No run is released after 1.0: r15 and r15c are not
+better on every count, and the integration notes still give r5's figures. Each open
+item stands in `signoff/pending` with r15c's figure.
 
 ## Targets and results
 
-| target | limit | release 1.0 (run r5) | run r15 | from |
+| target | limit | release 1.0 (run r5) | run r15c (r15 and the fix stage) | from |
 |---|---|---|---|---|
 | protocol flits per 1000 cycles, transmit and receive | at least 990 | 1000 and 1000 | same RTL | bench workload run, commit 55debad |
 | receive latency | at most 7 cycles | 4 (workload), 7 bound asserted in every run | same RTL; 7 and 14 bounds pass on the final netlist | bench, latency script |
 | first replayed flit after a RETRY.Req | at most 14 cycles | 12 | same RTL | bench |
-| `clk_ll` insertion from the rate pin, SS | at most 350 ps, modes within 20 ps | 711 ps (open) | 355.5 ps (open); TT 293.0, FF 261.9; modes 0.8 ps apart | clock scripts on the final database with its SPEF |
-| `clk_ll` skew, SS | at most 80 ps | 232 ps (open) | 67.2 ps | clock scripts |
+| `clk_ll` insertion from the rate pin, SS | at most 350 ps, modes within 20 ps | 711 ps (open) | 359.2 ps (open; r15 355.5); TT 298.7, FF 269.9; modes 0.8 ps apart | clock scripts on the final database with its SPEF |
+| `clk_ll` skew, SS | at most 80 ps | 232 ps (open) | 71.0 ps (r15 67.2) | clock scripts |
 | `clk_fab` skew, SS | at most 80 ps | passes | 10.8 ps | clock scripts |
-| setup slack, sign-off, SS `rate_a` | 0 | -118.8 ps (open) | -14.5 ps on 12 east outputs (open); `rate_b` +272.8 | sign-off timing |
-| hold slack, sign-off | 0 | -191.8 ps at SS, -195.5 at FF (open) | +1.9 ps at FF in `rate_a` and `rate_b`; -2.5 ps at FF in `scan_shift`, one endpoint (open) | sign-off timing |
-| slew | Liberty's and the SDC's | 311 pins over at SS (open) | 4 input buffers over at SS, worst 336 ps against 320 (open) | sign-off electrical |
-| routing markers after the router | 0 | 22 (open) | 2 (open; the routing check fails on them), the upper staging macros' rdata[0], as on r13 | router's last round, routing check |
-| DRC deck, LVS | clean | DRC clean, 6 LVS shorts (open) | both clean, on the final stage run again after the swap stage's fix | sign-off decks |
+| setup slack, sign-off, SS `rate_a` | 0 | -118.8 ps (open) | -4.3 ps on 7 east outputs (open; r15 -14.5 on 12); `rate_b` +272.8 | sign-off timing |
+| hold slack, sign-off | 0 | -191.8 ps at SS, -195.5 at FF (open) | -6.3 ps at FF in `rate_a` and `rate_b`, -10.0 ps in `scan_shift`, 11 endpoints each (open; r15 +1.9 in the rate modes and -2.5 on one `scan_shift` endpoint) | sign-off timing |
+| slew | Liberty's and the SDC's | 311 pins over at SS (open) | none over (r15: 4 pins, worst 336 ps against 320) | sign-off electrical |
+| routing markers after the router | 0 | 22 (open) | 2 (open; the routing check fails on them), the upper staging macros' rdata[0], as on r13 and r15; run r17's floorplan moves the banks apart | router's last round, routing check |
+| DRC deck, LVS | clean | DRC clean, 6 LVS shorts (open) | both clean | sign-off decks |
 | final netlist equal to the synthesized one, RTL match | proved | equal; RTL match open | both pass | sign-off equiv, rtl |
 | global routing overflow | 0 | 756 | 0 | global routing |
-| SLVT share | at most 32% | 6.07% | 11.52% of 92,585 standard cells | clock scripts |
-| cells | at most 100,000 | 75,342 synthesized | 92,585 standard cells in the final database, 8,875 of them hold buffers | clock scripts, stage logs |
+| SLVT share | at most 32% | 6.07% | 11.52% of 92,605 standard cells | clock scripts |
+| cells | at most 100,000 | 75,342 synthesized | 92,605 standard cells in the final database (r15's 8,875 hold buffers and the fix stage's 20 cells) | clock scripts, stage logs |
 | die area | at most 51,900 um2 | 51,837 um2 (192.7 x 267.8 um), core 49,862 um2, 53.0% starting utilization | same floorplan | floorplan |
 | macro area | at least 13,000 um2 | 13,247 um2 | same | LEF sizes |
 | static drop at TT | 2.4% by design, 3% limit | 1.76% VDD, 1.43% VSS | 1.23% VDD, 1.30% VSS (the ir check passes) | sign-off ir |
-| power at TT, workload | none set | 140.7 mW, 80.0 of it in the macros (estimate: the macros have only a typical view) | the power check passes; its figure was not read at landing | sign-off power |
+| power at TT, workload | none set | 140.7 mW, 80.0 of it in the macros (estimate: the macros have only a typical view) | 146.9 mW (estimate, as for r5) | sign-off power |
 
 The planned size was about 50,000 cells. The first synthesis gave 75,342 because the
 M2S RwD queue holds 24 lines of 663 bits (16,000 flops), sized from the credit loop
@@ -96,8 +103,11 @@ floorplan check. The closing line is `N passed, N failed`.
 ## Other targets
 
 - `make final`: synthesis, floorplan, placement, clock tree, global and detailed
-  routing, the flavour-swap ECO stage and the GDS, each stage saved and redone only when its
-  inputs' content changes.
+  routing, the flavour-swap ECO stage, the repair ECO stage (`fix`: a register on an
+  output setup miss clocked one tree stage earlier, buffers beside the drivers of slow
+  nets, delay cells at hold endpoints, planned one corner and one mode a session and
+  routed again only where changed) and the GDS, each stage saved and redone only when
+  its inputs' content changes.
 - `make signoff`: `make final`, then the full `signoff run` and the project's own
   scripts (`scripts/own_checks.sh`: four-state reset, scan flush, rate switch and
   latency on the final netlist, clock insertion, skew and SLVT share, floorplan rules).
@@ -105,32 +115,38 @@ floorplan check. The closing line is `N passed, N failed`.
   (`scripts/file_hashes.sh`), beside the run's folder. On run r15 `make final` ran
   from an empty folder (synthesis and floorplan taken over from run r14's, byte-equal)
   and `make signoff` then ran the complete sign-off and the scripts; the two were not
-  one command, and the final stage was run again after the swap stage's fix.
+  one command, and the final stage was run again after the swap stage's fix. Run r15c
+  took r15's routed database through the fix and final stages and then ran the
+  target's sign-off and script steps (1 h 20 min for the sign-off at `-j 10`, 14 min for
+  the scripts), in a worktree.
 - `make handoff [HANDOFF_DIR=...]`: from the database and GDS that sign-off reads, the
   GDS, the netlist with and without supplies, the LEF abstract, the pin order file, the
   SPEF, one SDC per mode with the clocks at the pins, and a Liberty model for SS, TT and
   FF in each mode (and one per corner with mode groups), each checked against the
   committed SDC on the database (doc/integration.rst lists the views and their checks).
-  It ran on r15's final database (the swap stage of 49c600d).
+  It ran on r15's final database (the swap stage of 49c600d) and on r15c's.
 
 ## Open items
 
 Each failing check stands in `signoff/pending` with its figure (the command takes one
-list, so the testbench rows stand there too). The rows give release 1.1's (run r15)
-figures.
+list, so the testbench rows stand there too). The rows give run r15c's figures.
 
-- Setup: 12 east outputs (`m2s_req_hdr[35]` to `[46]`, from the request queue's read
-  select copy 1) miss by up to 14.5 ps at SS in `rate_a`; the flavour-swap ECO found
-  no flavour left to swap on them, and the buffering ECO stage (flow/eco.tcl) still
-  stops with RSZ-0074.
-- Hold: one `scan_shift` path from `scan_in[27]` into its chain's first flop misses by
-  2.5 ps at FF.
-- Slew: four input buffers over the limit at SS by up to 16 ps.
-- `clk_ll` insertion 355.5 ps at SS against 350 (r13 had 344.2 ps); skew and the mode
-  match pass.
+- Setup: 7 east outputs (`m2s_rwd_data`, from the RwD queue's read select copies 16
+  and 19) miss by up to 4.3 ps at SS in `rate_a`. The fix stage clocks a launching
+  register one stage earlier only where the hold from it keeps 8 ps at FF, and these
+  two had less; r15's 12 misses from request select copy 1 pass on r15c.
+- Hold: 11 endpoints miss at FF in each mode (6.3 ps in the rate modes, 10.0 ps in
+  `scan_shift`) under two tree leaves that the fix stage's leaf twins slowed; the
+  twins are out of the stage (7db140b), which has not run end to end without them.
+- `clk_ll` insertion 359.2 ps at SS against 350 (r15 355.5, r13 344.2); skew and the
+  mode match pass. The late sinks are the transmit port and skid registers, behind two
+  tree leaves with long input wires; twins on the same parent made them later.
 - Routing: the router ends with two M4 spacing markers at the upper staging macros'
-  first read data pins, against the lower macros' obstruction (as on r13, where the
-  kit's DRC deck found nothing there).
+  first read data pins, against the lower macros' obstruction (r13, r15, r15c). Run
+  r17 stands the banks 2.16 um apart; it has not finished routing.
+- The fix stage's router stops once on a pin that the stage did not touch (DRT-1231 on
+  an SE pin of the RwD queue on r15c); the stage unroutes that pin's net and runs the
+  router again, which costs about 8 minutes.
 - The synthesis hash covers the source paths, so a checkout in another folder
   synthesizes again and every stage after it runs again (the netlist carries the
   paths in its attributes).
@@ -159,9 +175,11 @@ the release's scripts by `make handoff-views`, and every view check passed (102,
 none failed; doc/integration.rst). The project's scripts ran again on r5's final netlist with the
 release's scripts: the four-state reset, the scan flush, the rate switch and the
 latency bounds (receive 7 cycles, replay 14) passed, and the clock checks and the
-floorplan rules fail on r5. The pending list now gives run r15's figures.
+floorplan rules fail on r5.
 
-Run r15 is the candidate for release 1.1. `make handoff` on the database of its final
-stage run again (the swap stage of 49c600d) built every view and passed all 102 view
-checks. Before r15 is released, the integration notes need its figures (insertion per
-mode and corner from its models, port timing, pin spans, power), which still are r5's.
+No later run is released yet. `make handoff` built every view of r15's final database
+(the swap stage of 49c600d) and of r15c's (`make -o .../final.odb handoff` in the
+worktree of r15c), and all view checks passed on both; the integration notes still give
+r5's figures (insertion per mode and corner, port timing, pin spans, power), and
+neither run is better than r15 on every count. The pending list now gives run r15c's
+figures.

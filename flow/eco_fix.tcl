@@ -60,19 +60,9 @@ foreach file $::env(FIX_PLANS) {
     close $channel
 }
 
-# Fill and decap cells go before the edits, so that the router finds pin
-# access as in the routing stage, which ran before fill: with the decaps in
-# place a first trial stopped on an untouched flop's SE pin (DRT-1231).
-# filler_placement puts them back after routing.
+# Fill and decap cells go before the edits (remove_fillers takes both), so
+# that the new cells find room; filler_placement puts them back after routing.
 remove_fillers
-set fill_count 0
-foreach inst [$block getInsts] {
-    if {[string match FILLER_* [$inst getName]]} {
-        odb::dbInst_destroy $inst
-        incr fill_count
-    }
-}
-puts "eco_fix: $fill_count fill and decap cells removed besides remove_fillers"
 global_route -start_incremental
 set touched {}
 set added {}
@@ -241,11 +231,13 @@ foreach inst [$block getInsts] {
         $inst setPlacementStatus LOCKED
     }
 }
-# Two sites of padding beside each new cell: abutted, a new cell took the pin
-# access of a neighbour's pin in a first trial (DRT-1231)
-set_placement_padding -instances [get_cells eco_fix_*] -left 2 -right 2
-detailed_placement -max_displacement {30 6}
-set_placement_padding -instances [get_cells eco_fix_*] -left 0 -right 0
+# Two sites of padding beside each new cell, so that it leaves its
+# neighbours' pins their access
+if {[llength $added]} {
+    set_placement_padding -instances [get_cells eco_fix_*] -left 2 -right 2
+    detailed_placement -max_displacement {30 6}
+    set_placement_padding -instances [get_cells eco_fix_*] -left 0 -right 0
+}
 dict for {name kept} $status {
     [$block findInst $name] setPlacementStatus $kept
 }

@@ -210,14 +210,14 @@ records beside this file give the paths and the pictures.
      - 2 markers after the stage's router (r15's two at the staging macros' rdata[0]); the ECO added none
      - 92,605 standard cells (r15's and 20 new)
      - run-r15c.rst; electrical passes (r15: 4 slew pins)
-   * - run r17 (placement 15: staging banks 2.16 um apart, ``make grt``)
+   * - run r17 (placement 15: staging banks 2.16 um apart, ``make grt``, then ``make route``)
      - 55debad (flow 767c64d)
-     - global routing
+     - detailed routing (swap, fix and final stages not run yet)
      - +4.2 after the repairs at global routing (25 ps margin read)
      - 0.0 at global routing (the repair table's end TNS)
      - 7,879 in the tree stage, 179 for scan_shift, 1,281 at global routing; +10.0 ps there
      - 0 after global routing
-     - not routed
+     - 0 markers after the router's 8th round (r15: 2 after 20)
      - not read
      - run-r17.rst
 
@@ -326,7 +326,7 @@ above are from the earlier machine):
      - 38.5 min (hold repair 15.9)
    * - detailed routing
      - 12
-     - 66.9 min (43.2 GB peak)
+     - 66.9 min (43.2 GB peak); run r17 54.9 min, 0 markers after 8 rounds
    * - flavour-swap ECO
      - 8
      - 4.7 min

@@ -1,12 +1,12 @@
-Run r17: staging banks one grid step apart (to global routing)
-==============================================================
+Run r17: staging banks one grid step apart (to detailed routing)
+================================================================
 
 Commit 767c64d (flow/macros.tcl: bank 1 of the staging block 2.16 um, one
 vertical grid step, above bank 0), RTL 55debad. ``make grt`` in the project
 folder, whose synthesis stage (run r16's, hash unchanged) was kept; every stage
-from the floorplan on ran from scratch. The run stopped at global routing by
-plan: its detailed routing (43 GB on 12 threads) could not run beside the
-sign-off run of r15c, and the session's landing time came first.
+from the floorplan on ran from scratch. Then ``make route`` (12 threads), once
+the sign-off run of r15c had ended, since the router (43 GB) fits beside
+nothing heavy. The swap, fix and final stages had no time left before landing.
 
 Congestion map after global routing: ``run-r17-grt-rudy.png``.
 
@@ -24,9 +24,15 @@ Figures
 - Stage times beside run r15c's ECO router and sign-off: floorplan 3.5 min,
   placement 24 min (4 threads), tree stage 17 min, global routing 30 min.
 
+- Detailed routing: 55 min (23:08 to 00:04; the router alone 54.9 min, 43.4 GB
+  peak). Its rounds went 40,915, 6,418, 5,024, 480, 47, 6, 6 and 0 markers, and
+  it stopped there: ``5_route_drc.rpt`` is empty. The two M4 markers at the upper
+  staging macros' ``rdata[0]`` that r13, r15 and r15c kept are gone, with no new
+  one (r15: 2 markers after 20 rounds, 66.9 min).
+
 Next
 ----
 
 ``make signoff SIGNOFF_FLAGS=--record`` in the project folder takes it on from
-detailed routing (routing, swap, fix and final stages, then the sign-off and
-the project's scripts).
+the routed database (swap, fix and final stages, then the sign-off and the
+project's scripts). The routing check of sign-off has not read this database yet.

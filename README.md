@@ -33,9 +33,9 @@ insertion (359.2 ps at SS against 350; r15 355.5). The twins are out of the stag
 
 Run r17 (runs/run-r17.rst) stands the two staging banks one grid step (2.16 um) apart
 to clear those markers (run r16's 0.54 um put the macro pins off the M4 tracks and its
-router stopped, runs/run-r16.rst); it reached global routing with overflow 0 and
-+4.2 ps after the repairs there, and its detailed routing started at the end of the
-session (see runs/README.rst). No run is released after 1.0: r15 and r15c are not
+router stopped, runs/run-r16.rst); global routing overflows 0 with +4.2 ps after the
+repairs there, and its detailed routing ended with 0 markers after 8 rounds. Its swap,
+fix and final stages and its sign-off have not run yet. No run is released after 1.0: r15 and r15c are not
 better on every count, and the integration notes still give r5's figures. Each open
 item stands in `signoff/pending` with r15c's figure.
 
@@ -52,7 +52,7 @@ item stands in `signoff/pending` with r15c's figure.
 | setup slack, sign-off, SS `rate_a` | 0 | -118.8 ps (open) | -4.3 ps on 7 east outputs (open; r15 -14.5 on 12); `rate_b` +272.8 | sign-off timing |
 | hold slack, sign-off | 0 | -191.8 ps at SS, -195.5 at FF (open) | -6.3 ps at FF in `rate_a` and `rate_b`, -10.0 ps in `scan_shift`, 11 endpoints each (open; r15 +1.9 in the rate modes and -2.5 on one `scan_shift` endpoint) | sign-off timing |
 | slew | Liberty's and the SDC's | 311 pins over at SS (open) | none over (r15: 4 pins, worst 336 ps against 320) | sign-off electrical |
-| routing markers after the router | 0 | 22 (open) | 2 (open; the routing check fails on them), the upper staging macros' rdata[0], as on r13 and r15; run r17's floorplan moves the banks apart | router's last round, routing check |
+| routing markers after the router | 0 | 22 (open) | 2 (open; the routing check fails on them), the upper staging macros' rdata[0], as on r13 and r15; run r17 (banks apart): 0 after the router, not yet through sign-off | router's last round, routing check |
 | DRC deck, LVS | clean | DRC clean, 6 LVS shorts (open) | both clean | sign-off decks |
 | final netlist equal to the synthesized one, RTL match | proved | equal; RTL match open | both pass | sign-off equiv, rtl |
 | global routing overflow | 0 | 756 | 0 | global routing |
@@ -143,7 +143,8 @@ list, so the testbench rows stand there too). The rows give run r15c's figures.
   tree leaves with long input wires; twins on the same parent made them later.
 - Routing: the router ends with two M4 spacing markers at the upper staging macros'
   first read data pins, against the lower macros' obstruction (r13, r15, r15c). Run
-  r17 stands the banks 2.16 um apart; it has not finished routing.
+  r17 stands the banks 2.16 um apart and its router ends with none; the routing check
+  has not read r17 yet.
 - The fix stage's router stops once on a pin that the stage did not touch (DRT-1231 on
   an SE pin of the RwD queue on r15c); the stage unroutes that pin's net and runs the
   router again, which costs about 8 minutes.

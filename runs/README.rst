@@ -212,8 +212,8 @@ records beside this file give the paths and the pictures.
      - run-r15c.rst; electrical passes (r15: 4 slew pins)
    * - run r17 (placement 15: staging banks 2.16 um apart, ``make grt``, then ``make route``)
      - 55debad (flow 767c64d)
-     - detailed routing (swap, fix and final stages not run yet)
-     - +4.2 after the repairs at global routing (25 ps margin read)
+     - detailed routing and the swap stage (fix and final stages not run yet)
+     - +4.2 after the repairs at global routing (25 ps margin read); +0.6 in the flow view after the swap ECO (-7.9 before)
      - 0.0 at global routing (the repair table's end TNS)
      - 7,879 in the tree stage, 179 for scan_shift, 1,281 at global routing; +10.0 ps there
      - 0 after global routing

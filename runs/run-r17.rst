@@ -6,7 +6,8 @@ vertical grid step, above bank 0), RTL 55debad. ``make grt`` in the project
 folder, whose synthesis stage (run r16's, hash unchanged) was kept; every stage
 from the floorplan on ran from scratch. Then ``make route`` (12 threads), once
 the sign-off run of r15c had ended, since the router (43 GB) fits beside
-nothing heavy. The swap, fix and final stages had no time left before landing.
+nothing heavy. Then ``make swap`` (3 min). The fix and final stages had no
+time left before landing.
 
 Congestion map after global routing: ``run-r17-grt-rudy.png``.
 
@@ -30,9 +31,21 @@ Figures
   staging macros' ``rdata[0]`` that r13, r15 and r15c kept are gone, with no new
   one (r15: 2 markers after 20 rounds, 66.9 min).
 
+- Flavour-swap stage, in the flow's view (flow SDC, both corners in one
+  session, the routed database's extraction)::
+
+    eco_swap: before slow setup -7.9 ps (TNS -37.2 ps), hold 1.3 ps
+    eco_swap: before fast setup 102.7 ps (TNS 0.0 ps), hold -1.4 ps
+    eco_swap: setup round 1: 36 cells swapped, 0 taken back
+    eco_swap: after slow setup 0.6 ps (TNS 0.0 ps), hold 1.3 ps
+    eco_swap: after fast setup 102.7 ps (TNS 0.0 ps), hold -1.4 ps
+
+  (r15 after the swap: -19.0 ps.) Sign-off reads each mode and corner in a
+  session of its own, and the fix stage plans that way too.
+
 Next
 ----
 
 ``make signoff SIGNOFF_FLAGS=--record`` in the project folder takes it on from
-the routed database (swap, fix and final stages, then the sign-off and the
-project's scripts). The routing check of sign-off has not read this database yet.
+the swapped database (fix and final stages, then the sign-off and the project's
+scripts). The routing check of sign-off has not read this database yet.

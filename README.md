@@ -34,7 +34,8 @@ insertion (359.2 ps at SS against 350; r15 355.5). The twins are out of the stag
 Run r17 (runs/run-r17.rst) stands the two staging banks one grid step (2.16 um) apart
 to clear those markers (run r16's 0.54 um put the macro pins off the M4 tracks and its
 router stopped, runs/run-r16.rst); global routing overflows 0 with +4.2 ps after the
-repairs there, and its detailed routing ended with 0 markers after 8 rounds. Its swap,
+repairs there, its detailed routing ended with 0 markers after 8 rounds, and after its
+swap stage the flow's view reads +0.6 ps of setup at SS and -1.4 ps of hold at FF. Its
 fix and final stages and its sign-off have not run yet. No run is released after 1.0: r15 and r15c are not
 better on every count, and the integration notes still give r5's figures. Each open
 item stands in `signoff/pending` with r15c's figure.

@@ -1,4 +1,5 @@
-# After the clock tree of steatite_ll: scan chains in leaf order, the fabric
+# After the clock tree of steatite_ll: scan chains in leaf order, the last
+# two levels of the link tree reshaped, the fabric
 # tree matched to the link tree, port budgets against the built tree, then
 # setup and hold repair
 
@@ -11,6 +12,13 @@ source $::env(PROJECT_DIR)/flow/scan_restitch.tcl
 
 # Port budgets count from the built tree's mean arrival
 set ::clock_tree_built 1
+source $::env(STEATITE_FLOW_SDC)
+estimate_parasitics -placement
+
+# The tree's last two levels reshaped where the builder left a level-4 buffer
+# far from its leaves (flow/clock_reshape.tcl)
+source $::env(PROJECT_DIR)/flow/clock_reshape.tcl
+clock_reshape
 source $::env(STEATITE_FLOW_SDC)
 estimate_parasitics -placement
 

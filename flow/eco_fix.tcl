@@ -255,10 +255,12 @@ foreach name [dict keys $touched] {
 }
 puts "eco_fix: [dict size $touched] nets to route again, [llength $added] cells added"
 global_route -end_incremental -allow_congestion
-# The router finds pin access for every cell again, and may stop on a pin of
-# a cell that the ECO did not touch (DRT-1231, no access point): that pin's
-# net then loses its wires too, and the router runs again, five times at most.
-# The message names the pin in the log only, so the log is read.
+# The router finds pin access for every cell again, and may stop on pins of
+# cells that the ECO did not touch (DRT-1231, no access point): those pins'
+# nets then lose their wires too, and the router runs again, five times at
+# most. The message names the pins in the log only, so the log is read, and
+# every pin that it has named so far counts (run r17: attempt 2 named two
+# pins, and attempt 3 stopped on the one that had been left).
 set log_file $::env(LOG_DIR)/$::env(RUN_LOG_NAME_STEM).log
 for {set attempt 1} {1} {incr attempt} {
     if {![catch {detailed_route -output_drc $::env(REPORTS_DIR)/5_5_fix_drc.rpt -droute_end_iter 20 -verbose 1} message]} {
@@ -267,20 +269,21 @@ for {set attempt 1} {1} {incr attempt} {
     set channel [open $log_file]
     set text [read $channel]
     close $channel
-    set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text]
+    set pins [lsort -unique [lmap {whole pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text] {set pin}]]
     if {$attempt >= 5 || ![llength $pins]} {
         utl::error FLW 958 "detailed_route stopped: $message"
     }
-    set pin_name [lindex $pins end]
-    set slash [string last / $pin_name]
-    set inst [$block findInst [string range $pin_name 0 [expr {$slash - 1}]]]
-    if {$inst eq "NULL"} {
-        utl::error FLW 959 "No instance for pin $pin_name"
-    }
-    set net [[$inst findITerm [string range $pin_name [expr {$slash + 1}] end]] getNet]
-    puts "eco_fix: router attempt $attempt stopped at $pin_name without access; net [$net getName] is routed again"
-    if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
+    foreach pin_name $pins {
+        set slash [string last / $pin_name]
+        set inst [$block findInst [string range $pin_name 0 [expr {$slash - 1}]]]
+        if {$inst eq "NULL"} {
+            utl::error FLW 959 "No instance for pin $pin_name"
+        }
+        set net [[$inst findITerm [string range $pin_name [expr {$slash + 1}] end]] getNet]
+        if {[$net getWire] ne "NULL"} {
+            puts "eco_fix: router attempt $attempt stopped at $pin_name without access; net [$net getName] is routed again"
+            odb::dbWire_destroy [$net getWire]
+        }
     }
 }
 filler_placement $::env(FILL_CELLS)

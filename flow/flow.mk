@@ -79,7 +79,7 @@ $(WORK_HOME)/placed.odb: $(STAMPS)/place.hash
 	cp $(RESULTS)/3_place.odb $@
 
 # Clock trees, then the flow SDC again with the tree built, and repair
-CTS_SCRIPTS = $(addprefix $(PROJECT_DIR)/flow/,cts_pre.tcl clock_gates.tcl cts_post.tcl scan_restitch.tcl shift_hold.tcl) \
+CTS_SCRIPTS = $(addprefix $(PROJECT_DIR)/flow/,cts_pre.tcl clock_gates.tcl cts_post.tcl clock_reshape.tcl scan_restitch.tcl shift_hold.tcl) \
 	$(PROJECT_DIR)/constraints/common.tcl $(PROJECT_DIR)/constraints/scan_shift.sdc
 $(STAMPS)/cts.hash: $(WORK_HOME)/placed.odb
 $(eval $(call stage_hash,cts,$(STAMPS)/place.hash $(CTS_SCRIPTS),$(BLOCK_DONT_USE_CELLS)))

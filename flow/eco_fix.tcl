@@ -255,36 +255,13 @@ foreach name [dict keys $touched] {
 }
 puts "eco_fix: [dict size $touched] nets to route again, [llength $added] cells added"
 global_route -end_incremental -allow_congestion
-# The router finds pin access for every cell again, and may stop on pins of
-# cells that the ECO did not touch (DRT-1231, no access point): those pins'
-# nets then lose their wires too, and the router runs again, five times at
-# most. The message names the pins in the log only, so the log is read, and
-# every pin that it has named so far counts (run r17: attempt 2 named two
-# pins, and attempt 3 stopped on the one that had been left).
-set log_file $::env(LOG_DIR)/$::env(RUN_LOG_NAME_STEM).log
-for {set attempt 1} {1} {incr attempt} {
-    if {![catch {detailed_route -output_drc $::env(REPORTS_DIR)/5_5_fix_drc.rpt -droute_end_iter 20 -verbose 1} message]} {
-        break
-    }
-    set channel [open $log_file]
-    set text [read $channel]
-    close $channel
-    set pins [lsort -unique [lmap {whole pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text] {set pin}]]
-    if {$attempt >= 5 || ![llength $pins]} {
-        utl::error FLW 958 "detailed_route stopped: $message"
-    }
-    foreach pin_name $pins {
-        set slash [string last / $pin_name]
-        set inst [$block findInst [string range $pin_name 0 [expr {$slash - 1}]]]
-        if {$inst eq "NULL"} {
-            utl::error FLW 959 "No instance for pin $pin_name"
-        }
-        set net [[$inst findITerm [string range $pin_name [expr {$slash + 1}] end]] getNet]
-        if {[$net getWire] ne "NULL"} {
-            puts "eco_fix: router attempt $attempt stopped at $pin_name without access; net [$net getName] is routed again"
-            odb::dbWire_destroy [$net getWire]
-        }
-    }
+# The router, again after DRT-1231 on an untouched pin, and again on the nets
+# that its markers name (flow/eco_route.tcl)
+source $::env(PROJECT_DIR)/flow/eco_route.tcl
+eco_route $::env(REPORTS_DIR)/5_5_fix_drc.rpt
+set left [eco_reroute $::env(REPORTS_DIR)/5_5_fix_drc.rpt 2]
+if {$left > 0} {
+    utl::warn FLW 964 "eco_fix: the router leaves $left markers"
 }
 filler_placement $::env(FILL_CELLS)
 global_connect

@@ -152,7 +152,7 @@ fix_plan = cd $(FIX_DIR) && FIX_CORNER=$(1) FIX_MODE=$(2) FIX_PLAN=$(FIX_DIR)/$(
 FIX_PLANS = $(FIX_DIR)/SS_rate_a.plan $(FIX_DIR)/FF_rate_a.plan $(FIX_DIR)/FF_scan_shift.plan
 
 $(STAMPS)/fix.hash: $(WORK_HOME)/swapped.odb
-$(eval $(call stage_hash,fix,$(STAMPS)/swap.hash $(PROJECT_DIR)/flow/eco_fix_plan.tcl $(PROJECT_DIR)/flow/eco_fix.tcl $(PROJECT_DIR)/scripts/clock/corner_libraries.tcl \
+$(eval $(call stage_hash,fix,$(STAMPS)/swap.hash $(PROJECT_DIR)/flow/eco_fix_plan.tcl $(PROJECT_DIR)/flow/eco_fix.tcl $(PROJECT_DIR)/flow/eco_route.tcl $(PROJECT_DIR)/scripts/clock/corner_libraries.tcl \
 	$(PROJECT_DIR)/constraints/rate_a.sdc $(PROJECT_DIR)/constraints/scan_shift.sdc $(PROJECT_DIR)/constraints/common.tcl,$(BLOCK_DONT_USE_CELLS) $(ROUTE_THREADS)))
 
 $(WORK_HOME)/fixed.odb: $(STAMPS)/fix.hash

@@ -27,6 +27,7 @@ set hold_margin 8.0
 # Plans
 set early {}
 set hold_from {}
+set hold_si {}
 set drives {}
 set holds {}
 foreach file $::env(FIX_PLANS) {
@@ -41,6 +42,10 @@ foreach file $::env(FIX_PLANS) {
             hold_from {
                 lassign $fields - reg slack delay
                 dict lappend hold_from $reg [list $slack $delay]
+            }
+            hold_si {
+                lassign $fields - reg pin slack delay
+                dict lappend hold_si $reg [list $pin $slack $delay]
             }
             drive {
                 dict set drives [lindex $fields 1] [lindex $fields 2]
@@ -152,6 +157,18 @@ dict for {reg figures} $early {
     $clock_pin connect $to
     incr count
     puts "eco_fix: early $reg from [$from getName] to [$to getName] ($reasons)"
+    # Its scan successor's input, which would lose its hold margin, joins
+    # the delay cells below (its slack less the stage's delay)
+    if {[dict exists $hold_si $reg]} {
+        foreach pair [dict get $hold_si $reg] {
+            lassign $pair pin fast_slack fast_delay
+            set left [format %.1f [expr {$fast_slack - $fast_delay}]]
+            if {![dict exists $holds $pin] || [dict get $holds $pin] > $left} {
+                dict set holds $pin $left
+            }
+            puts "eco_fix: early $reg: hold at $pin $fast_slack ps less $fast_delay ps at FF, a delay cell there"
+        }
+    }
 }
 puts "eco_fix: $count registers clocked one stage earlier"
 

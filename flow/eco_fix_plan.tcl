@@ -16,7 +16,11 @@
 #                             cell ahead of the pin
 #   hold_from REG slack delay (FF) worst hold slack of the paths that a register
 #                             of an 'early' line launches (lines read from
-#                             FIX_EARLY), and its stage buffer's delay here
+#                             FIX_EARLY) to other pins than scan inputs, and
+#                             its stage buffer's delay here
+#   hold_si REG PIN slack delay (FF) a scan input that such a register
+#                             reaches with less hold slack than that delay and
+#                             the margin
 #   note TEXT                 what was seen and left
 #
 #   openroad -exit flow/eco_fix_plan.tcl, with FIX_ODB FIX_SPEF FIX_CORNER
@@ -214,9 +218,26 @@ if {$corner eq "SS"} {
             if {$action ne "early"} {
                 continue
             }
-            set ends [sta::find_timing_paths -path_delay min -from [get_cells $reg] -group_path_count 1 -endpoint_path_count 1]
-            set slack [expr {[llength $ends] ? [ps [[lindex $ends 0] slack]] : "none"}]
             set delay [format %.1f [expr {[nominal_arrival $stage/Y] - [nominal_arrival $stage/A]}]]
+            # A scan input that would lose its margin gets a delay cell of
+            # its own (its setup has room: run r17's four hold-limited
+            # select copies were each limited by the next flop's SI); the
+            # worst of the other endpoints decides
+            set slack none
+            foreach end [sta::find_timing_paths -path_delay min -from [get_cells $reg] -group_path_count 50 \
+                             -endpoint_path_count 1] {
+                set pin [sta::get_property $end endpoint]
+                set end_slack [ps [$end slack]]
+                if {![$pin is_top_level_port] && [get_name $pin] eq "SI"} {
+                    if {$end_slack - $delay < $hold_margin} {
+                        emit hold_si $reg [get_full_name $pin] $end_slack $delay
+                    }
+                    continue
+                }
+                if {$slack eq "none" || $end_slack < $slack} {
+                    set slack $end_slack
+                }
+            }
             emit hold_from $reg $slack $delay
         }
     }

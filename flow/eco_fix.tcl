@@ -1,7 +1,7 @@
 # Repair ECO on the routed steatite_ll, after the flavour-swap stage
 #
 # Applies the plans of flow/eco_fix_plan.tcl (SS rate_a, FF rate_a, FF
-# scan_shift), then places the new cells beside their targets with every
+# scan_shift, SS scan_shift), then places the new cells beside their targets with every
 # other cell locked, and routes again only the nets whose pins changed:
 #   early   a register's clock pin moves from its leaf stage buffer's output
 #           to the stage's input, when its own input paths keep the setup
@@ -11,14 +11,18 @@
 #           SS under the flow SDC leaves room for it.
 # Run through ORFS's "run" target, with FIX_PLANS naming the plan files.
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_4_swap.odb 5_4_swap.sdc
+# The swap stage's database and parasitics, or (FIX_INPUT, FIX_INPUT_SPEF) a
+# database of this stage again, for a second pass
+set input [expr {[info exists ::env(FIX_INPUT)] ? $::env(FIX_INPUT) : "5_4_swap"}]
+set input_spef [expr {[info exists ::env(FIX_INPUT_SPEF)] ? $::env(FIX_INPUT_SPEF) : "$::env(RESULTS_DIR)/5_4_swap_before.spef"}]
+load_design $input.odb $input.sdc
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
 # Parasitics of the routed wires, for the setup guard of the hold cells
 foreach scene_name [sta::scenes] {
-    read_spef -corner $scene_name $::env(RESULTS_DIR)/5_4_swap_before.spef
+    read_spef -corner $scene_name $input_spef
 }
 
 set setup_margin 10.0

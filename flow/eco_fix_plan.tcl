@@ -12,8 +12,8 @@
 #                             stage's delay
 #   drive NET slew            (SS) a net with a pin within the slew margin of its
 #                             limit: a buffer beside the net's driver drives it
-#   hold PIN slack START      (FF) an endpoint within the hold margin: a delay
-#                             cell ahead of the pin
+#   hold PIN slack START      (FF, and SS in scan_shift) an endpoint within
+#                             the hold margin: a delay cell ahead of the pin
 #   hold_from REG slack delay (FF) worst hold slack of the paths that a register
 #                             of an 'early' line launches (lines read from
 #                             FIX_EARLY) to other pins than scan inputs, and
@@ -128,7 +128,7 @@ proc nominal_arrival {pin_name} {
     }
     return [expr {([lindex $times 0] + [lindex $times 1]) / 2.0}]
 }
-if {$corner eq "SS"} {
+if {$corner eq "SS" && $mode ne "scan_shift"} {
     # Setup misses within the margin, by the register that launches them
     # (a later search frees the path ends of this one, so they are read first)
     set misses {}

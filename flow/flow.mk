@@ -140,7 +140,9 @@ $(WORK_HOME)/swapped.odb: $(STAMPS)/swap.hash
 	cp $(RESULTS)/5_4_swap.odb $@
 
 # Repair ECO on the swapped database: plans at SS in rate_a, then at FF in
-# rate_a and scan_shift, each in a session with one corner and one mode
+# rate_a and scan_shift and at SS in scan_shift (hold from the scan inputs:
+# run r17's one sign-off miss, -3.4 ps, was there), each in a session with
+# one corner and one mode
 # (flow/eco_fix_plan.tcl), against the parasitics that the swap stage
 # extracted; then new cells placed beside their targets with every other
 # cell locked, and the changed nets routed again (flow/eco_fix.tcl).
@@ -149,7 +151,7 @@ FIX_DIR = $(WORK_HOME)/fix
 fix_plan = cd $(FIX_DIR) && FIX_CORNER=$(1) FIX_MODE=$(2) FIX_PLAN=$(FIX_DIR)/$(1)_$(2).plan FIX_EARLY=$(3) \
 	FIX_ODB=$(WORK_HOME)/swapped.odb FIX_SPEF=$(RESULTS)/5_4_swap_before.spef FLOW_HOME=$(FLOW_HOME) \
 	openroad -no_splash -threads 4 -exit $(PROJECT_DIR)/flow/eco_fix_plan.tcl > $(FIX_DIR)/$(1)_$(2).log 2>&1
-FIX_PLANS = $(FIX_DIR)/SS_rate_a.plan $(FIX_DIR)/FF_rate_a.plan $(FIX_DIR)/FF_scan_shift.plan
+FIX_PLANS = $(FIX_DIR)/SS_rate_a.plan $(FIX_DIR)/FF_rate_a.plan $(FIX_DIR)/FF_scan_shift.plan $(FIX_DIR)/SS_scan_shift.plan
 
 $(STAMPS)/fix.hash: $(WORK_HOME)/swapped.odb
 $(eval $(call stage_hash,fix,$(STAMPS)/swap.hash $(PROJECT_DIR)/flow/eco_fix_plan.tcl $(PROJECT_DIR)/flow/eco_fix.tcl $(PROJECT_DIR)/flow/eco_route.tcl $(PROJECT_DIR)/scripts/clock/corner_libraries.tcl \
@@ -160,7 +162,8 @@ $(WORK_HOME)/fixed.odb: $(STAMPS)/fix.hash
 	$(call fix_plan,SS,rate_a,)
 	( $(call fix_plan,FF,rate_a,$(FIX_DIR)/SS_rate_a.plan) ) & first=$$!; \
 	( $(call fix_plan,FF,scan_shift,$(FIX_DIR)/SS_rate_a.plan) ) & second=$$!; \
-	wait $$first && wait $$second
+	( $(call fix_plan,SS,scan_shift,) ) & third=$$!; \
+	wait $$first && wait $$second && wait $$third
 	grep -h '^eco_fix_plan:' $(FIX_DIR)/*.log
 	cp $(WORK_HOME)/swapped.odb $(RESULTS)/5_4_swap.odb
 	cp $(WORK_HOME)/swapped.sdc $(RESULTS)/5_4_swap.sdc

@@ -69,6 +69,20 @@ set ::env(PROJECT_DIR) $project
 set ::clock_tree_built 1
 read_sdc $project/constraints/$mode.sdc
 set_propagated_clock [all_clocks]
+# OpenSTA passes no clock edge through a clock gate whose SE is held at 1, so
+# with test_mode held at 1 (it drives every gate's SE) each register behind a
+# gate goes unclocked here, while sign-off times them (run r17: sign-off's
+# one scan_shift hold miss, at SS, was on such a register, and this view had
+# no path to it). The gates' SE pins are held at 0 instead, which leaves
+# their enables free, so that the clock passes as it does in shift.
+if {$mode eq "scan_shift"} {
+    set gate_pins [get_pins -quiet -of_objects [get_cells -quiet -hierarchical -filter "ref_name =~ ICG*"] -filter "name == SE"]
+    if {[llength $gate_pins] == 0} {
+        stop "no clock gate's SE pin found"
+    }
+    set_case_analysis 0 $gate_pins
+    puts "eco_fix_plan: $corner $mode [llength $gate_pins] clock gates' SE pins held at 0"
+}
 sta::find_timing -full_update
 
 set plan [open $::env(FIX_PLAN) w]

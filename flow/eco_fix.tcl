@@ -100,25 +100,34 @@ proc db_net {name} {
     }
     return [sta::sta_to_db_net $net]
 }
-# The buffer that insert_buffer made under a name (it may append a number)
-proc made_by_insert_buffer {name} {
+# The names of instances like a name (insert_buffer may append a number)
+proc named_like {name} {
     set found {}
     foreach inst [[ord::get_db_block] getInsts] {
-        if {[string match ${name}* [$inst getName]] && [lsearch -exact $::added $inst] < 0} {
+        if {[string match ${name}* [$inst getName]]} {
             lappend found $inst
         }
     }
-    if {[llength $found] != 1} {
-        utl::error FLW 953 "insert_buffer made [llength $found] instances named like $name"
-    }
-    return [lindex $found 0]
+    return $found
 }
 # A buffer by insert_buffer at a place in DBU (the other arguments name the
-# net or the loads); the nets on its pins are routed again
+# net or the loads); the nets on its pins are routed again. The new instance
+# is the one named like the name that was not there before (a database of a
+# first pass of this stage holds that pass's cells, named alike).
 proc eco_insert_buffer {name cell x y args} {
+    set before [named_like $name]
     insert_buffer {*}$args -buffer_cell $cell -location [list [um $x] [um $y]] \
         -buffer_name $name -net_name ${name}_net
-    set inst [made_by_insert_buffer $name]
+    set made {}
+    foreach inst [named_like $name] {
+        if {[lsearch -exact $before $inst] < 0} {
+            lappend made $inst
+        }
+    }
+    if {[llength $made] != 1} {
+        utl::error FLW 953 "insert_buffer made [llength $made] instances named like $name"
+    }
+    set inst [lindex $made 0]
     lappend ::added $inst
     foreach iterm [$inst getITerms] {
         touch [$iterm getNet]

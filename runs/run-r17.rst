@@ -43,9 +43,93 @@ Figures
   (r15 after the swap: -19.0 ps.) Sign-off reads each mode and corner in a
   session of its own, and the fix stage plans that way too.
 
+Fix stage (commit 87774c8)
+--------------------------
+
+``make signoff SIGNOFF_FLAGS=--record`` in the project folder took the swapped
+database on (plans from 01:07, the stage's session until 02:11):
+
+- Plans: SS ``rate_a`` 11 ``early`` candidates (select copies and
+  ``u_retry/send_retry_ack``, setup +2.7 to +7.6 ps in this view, none below
+  0), 11 ``drive`` nets (pins at 298 to 327 ps against 320), 3 notes (an input
+  port at +2.2 ps, ``s2m_drs_valid`` at +3.9, a transmit port register under
+  the port gate at +2.7); FF ``rate_a`` 15 and FF ``scan_shift`` 37 hold lines.
+- Edits: 1 register clocked one stage earlier (the other 10 left: 3 for the
+  setup into them, 6 select copies for the hold at the next flop's scan input
+  only, and ``send_retry_ack`` for the hold on another path; the later
+  ``hold_si`` plan lines take the scan inputs apart),
+  11 BUFx4f drivers, 39 HB1xp67 delay cells; 102 nets to route again.
+- Router: three attempts stopped in pin access on pins that the stage did not
+  touch (DRT-1231: ``u_rx/u_rwd_queue/entry[5].data[625]/D``, then
+  ``entry[20].data[355]/SE`` and ``entry[1].data[420]/SE``, the last named in
+  the second attempt's log already but left by the retry, which took only
+  the last pin), about 8 minutes each; the fourth ran 20 rounds (23.2 min, 45.9
+  GB peak) and stopped improving at 515 markers from round 6 (1,262, 575, 572,
+  532, 527, 521, 515, ...): 347 shorts, 108 end-of-line keep-outs, 40 spacing,
+  on 148 nets, the new cells' nets and the nets that they split (the west
+  port edge near ``eco_fix_drive_1`` the most, some at the power straps).
+- The stage's session wrote ``5_5_fix.odb`` and its SDC and then stopped on a
+  line of ``flow/eco_fix.tcl`` that had been edited in the checkout while it
+  ran (the interpreter reads the script as it goes); its two copy steps were
+  run by hand, and the sign-off run that had begun was stopped at the final
+  stage, since the database had 515 markers.
+
+Marker rounds (commit ec958c8)
+------------------------------
+
+The stage now ends with up to two rounds in which every signal net that a
+marker names loses its wires and the router runs again
+(``flow/eco_route.tcl``). ``scripts/study/fix_reroute.tcl`` ran those rounds on
+the stage's database (ORFS ``run``, 12 threads, 02:19 to 02:53): 146 nets routed
+again, rounds 1,156, 102, 50, 23, 23 and 0 markers (router 28.4 min, 45.9 GB
+peak). Then ``make -o .../fixed.odb final`` and the sign-off target's commands
+(``-j 8``, beside run r18's global routing; /var/cache/steatite/r17_signoff.sh).
+
+Sign-off of the rerouted database
+---------------------------------
+
+``signoff run`` (-j 8, from 02:59 with the final stage; stopped at 04:44, 1 h 45
+min in, while its timing audits at SS were still running, once the result below
+had called for another pass): 23 checks passed (lvs, drc 3/3, gatesim 24/24,
+equiv, rtl, mutants, bench, coverage, power, ir, electrical, crossings,
+macros, corners, parasitics, design, placement, size, structure, grid, lock).
+``routing`` failed only on its stale pending row ("nothing fails under the
+pending row steatite_ll:routing: remove the row"): the routing check passes
+on this database. ``slack`` was open on one item::
+
+    fail hold/scan_shift/SS: -0.003369 ns (at least 0), scan_in[23] to
+    u_rx/u_rwd_queue/entry[12].data[652]$_DFF_P_/SI; 1 of 58009 endpoints miss
+
+Setup passes in every mode and corner, outputs included, and hold passes at
+FF in all three modes. The clocks, sdc, constrained and exceptions checks and
+the project's scripts had not reported when the run was stopped.
+
+The miss is at SS, where a port's hold is tightest (the tree's latency is
+longest), and on a register behind a clock gate: in the flow's ``scan_shift``
+view OpenSTA passed no clock through a gate whose SE (``test_mode``) is held at
+1, so that register was unclocked there and no plan could see the path. The
+plans now hold the gates' SE pins at 0 in ``scan_shift`` (the clock passes as in
+shift) and plan hold at SS in ``scan_shift`` as well; on this database the SS
+plan reads the path at +2.6 ps (sign-off's port budget counts from a register
+5.9 ps earlier than the flow's, ``entry[9].data[426]`` against
+``u_rx/u_frontend/r1_flit[208]``).
+
+Second hold pass
+----------------
+
+``scripts/study/fix_pass2.sh`` (commit 29c38d5 and later): extraction of the
+fixed database, the hold plans (FF ``rate_a``: none; FF ``scan_shift``: 3 scan
+inputs at +5.9 to +6.8 ps; SS ``scan_shift``: ``scan_in[23]`` at +2.6 ps), then
+the stage's edits and router with ``FIX_INPUT``. Its first try stopped with
+FLW-0953 (the new delay cell was named like a first-pass cell); commit
+842dd1e finds the new instance by the names that were not there before, and
+the edits then ran by /var/cache/steatite/r17_pass2_edit.sh: 4 HB1xp67 delay
+cells, 8 nets routed again.
+
+PASS2_RESULT_PLACEHOLDER
+
 Next
 ----
 
-``make signoff SIGNOFF_FLAGS=--record`` in the project folder takes it on from
-the swapped database (fix and final stages, then the sign-off and the project's
-scripts). The routing check of sign-off has not read this database yet.
+The complete sign-off run on the second pass's database, as ``make signoff``
+runs it after ``make final``, and the project's scripts.

@@ -14,55 +14,52 @@ The design is **not signed off**. Release 1.0 goes out from routed run r5 (RTL
 55debad), whose complete `signoff run` ended SIGNOFF OPEN with routing, LVS, setup,
 hold, clock skew, slew and the RTL match open (runs/routing-5.rst).
 
-Run r15c (runs/run-r15c.rst, picture runs/run-r15c-routed.png) is the newest routed
-run with a complete sign-off: run r15's routed database (east pins beside the east
-staging macros on M6, global routing overflow 0, repairs at global routing with
-margins, the flavour-swap ECO) taken through the new repair ECO stage `fix` and the
-final stage, then the sign-off command and the project's scripts as `make signoff`
-runs them. Its verdict is SIGNOFF FAIL on a stale pending row (electrical now passes),
-with slack and routing open: 7 east outputs miss setup by up to 4.3 ps at SS in
-`rate_a` (r15: 12 by 14.5 ps, now passing), hold misses by 6.3 ps at FF in the rate
-modes and by 10.0 ps in `scan_shift` under two tree leaves that the stage's leaf-buffer
-twins slowed, and the router's two M4 markers at the upper staging macros' first read
-data pins remain. Everything else passes: function, bench, coverage, mutants, gate
-simulation (24 of 24), equivalence, the RTL match, crossings, LVS, DRC, clocks, sdc,
-power, drop and the rest. The project's four-state reset, scan flush, rate switch,
-latency and floorplan scripts pass on its final netlist; the clock scripts fail on
-insertion (359.2 ps at SS against 350; r15 355.5). The twins are out of the stage since
-7db140b.
+Run r17 (runs/run-r17.rst, picture runs/run-r17-routed.png) is the newest routed run:
+the staging banks one grid step (2.16 um) apart, global routing overflow 0, detailed
+routing with 0 markers, the swap stage, the fix stage (87774c8) whose router left 515
+markers, and the fix stage's new marker rounds (ec958c8), which routed those nets again
+to 0 markers. Its first complete sign-off run was stopped after 1 h 45 min, with its
+SS timing audits still running, once its result had called for another pass: setup
+passes in every mode and corner (outputs included), hold passes at FF in all three
+modes, and one `scan_shift` hold endpoint misses by 3.4 ps at SS (`scan_in[23]` to a
+receive-queue entry behind a clock gate, which the flow's `scan_shift` view left
+unclocked); routing passes (the check failed only on its stale pending row), and
+LVS, DRC, gate simulation, equivalence, the RTL match, mutants, bench, coverage,
+power, drop (1.10% VDD, 1.18% VSS), electrical, crossings and the rest pass. A second
+hold pass of the fix stage (plans now clock the gated registers in `scan_shift` and
+plan hold at SS there) added 4 delay cells; SIGNOFF2_PLACEHOLDER
 
-Run r17 (runs/run-r17.rst) stands the two staging banks one grid step (2.16 um) apart
-to clear those markers (run r16's 0.54 um put the macro pins off the M4 tracks and its
-router stopped, runs/run-r16.rst); global routing overflows 0 with +4.2 ps after the
-repairs there, its detailed routing ended with 0 markers after 8 rounds, and after its
-swap stage the flow's view reads +0.6 ps of setup at SS and -1.4 ps of hold at FF. Its
-fix and final stages and its sign-off have not run yet. No run is released after 1.0: r15 and r15c are not
-better on every count, and the integration notes still give r5's figures. Each open
-item stands in `signoff/pending` with r15c's figure.
+Run r15c (runs/run-r15c.rst) is the last run whose complete sign-off ended (SIGNOFF
+FAIL on a stale pending row, slack and routing open). Run r18 (runs/run-r18.rst)
+reshapes the `clk_ll` tree's last two levels at the tree stage, for the insertion
+target (357.9 ps on r17's swapped database against 350; 17.9 ps off the latest sink
+in the tree stage's own view); it has reached global routing (overflow 0). No run
+is released after 1.0, and the integration notes still give r5's figures. Each open
+item stands in `signoff/pending`.
 
 ## Targets and results
 
-| target | limit | release 1.0 (run r5) | run r15c (r15 and the fix stage) | from |
-|---|---|---|---|---|
-| protocol flits per 1000 cycles, transmit and receive | at least 990 | 1000 and 1000 | same RTL | bench workload run, commit 55debad |
-| receive latency | at most 7 cycles | 4 (workload), 7 bound asserted in every run | same RTL; 7 and 14 bounds pass on the final netlist | bench, latency script |
-| first replayed flit after a RETRY.Req | at most 14 cycles | 12 | same RTL | bench |
-| `clk_ll` insertion from the rate pin, SS | at most 350 ps, modes within 20 ps | 711 ps (open) | 359.2 ps (open; r15 355.5); TT 298.7, FF 269.9; modes 0.8 ps apart | clock scripts on the final database with its SPEF |
-| `clk_ll` skew, SS | at most 80 ps | 232 ps (open) | 71.0 ps (r15 67.2) | clock scripts |
-| `clk_fab` skew, SS | at most 80 ps | passes | 10.8 ps | clock scripts |
-| setup slack, sign-off, SS `rate_a` | 0 | -118.8 ps (open) | -4.3 ps on 7 east outputs (open; r15 -14.5 on 12); `rate_b` +272.8 | sign-off timing |
-| hold slack, sign-off | 0 | -191.8 ps at SS, -195.5 at FF (open) | -6.3 ps at FF in `rate_a` and `rate_b`, -10.0 ps in `scan_shift`, 11 endpoints each (open; r15 +1.9 in the rate modes and -2.5 on one `scan_shift` endpoint) | sign-off timing |
-| slew | Liberty's and the SDC's | 311 pins over at SS (open) | none over (r15: 4 pins, worst 336 ps against 320) | sign-off electrical |
-| routing markers after the router | 0 | 22 (open) | 2 (open; the routing check fails on them), the upper staging macros' rdata[0], as on r13 and r15; run r17 (banks apart): 0 after the router, not yet through sign-off | router's last round, routing check |
-| DRC deck, LVS | clean | DRC clean, 6 LVS shorts (open) | both clean | sign-off decks |
-| final netlist equal to the synthesized one, RTL match | proved | equal; RTL match open | both pass | sign-off equiv, rtl |
-| global routing overflow | 0 | 756 | 0 | global routing |
-| SLVT share | at most 32% | 6.07% | 11.52% of 92,605 standard cells | clock scripts |
-| cells | at most 100,000 | 75,342 synthesized | 92,605 standard cells in the final database (r15's 8,875 hold buffers and the fix stage's 20 cells) | clock scripts, stage logs |
-| die area | at most 51,900 um2 | 51,837 um2 (192.7 x 267.8 um), core 49,862 um2, 53.0% starting utilization | same floorplan | floorplan |
-| macro area | at least 13,000 um2 | 13,247 um2 | same | LEF sizes |
-| static drop at TT | 2.4% by design, 3% limit | 1.76% VDD, 1.43% VSS | 1.23% VDD, 1.30% VSS (the ir check passes) | sign-off ir |
-| power at TT, workload | none set | 140.7 mW, 80.0 of it in the macros (estimate: the macros have only a typical view) | 146.9 mW (estimate, as for r5) | sign-off power |
+| target | limit | release 1.0 (run r5) | run r15c (r15 and the fix stage) | run r17 (first sign-off, stopped) | from |
+|---|---|---|---|---|---|
+| protocol flits per 1000 cycles, transmit and receive | at least 990 | 1000 and 1000 | same RTL | same RTL | bench workload run, commit 55debad |
+| receive latency | at most 7 cycles | 4 (workload), 7 bound asserted in every run | same RTL; 7 and 14 bounds pass on the final netlist | same RTL; the final-netlist scripts have not run on r17 | bench, latency script |
+| first replayed flit after a RETRY.Req | at most 14 cycles | 12 | same RTL | same RTL | bench |
+| `clk_ll` insertion from the rate pin, SS | at most 350 ps, modes within 20 ps | 711 ps (open) | 359.2 ps (open; r15 355.5); TT 298.7, FF 269.9; modes 0.8 ps apart | 357.9 ps at SS (`rate_a`; `rate_b` 357.0) on the swapped database (open); the final database not read | clock scripts on the final database with its SPEF |
+| `clk_ll` skew, SS | at most 80 ps | 232 ps (open) | 71.0 ps (r15 67.2) | not read on r17 | clock scripts |
+| `clk_fab` skew, SS | at most 80 ps | passes | 10.8 ps | not read on r17 | clock scripts |
+| setup slack, sign-off, SS `rate_a` | 0 | -118.8 ps (open) | -4.3 ps on 7 east outputs (open; r15 -14.5 on 12); `rate_b` +272.8 | passes in every mode and corner, outputs included (first sign-off) | sign-off timing |
+| hold slack, sign-off | 0 | -191.8 ps at SS, -195.5 at FF (open) | -6.3 ps at FF in `rate_a` and `rate_b`, -10.0 ps in `scan_shift`, 11 endpoints each (open; r15 +1.9 in the rate modes and -2.5 on one `scan_shift` endpoint) | -3.4 ps at SS in `scan_shift`, 1 endpoint; FF passes in all modes (first sign-off); the second hold pass adds 4 delay cells | sign-off timing |
+| slew | Liberty's and the SDC's | 311 pins over at SS (open) | none over (r15: 4 pins, worst 336 ps against 320) | none over (electrical passes) | sign-off electrical |
+| routing markers after the router | 0 | 22 (open) | 2 (open; the routing check fails on them), the upper staging macros' rdata[0], as on r13 and r15; run r17 (banks apart): 0 after the router, not yet through sign-off | 0 after the marker rounds (515 after the fix stage's router); the routing check passes | router's last round, routing check |
+| DRC deck, LVS | clean | DRC clean, 6 LVS shorts (open) | both clean | both clean | sign-off decks |
+| final netlist equal to the synthesized one, RTL match | proved | equal; RTL match open | both pass | both pass | sign-off equiv, rtl |
+| global routing overflow | 0 | 756 | 0 | 0 | global routing |
+| SLVT share | at most 32% | 6.07% | 11.52% of 92,605 standard cells | not read on r17 | clock scripts |
+| cells | at most 100,000 | 75,342 synthesized | 92,605 standard cells in the final database (r15's 8,875 hold buffers and the fix stage's 20 cells) | not read on r17 | clock scripts, stage logs |
+| die area | at most 51,900 um2 | 51,837 um2 (192.7 x 267.8 um), core 49,862 um2, 53.0% starting utilization | same floorplan | same die; staging banks 2.16 um apart | floorplan |
+| macro area | at least 13,000 um2 | 13,247 um2 | same | same | LEF sizes |
+| static drop at TT | 2.4% by design, 3% limit | 1.76% VDD, 1.43% VSS | 1.23% VDD, 1.30% VSS (the ir check passes) | 1.10% VDD, 1.18% VSS (ir passes) | sign-off ir |
+| power at TT, workload | none set | 140.7 mW, 80.0 of it in the macros (estimate: the macros have only a typical view) | 146.9 mW (estimate, as for r5) | the power check passes; its figure was not read (the run was stopped) | sign-off power |
 
 The planned size was about 50,000 cells. The first synthesis gave 75,342 because the
 M2S RwD queue holds 24 lines of 663 bits (16,000 flops), sized from the credit loop
@@ -130,25 +127,33 @@ floorplan check. The closing line is `N passed, N failed`.
 ## Open items
 
 Each failing check stands in `signoff/pending` with its figure (the command takes one
-list, so the testbench rows stand there too). The rows give run r15c's figures.
+list, so the testbench rows stand there too). The rows give run r17's figures.
 
-- Setup: 7 east outputs (`m2s_rwd_data`, from the RwD queue's read select copies 16
-  and 19) miss by up to 4.3 ps at SS in `rate_a`. The fix stage clocks a launching
-  register one stage earlier only where the hold from it keeps 8 ps at FF, and these
-  two had less; r15's 12 misses from request select copy 1 pass on r15c.
-- Hold: 11 endpoints miss at FF in each mode (6.3 ps in the rate modes, 10.0 ps in
-  `scan_shift`) under two tree leaves that the fix stage's leaf twins slowed; the
-  twins are out of the stage (7db140b), which has not run end to end without them.
-- `clk_ll` insertion 359.2 ps at SS against 350 (r15 355.5, r13 344.2); skew and the
-  mode match pass. The late sinks are the transmit port and skid registers, behind two
-  tree leaves with long input wires; twins on the same parent made them later.
-- Routing: the router ends with two M4 spacing markers at the upper staging macros'
-  first read data pins, against the lower macros' obstruction (r13, r15, r15c). Run
-  r17 stands the banks 2.16 um apart and its router ends with none; the routing check
-  has not read r17 yet.
-- The fix stage's router stops once on a pin that the stage did not touch (DRT-1231 on
-  an SE pin of the RwD queue on r15c); the stage unroutes that pin's net and runs the
-  router again, which costs about 8 minutes.
+- Sign-off: run r17's second hold pass has no complete sign-off run yet (its first
+  run was stopped; see the status above). Its first run's one miss (3.4 ps of hold
+  at SS in `scan_shift`) is what the pass repaired; the sign-off rows for slack and
+  routing are out of `signoff/pending`, since both are expected to pass there.
+- `clk_ll` insertion: 357.9 ps at SS on run r17's swapped database against 350 (r15c
+  359.2 on its final database, r13 344.2). The late sinks sit under leaf buffers 85
+  to 101 um from their level-4 buffer, which the tree builder left on the macros'
+  edges; run r18's tree reshape takes 17.9 ps off the latest sink in the tree stage's
+  view, and has not been routed.
+- Run r18 at global routing reads -117.4 ps on one receive input path (six hold
+  buffers on it; +40.0 ps with placement parasitics), and four more between -39 and
+  -16 ps there; detailed routing has not run.
+- The fix stage's router may stop on pins that the stage did not touch (DRT-1231, three
+  times on r17, about 8 minutes each) and may leave markers on the nets it routes (515
+  on r17); the stage now takes every named pin's net at once and ends with two rounds
+  that route the marked nets again (0 markers on r17 after one).
+- The flow's `scan_shift` views at the tree stage (flow/shift_hold.tcl) hold
+  `test_mode`, and so every clock gate's SE, at 1, and OpenSTA then passes no clock to
+  the gated registers: their shift hold is repaired only by the fix stage's plans,
+  which hold the gates' SE at 0 since 37c8b7c (the tree stage's repair has not been
+  changed, since run r18 had passed it).
+- Sign-off counts an input port's budget from the register nearest the mean arrival,
+  which it picks in its own extraction: on r17 at SS in `scan_shift` that register was
+  5.9 ps earlier than the flow's, so port hold and setup keep a few picoseconds of
+  margin in the flow's view.
 - The synthesis hash covers the source paths, so a checkout in another folder
   synthesizes again and every stage after it runs again (the netlist carries the
   paths in its attributes).

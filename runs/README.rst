@@ -210,16 +210,26 @@ records beside this file give the paths and the pictures.
      - 2 markers after the stage's router (r15's two at the staging macros' rdata[0]); the ECO added none
      - 92,605 standard cells (r15's and 20 new)
      - run-r15c.rst; electrical passes (r15: 4 slew pins)
-   * - run r17 (placement 15: staging banks 2.16 um apart, ``make grt``, then ``make route``)
-     - 55debad (flow 767c64d)
-     - detailed routing and the swap stage (fix and final stages not run yet)
-     - +4.2 after the repairs at global routing (25 ps margin read); +0.6 in the flow view after the swap ECO (-7.9 before)
-     - 0.0 at global routing (the repair table's end TNS)
-     - 7,879 in the tree stage, 179 for scan_shift, 1,281 at global routing; +10.0 ps there
+   * - run r17 (placement 15: staging banks 2.16 um apart, ``make grt``, then ``make route``, then the swap and fix stages)
+     - 55debad (flow 767c64d; fix stage 87774c8, marker rounds ec958c8, second hold pass 842dd1e)
+     - routed to GDS through the fix stage and its marker rounds; first complete sign-off run stopped after 1 h 45 min (SS timing audits unfinished); second hold pass
+     - +4.2 after the repairs at global routing (25 ps margin read); +0.6 in the flow view after the swap ECO; sign-off: setup passes in every mode and corner
+     - 0 (sign-off)
+     - 7,879 in the tree stage, 179 for scan_shift, 1,281 at global routing; fix stage 39 delay cells; sign-off: FF passes, -3.4 ps at SS in ``scan_shift`` on one endpoint; second pass 4 delay cells
      - 0 after global routing
-     - 0 markers after the router's 8th round (r15: 2 after 20)
+     - 0 after the router's 8th round; the fix stage's router left 515, its marker rounds 0; the routing check passes (its stale pending row failed it)
      - not read
      - run-r17.rst
+   * - run r18 (placement 15 again, the tree reshaped, ``make -o .../placed.odb grt`` in a worktree)
+     - 55debad (flow d1a7097)
+     - global routing
+     - -1.85 after the tree stage's repair; at global routing +0.2 in the repair table, -117.4 in the report after the hold repair (one receive input path; +40.0 with placement parasitics)
+     - -0.25 at global routing after its repairs
+     - 6,927 in the tree stage, 138 for scan_shift, 793 at global routing; +9.1 ps there
+     - 0 after global routing
+     - not routed
+     - not read
+     - run-r18.rst
 
 The floorplan and power grid studies on a development netlist are in
 ``2026-12-23-channels.rst`` and ``2026-12-23-grid-drop.rst``, the clock tree
@@ -317,7 +327,7 @@ above are from the earlier machine):
      - 16.6 min
    * - tree stage
      - 8
-     - 15.4 min (beside run r14's router)
+     - 15.4 min (beside run r14's router); run r18 27.5 min with the reshape (401 s), beside run r17's router
    * - hold repair in ``scan_shift``
      - 8
      - 2.1 min
@@ -332,7 +342,7 @@ above are from the earlier machine):
      - 4.7 min
    * - fix ECO (run r15c): plans, then edits and the router
      - 4 (plans), 12 (router)
-     - 43 min (plans 4 min; the router ran twice, 8 min to its DRT-1231 stop and 24.5 min after, 44.9 GB peak)
+     - 43 min (plans 4 min; the router ran twice, 8 min to its DRT-1231 stop and 24.5 min after, 44.9 GB peak); run r17 64 min (plans 4 min, three DRT-1231 stops of about 8 min, the router 23.2 min, 515 markers left) and its marker round 34 min (router 28.4 min, 45.9 GB peak)
    * - final stage
      - 8
      - 8.3 min (7 min on r15c)

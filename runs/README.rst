@@ -212,10 +212,10 @@ records beside this file give the paths and the pictures.
      - run-r15c.rst; electrical passes (r15: 4 slew pins)
    * - run r17 (placement 15: staging banks 2.16 um apart, ``make grt``, then ``make route``, then the swap and fix stages)
      - 55debad (flow 767c64d; fix stage 87774c8, marker rounds ec958c8, second hold pass 842dd1e)
-     - routed to GDS through the fix stage and its marker rounds; first complete sign-off run stopped after 1 h 45 min (SS timing audits unfinished); second hold pass
+     - routed to GDS through the fix stage and its marker rounds; first complete sign-off run stopped after 1 h 45 min (SS timing audits unfinished); second hold pass, its complete sign-off run unfinished at landing (slack passes), the project's scripts (insertion fails)
      - +4.2 after the repairs at global routing (25 ps margin read); +0.6 in the flow view after the swap ECO; sign-off: setup passes in every mode and corner
      - 0 (sign-off)
-     - 7,879 in the tree stage, 179 for scan_shift, 1,281 at global routing; fix stage 39 delay cells; sign-off: FF passes, -3.4 ps at SS in ``scan_shift`` on one endpoint; second pass 4 delay cells
+     - 7,879 in the tree stage, 179 for scan_shift, 1,281 at global routing; fix stage 39 delay cells; first sign-off: FF passes, -3.4 ps at SS in ``scan_shift`` on one endpoint; second pass 4 delay cells, and sign-off's slack passes in every mode and corner
      - 0 after global routing
      - 0 after the router's 8th round; the fix stage's router left 515, its marker rounds 0; the routing check passes (its stale pending row failed it)
      - not read

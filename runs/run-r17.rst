@@ -120,16 +120,52 @@ Second hold pass
 ``scripts/study/fix_pass2.sh`` (commit 29c38d5 and later): extraction of the
 fixed database, the hold plans (FF ``rate_a``: none; FF ``scan_shift``: 3 scan
 inputs at +5.9 to +6.8 ps; SS ``scan_shift``: ``scan_in[23]`` at +2.6 ps), then
-the stage's edits and router with ``FIX_INPUT``. Its first try stopped with
+the stage's edits and router with ``FIX_INPUT``. A first launch, before the
+plans held the clock gates open, planned nothing and was stopped in its router
+(it had started beside the sign-off run on a stale end-of-run file). Its next try stopped with
 FLW-0953 (the new delay cell was named like a first-pass cell); commit
 842dd1e finds the new instance by the names that were not there before, and
 the edits then ran by /var/cache/steatite/r17_pass2_edit.sh: 4 HB1xp67 delay
 cells, 8 nets routed again.
 
-PASS2_RESULT_PLACEHOLDER
+Its router (12 threads, 05:01 to 05:38): pin access with no DRT-1231 stop,
+rounds 67, 18, 18, 2, 2 and 0 markers (27.7 min, 45.0 GB peak); the marker
+rounds had nothing to do. ``fixed.odb`` is this pass's database.
+
+Sign-off of the second pass
+---------------------------
+
+/var/cache/steatite/r17_signoff.sh: ``make -o .../fixed.odb final``, then the
+sign-off command (-j 14, ``--record``) with the project's scripts beside it (not
+after it, for time). At landing the run had not ended; reported by then
+(seconds into the run) 23 checks, each passing: size, placement, structure,
+design, grid (58 to 113), crossings (293), equiv (690), lvs (1129), macros,
+coverage, parasitics, electrical, slack, corners (1977 to 2088), power (2166),
+bench (2176), ir (2444; 1.10% VDD, 1.18% VSS), drc 3/3 (2640), mutants (2754),
+gatesim 24/24 (2763), rtl (2951) and routing 5/5 (3348), and lock. Not reported
+when it was stopped at landing (about 1 h in): clocks, sdc, constrained and
+exceptions (the SS timing audits, which took over 50 minutes on one thread
+each in the first run). So the run has no verdict.
+
+``slack`` passes all 63 items: setup and hold in every mode and corner, the
+first run's ``scan_shift`` miss included.
+
+The project's scripts on this database (build/own): four-state reset, scan
+flush, rate switch, latency bounds and floorplan rules pass; the clock scripts
+fail on insertion only::
+
+    corner mode    pin     input  sinks     min    mean     max  late max    root          macros  latest sink
+    SS     rate_a  clk_ra    5.0  26756   290.2   325.2   358.5     388.7    56.3  316.8 to 344.5  u_rx/u_req_queue/entry[9].data[25]$_DFF_P_/CLK (flop)
+    SS     rate_b  clk_rb    5.1  26756   289.3   324.3   357.6     388.0    55.3  315.9 to 343.6  u_rx/u_req_queue/entry[9].data[25]$_DFF_P_/CLK (flop)
+    TT     rate_a  clk_ra    3.8  26756   232.2   261.4   295.6     320.3    42.4  255.4 to 280.7  u_rx/u_req_queue/entry[0].data[25]$_DFF_P_/CLK (flop)
+    FF     rate_a  clk_ra    3.1  26756   202.0   228.5   264.4     286.5    34.8  223.6 to 247.6  u_rx/u_req_queue/entry[0].data[25]$_DFF_P_/CLK (flop)
+
+  skew at SS 68.2 ps (``clk_ll``) and 2.3 ps (``clk_fab``), modes 0.9 ps apart,
+  SLVT 11.42% of 93,235 standard cells.
 
 Next
 ----
 
-The complete sign-off run on the second pass's database, as ``make signoff``
-runs it after ``make final``, and the project's scripts.
+A complete sign-off run on the second pass's database (build-r17's
+``fixed.odb``; ``make -o .../fixed.odb final`` and the sign-off target's
+commands, about 1 h 45 min with its SS timing audits), for the verdict.

@@ -25,41 +25,51 @@ modes, and one `scan_shift` hold endpoint misses by 3.4 ps at SS (`scan_in[23]` 
 receive-queue entry behind a clock gate, which the flow's `scan_shift` view left
 unclocked); routing passes (the check failed only on its stale pending row), and
 LVS, DRC, gate simulation, equivalence, the RTL match, mutants, bench, coverage,
-power, drop (1.10% VDD, 1.18% VSS), electrical, crossings and the rest pass. A second
+power, drop (1.10% VDD, 1.18% VSS), electrical, crossings, macros, corners and
+parasitics pass; its clocks, sdc, constrained and exceptions checks and the project's
+scripts had not reported when it was stopped. A second
 hold pass of the fix stage (plans now clock the gated registers in `scan_shift` and
-plan hold at SS there) added 4 delay cells; SIGNOFF2_PLACEHOLDER
+plan hold at SS there) added 4 delay cells. Its complete sign-off run (from 05:48,
+`-j 14`, the project's scripts beside it) had passed 15 checks when this session
+landed, and every check that reported passed (23: `slack` with all 63 items, so
+setup and hold pass in every mode and corner; routing, DRC, LVS, gate simulation,
+equivalence, the RTL match, mutants, bench, coverage, power, drop, electrical and
+the rest). It had not ended: clocks, sdc, constrained and exceptions (its SS timing
+audits) had not reported, so the run has no verdict. The project's scripts on its final database pass the four-state
+reset, scan flush, rate switch, latency bounds and floorplan rules, and fail the
+clock scripts on insertion only (358.5 ps at SS against 350).
 
 Run r15c (runs/run-r15c.rst) is the last run whose complete sign-off ended (SIGNOFF
 FAIL on a stale pending row, slack and routing open). Run r18 (runs/run-r18.rst)
 reshapes the `clk_ll` tree's last two levels at the tree stage, for the insertion
-target (357.9 ps on r17's swapped database against 350; 17.9 ps off the latest sink
+target (358.5 ps at SS on r17's final database against 350; 17.9 ps off the latest sink
 in the tree stage's own view); it has reached global routing (overflow 0). No run
 is released after 1.0, and the integration notes still give r5's figures. Each open
 item stands in `signoff/pending`.
 
 ## Targets and results
 
-| target | limit | release 1.0 (run r5) | run r15c (r15 and the fix stage) | run r17 (first sign-off, stopped) | from |
+| target | limit | release 1.0 (run r5) | run r15c (r15 and the fix stage) | run r17 (first fix pass, then the second hold pass; neither sign-off run ended) | from |
 |---|---|---|---|---|---|
 | protocol flits per 1000 cycles, transmit and receive | at least 990 | 1000 and 1000 | same RTL | same RTL | bench workload run, commit 55debad |
-| receive latency | at most 7 cycles | 4 (workload), 7 bound asserted in every run | same RTL; 7 and 14 bounds pass on the final netlist | same RTL; the final-netlist scripts have not run on r17 | bench, latency script |
+| receive latency | at most 7 cycles | 4 (workload), 7 bound asserted in every run | same RTL; 7 and 14 bounds pass on the final netlist | same RTL; 7 and 14 bounds pass on the second pass's final netlist | bench, latency script |
 | first replayed flit after a RETRY.Req | at most 14 cycles | 12 | same RTL | same RTL | bench |
-| `clk_ll` insertion from the rate pin, SS | at most 350 ps, modes within 20 ps | 711 ps (open) | 359.2 ps (open; r15 355.5); TT 298.7, FF 269.9; modes 0.8 ps apart | 357.9 ps at SS (`rate_a`; `rate_b` 357.0) on the swapped database (open); the final database not read | clock scripts on the final database with its SPEF |
-| `clk_ll` skew, SS | at most 80 ps | 232 ps (open) | 71.0 ps (r15 67.2) | not read on r17 | clock scripts |
-| `clk_fab` skew, SS | at most 80 ps | passes | 10.8 ps | not read on r17 | clock scripts |
-| setup slack, sign-off, SS `rate_a` | 0 | -118.8 ps (open) | -4.3 ps on 7 east outputs (open; r15 -14.5 on 12); `rate_b` +272.8 | passes in every mode and corner, outputs included (first sign-off) | sign-off timing |
-| hold slack, sign-off | 0 | -191.8 ps at SS, -195.5 at FF (open) | -6.3 ps at FF in `rate_a` and `rate_b`, -10.0 ps in `scan_shift`, 11 endpoints each (open; r15 +1.9 in the rate modes and -2.5 on one `scan_shift` endpoint) | -3.4 ps at SS in `scan_shift`, 1 endpoint; FF passes in all modes (first sign-off); the second hold pass adds 4 delay cells | sign-off timing |
-| slew | Liberty's and the SDC's | 311 pins over at SS (open) | none over (r15: 4 pins, worst 336 ps against 320) | none over (electrical passes) | sign-off electrical |
-| routing markers after the router | 0 | 22 (open) | 2 (open; the routing check fails on them), the upper staging macros' rdata[0], as on r13 and r15; run r17 (banks apart): 0 after the router, not yet through sign-off | 0 after the marker rounds (515 after the fix stage's router); the routing check passes | router's last round, routing check |
-| DRC deck, LVS | clean | DRC clean, 6 LVS shorts (open) | both clean | both clean | sign-off decks |
-| final netlist equal to the synthesized one, RTL match | proved | equal; RTL match open | both pass | both pass | sign-off equiv, rtl |
+| `clk_ll` insertion from the rate pin, SS | at most 350 ps, modes within 20 ps | 711 ps (open) | 359.2 ps (open; r15 355.5); TT 298.7, FF 269.9; modes 0.8 ps apart | 358.5 ps at SS (`rate_a`; `rate_b` 357.6), TT 295.6, FF 264.4, modes 0.9 ps apart (open), second pass's final database | clock scripts on the final database with its SPEF |
+| `clk_ll` skew, SS | at most 80 ps | 232 ps (open) | 71.0 ps (r15 67.2) | 68.2 ps, second pass's final database | clock scripts |
+| `clk_fab` skew, SS | at most 80 ps | passes | 10.8 ps | 2.3 ps | clock scripts |
+| setup slack, sign-off, SS `rate_a` | 0 | -118.8 ps (open) | -4.3 ps on 7 east outputs (open; r15 -14.5 on 12); `rate_b` +272.8 | passes in every mode and corner, outputs included (both sign-off runs) | sign-off timing |
+| hold slack, sign-off | 0 | -191.8 ps at SS, -195.5 at FF (open) | -6.3 ps at FF in `rate_a` and `rate_b`, -10.0 ps in `scan_shift`, 11 endpoints each (open; r15 +1.9 in the rate modes and -2.5 on one `scan_shift` endpoint) | passes in every mode and corner on the second pass (the first: -3.4 ps at SS in `scan_shift`, 1 endpoint) | sign-off timing |
+| slew | Liberty's and the SDC's | 311 pins over at SS (open) | none over (r15: 4 pins, worst 336 ps against 320) | none over (electrical passes on both) | sign-off electrical |
+| routing markers after the router | 0 | 22 (open) | 2 (open; the routing check fails on them), the upper staging macros' rdata[0], as on r13 and r15; run r17 (banks apart): 0 after the router, not yet through sign-off | 0 after the router on both passes (515 after the fix stage's first router, 0 after its marker round); the routing check passes on both | router's last round, routing check |
+| DRC deck, LVS | clean | DRC clean, 6 LVS shorts (open) | both clean | both clean on both passes | sign-off decks |
+| final netlist equal to the synthesized one, RTL match | proved | equal; RTL match open | both pass | both pass on both passes | sign-off equiv, rtl |
 | global routing overflow | 0 | 756 | 0 | 0 | global routing |
-| SLVT share | at most 32% | 6.07% | 11.52% of 92,605 standard cells | not read on r17 | clock scripts |
-| cells | at most 100,000 | 75,342 synthesized | 92,605 standard cells in the final database (r15's 8,875 hold buffers and the fix stage's 20 cells) | not read on r17 | clock scripts, stage logs |
+| SLVT share | at most 32% | 6.07% | 11.52% of 92,605 standard cells | 11.42% of 93,235 standard cells | clock scripts |
+| cells | at most 100,000 | 75,342 synthesized | 92,605 standard cells in the final database (r15's 8,875 hold buffers and the fix stage's 20 cells) | 93,235 standard cells in the second pass's final database | clock scripts, stage logs |
 | die area | at most 51,900 um2 | 51,837 um2 (192.7 x 267.8 um), core 49,862 um2, 53.0% starting utilization | same floorplan | same die; staging banks 2.16 um apart | floorplan |
 | macro area | at least 13,000 um2 | 13,247 um2 | same | same | LEF sizes |
-| static drop at TT | 2.4% by design, 3% limit | 1.76% VDD, 1.43% VSS | 1.23% VDD, 1.30% VSS (the ir check passes) | 1.10% VDD, 1.18% VSS (ir passes) | sign-off ir |
-| power at TT, workload | none set | 140.7 mW, 80.0 of it in the macros (estimate: the macros have only a typical view) | 146.9 mW (estimate, as for r5) | the power check passes; its figure was not read (the run was stopped) | sign-off power |
+| static drop at TT | 2.4% by design, 3% limit | 1.76% VDD, 1.43% VSS | 1.23% VDD, 1.30% VSS (the ir check passes) | 1.10% VDD, 1.18% VSS on both passes (ir passes) | sign-off ir |
+| power at TT, workload | none set | 140.7 mW, 80.0 of it in the macros (estimate: the macros have only a typical view) | 146.9 mW (estimate, as for r5) | the power check passes on both passes; its figure was not read | sign-off power |
 
 The planned size was about 50,000 cells. The first synthesis gave 75,342 because the
 M2S RwD queue holds 24 lines of 663 bits (16,000 flops), sized from the credit loop
@@ -129,12 +139,12 @@ floorplan check. The closing line is `N passed, N failed`.
 Each failing check stands in `signoff/pending` with its figure (the command takes one
 list, so the testbench rows stand there too). The rows give run r17's figures.
 
-- Sign-off: run r17's second hold pass has no complete sign-off run yet (its first
-  run was stopped; see the status above). Its first run's one miss (3.4 ps of hold
-  at SS in `scan_shift`) is what the pass repaired; the sign-off rows for slack and
-  routing are out of `signoff/pending`, since both are expected to pass there.
-- `clk_ll` insertion: 357.9 ps at SS on run r17's swapped database against 350 (r15c
-  359.2 on its final database, r13 344.2). The late sinks sit under leaf buffers 85
+- Sign-off: run r17's second hold pass has no complete sign-off run (the one begun
+  was stopped at landing with clocks, sdc, constrained and exceptions unreported;
+  the 23 checks that reported passed, slack and routing among them, whose rows are
+  out of `signoff/pending`).
+- `clk_ll` insertion: 358.5 ps at SS on run r17's final database (second pass) against
+  350 (r15c 359.2, r13 344.2); skew 68.2 ps and the mode match pass. The late sinks sit under leaf buffers 85
   to 101 um from their level-4 buffer, which the tree builder left on the macros'
   edges; run r18's tree reshape takes 17.9 ps off the latest sink in the tree stage's
   view, and has not been routed.

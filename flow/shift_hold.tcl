@@ -13,6 +13,19 @@ read_db $::env(RESULTS_DIR)/4_cts.odb
 
 set ::clock_tree_built 1
 read_sdc $::env(PROJECT_DIR)/constraints/scan_shift.sdc
+# OpenSTA passes no clock edge through a clock gate whose SE is held at 1, and
+# test_mode, held at 1 here, drives every gate's SE: each register behind a
+# gate would go unclocked and get no shift hold repair, while sign-off times
+# it (run r17: sign-off's one scan_shift hold miss was on such a register).
+# The gates' SE pins are held at 0 instead, which leaves their enables free,
+# so that the clock passes as it does in shift (as in the fix stage's plans).
+set gate_pins [get_pins -quiet -of_objects [get_cells -quiet -hierarchical -filter "ref_name =~ ICG*"] -filter "name == SE"]
+if {[llength $gate_pins] == 0} {
+    puts "Error: shift_hold: no clock gate's SE pin found"
+    exit 1
+}
+set_case_analysis 0 $gate_pins
+puts "shift_hold: [llength $gate_pins] clock gates' SE pins held at 0"
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement

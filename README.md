@@ -155,11 +155,13 @@ list, so the testbench rows stand there too). The rows give run r17's figures.
   times on r17, about 8 minutes each) and may leave markers on the nets it routes (515
   on r17); the stage now takes every named pin's net at once and ends with two rounds
   that route the marked nets again (0 markers on r17 after one).
-- The flow's `scan_shift` views at the tree stage (flow/shift_hold.tcl) hold
-  `test_mode`, and so every clock gate's SE, at 1, and OpenSTA then passes no clock to
-  the gated registers: their shift hold is repaired only by the fix stage's plans,
-  which hold the gates' SE at 0 since 37c8b7c (the tree stage's repair has not been
-  changed, since run r18 had passed it).
+- The tree stage's `scan_shift` hold repair (flow/shift_hold.tcl) held `test_mode`, and
+  so every clock gate's SE, at 1, and OpenSTA then passed no clock to the gated
+  registers. Since this change it holds the gates' SE at 0, as the fix stage's plans do:
+  on run r18's tree-stage database it found 59 endpoints (48 before) and inserted 150
+  delay cells (138 before), worst -62.4 ps before and +10.0 ps after (a trial in a
+  scratch folder; no run has taken this stage end to end, and runs r17 and r18 were
+  built with the earlier script).
 - Sign-off counts an input port's budget from the register nearest the mean arrival,
   which it picks in its own extraction: on r17 at SS in `scan_shift` that register was
   5.9 ps earlier than the flow's, so port hold and setup keep a few picoseconds of

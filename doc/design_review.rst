@@ -14,10 +14,11 @@ Runs named below
 
 The RTL is frozen at 55debad, and no later commit changes ``rtl/``, so every bench
 result below is on that RTL. Bench runs are named by their ``+test=`` name
-(Steatite-LL testbench, section Test plan). CI at 7434215 and r5 ran the bench of
-3622cc3. Commit 0a8de83 extends it (group flits in ``stress``, the link-down
-registers, CRC_ERRORS at 0xFFFF, the protocol-error outcomes) and keeps every case
-named below.
+(Steatite-LL testbench, section Test plan). CI at c5f5ced and r17 ran the bench of
+4b4f309, and no later commit changes ``tb/``. That bench extends the one of 3622cc3
+with the cases of 0a8de83 (group flits in ``stress``, the link-down registers,
+CRC_ERRORS at 0xFFFF, the protocol-error outcomes) and test mode at the end of
+``reset_both``, and it keeps every case named below.
 
 .. list-table::
    :header-rows: 1
@@ -29,40 +30,27 @@ named below.
    * - CI
      - on every landing, the sign-off checks lock, design, bench, coverage and mutants,
        then the flow to placement, the early sign-off and the floorplan check
-     - passed at 7434215, with the bench of 3622cc3
-   * - r5
-     - the complete sign-off run of routed run r5 (routing record of placement 5):
-       bench, coverage, mutants, gatesim (the twelve runs on the synthesized and final
-       netlists, from three random starts and from all ones), equiv, crossings and ir
-       passed, and rtl, routing, lvs, slack, clocks and electrical are open
-     - RTL 55debad, the bench of 3622cc3
-   * - r5 scripts
-     - the project's scripts on r5's final netlist: four-state reset, scan flush, rate
-       switch and latency passed, the clock checks failed
+     - passed at c5f5ced, with the bench of 4b4f309
+   * - r17
+     - the complete sign-off run of routed run r17 after its second hold pass (record
+       of run r17). All 28 checks that apply passed and the verdict is SIGNOFF PASS.
+       They include bench, coverage, mutants, gatesim (the twelve runs on the
+       synthesized and final netlists, from three random starts and from all ones, 24
+       of 24), equiv, rtl, crossings, routing, lvs, drc, slack (setup and hold in every
+       mode and corner), clocks, electrical, power and ir. Sign-off sets no insertion
+       limit, and insertion is open in the project's scripts
+     - RTL 55debad, the bench of 4b4f309, flow 767c64d to detailed routing, the fix
+       stage of 87774c8 with the marker round of ec958c8, the second hold pass at
+       842dd1e
+   * - r17 scripts
+     - the project's scripts on r17's final netlist. The four-state reset, scan flush,
+       rate switch and latency bounds passed, and so did the floorplan rules on r17's
+       placement (placement 15). The clock scripts failed on insertion only
      - RTL 55debad
-   * - r11
-     - tree stage and global routing of placement 9 with the new clock network, clock
-       checks with placement parasitics (record of run r11)
-     - flow fce66b5, RTL 55debad
    * - model
      - ``make -C murphi model`` and the counterexample runs (Steatite-LL protocol
        models, section Results), not part of CI
      - c43fbea, models unchanged since
-   * - bench check
-     - one sign-off bench check on the testbench file and reference model of 0a8de83,
-       with an earlier edit of its host package: all twelve runs passed, 1000 and 1000
-       flits per 1000 cycles, replay latency 12, four Req at 4, 5, 6 and 7
-     - before 0a8de83
-   * - gatesim 4b4f309
-     - sign-off's gatesim check alone on r5's synthesized and final netlists, with the
-       bench of 4b4f309 (test mode at the end of ``reset_both``): 24 of 24 runs passed
-     - RTL 55debad, bench of 4b4f309
-   * - r13
-     - the first routed run with the new clock network (record of run r13): sign-off
-       timing, layout, decks and logic groups and the project's scripts; its final
-       netlist differs from the synthesized one in seven gates (rewired by the tree
-       stage's chain reorder), so its function results do not count for any finding
-     - flow 281ea94 with the final stage of 616a1ce, RTL 55debad
 
 Findings and fixes
 ------------------
@@ -213,94 +201,98 @@ reach 256. Those checks apply to every run below.
      - ``workload``, at least 990 flits per 1000 cycles each way. Depths 2, 4 and 6 by
        ``scripts/bench/hdr_queue_depth.sh`` (Steatite-LL testbench, section Header
        queue depth)
-     - CI 7434215. r5 and gatesim: 1000 and 1000. The depth script (0a8de83), one run
-       before it was committed: 1000 and 1000 at each depth
+     - CI c5f5ced. 1000 and 1000 in r17 (bench and gatesim). The depth script
+       (0a8de83), one run before it was committed, gave 1000 and 1000 at each depth
    * - R2
      - four Req in one flit in ``retry``, and ``scripts/netlist/latency.sh``
-     - CI 7434215. r5, gatesim and r5 scripts: latencies 4, 5, 6 and 7
+     - CI c5f5ced. Latencies 4, 5, 6 and 7 in r17 (bench and gatesim) and in r17
+       scripts
    * - R3
      - ``retry``, ``workload`` and ``stress`` with RETRY.Req under traffic, replayed
        flits equal to their first copies. The pipeline model, where
        ``pipeline_no_drain`` fails on a read started at the decision
-     - CI 7434215. r5 and gatesim: replay latency 12. Model c43fbea
+     - CI c5f5ced. Replay latency 12 in r17 (bench and gatesim). Model c43fbea
    * - R4
      - ``stress`` (two seeds) with ``tx_flit_ready`` low 30% of the time and random
        replays. The pipeline model, where ``pipeline_no_hold`` fails on macros that drop
        their address
-     - CI 7434215, r5 and gatesim. Model c43fbea
+     - CI c5f5ced, r17 (bench and gatesim). Model c43fbea
    * - R5
      - ``stress`` (two seeds) with gaps in the S2M offers, and the position sweep of
        ``retry`` with three DRS per header flit, every line checked against the
        controller's
-     - CI 7434215, r5 and gatesim. r5's coverage check leaves two branch points
-       uncovered, neither in the staging buffer
+     - CI c5f5ced, r17 (bench and gatesim). r17's coverage check covers all 872 lines
+       and 383 branches, with four unreachable points of the transmit packer left out
    * - R6
      - ``replay_full``, acks withheld until the DUT stops, then a request for the oldest
        flit
-     - CI 7434215. r5 and gatesim: the DUT stopped at 255
+     - CI c5f5ced. In r17 (bench and gatesim) the DUT stopped at 255
    * - R7
      - channel widths and congestion of the first placements (record of the macro
-       channels), floorplan check
+       channels), floorplan check, and sign-off ``routing`` and ``lvs`` on the routed
+       block
      - first placements, flow 01c972d on the RTL before 55debad. Floorplan check in CI
-       7434215 and on placement 9 (flow 0246df6). Run r11 overflows global routing by
-       47 at the staging block's lower east corner
+       c5f5ced and in r17 scripts. r17 has no global routing overflow (record of run
+       r17), and its routing check finds no violation, short or open
    * - R8
      - ``scripts/clock/run.sh``: insertion, match of the two rate modes, skew, every
        macro a ``clk_ll`` sink
-     - r11: 395.7 ps at SS (fails the 350 ps limit), modes 0.8 ps apart, skew 58.4 ps.
-       r5 scripts: 711 ps and 232 ps, both failing. Pending rows ``clk_ll_insertion`` and
-       ``clk_ll_skew``
+     - r17 scripts give 358.5 ps at SS in ``rate_a`` and 357.6 ps in ``rate_b``, over
+       the 350 ps limit, with the modes 0.9 ps apart, skew 68.2 ps (at most 80) and
+       every macro on ``clk_ll``. Pending row ``clk_ll_insertion``
    * - R9
      - ``retry``, host flits lost: a header starting an RwD, an all-data flit, and a
        header with a chunk in mid-line
-     - CI 7434215, r5 and gatesim
+     - CI c5f5ced, r17 (bench and gatesim)
    * - R10
      - sign-off ``ir`` on the routed block at TT, with the workload's power
-     - r5: 1.76% on VDD and 1.43% on VSS (Steatite-LL integration notes, section Power)
+     - r17 gives 1.10% on VDD and 1.18% on VSS, with 147.1 mW from its ``power``
+       check
    * - R11
      - ``scripts/netlist/rate_switch.sh`` at four ``clk_rb`` offsets, with
        ``phy_rate_sel`` changed during ``rst_ll_n``. The four-state reset run. Sign-off
        ``crossings`` (reset released through a synchronizer on each receiving clock)
-     - r5 scripts, r5 (crossings). Resets at random phases are not run (below)
+     - r17 scripts, r17 (crossings). Resets at random phases are not run (below)
    * - R12
      - ``reset_ll`` and ``reset_fab``, each reset in every cycle of an LL register read,
        and accesses from the first cycle after. ``reset_both``, and sign-off
        ``crossings``
-     - CI 7434215, r5 and gatesim
+     - CI c5f5ced, r17 (bench, gatesim and crossings)
    * - R13
      - the transmit monitor checks the CRC of every flit that leaves the block, LLCRD
        and RETRY flits included, in every run
-     - CI 7434215, r5 and gatesim
+     - CI c5f5ced, r17 (bench and gatesim)
    * - R14
      - ``replay_full`` with DRS traffic, DRS groups unbroken when the buffer fills and
        on replay
-     - CI 7434215, r5 and gatesim
+     - CI c5f5ced, r17 (bench and gatesim)
    * - R15
      - MemWrPtl in ``retry`` (25% of RwD) and ``stress`` (30%), byte enables checked at
        the east port. From 0a8de83 ``stress`` also puts them in group flits
-     - CI 7434215, r5 and gatesim
+     - CI c5f5ced, r17 (bench and gatesim)
    * - C1
      - ``retry``, the flit after an LLCRD lost in each direction. The message model,
        where ``link_no_reserve`` fails without the LLCRD entries
-     - CI 7434215, r5 and gatesim (the case came with 3622cc3). Model c43fbea
+     - CI c5f5ced, r17 (bench and gatesim). Model c43fbea
    * - C2
      - ``rate``, switches with traffic, during a replay and a local retry, and two
        changes withdrawn. ``rate_switch.sh`` checks the ``clk_ll`` pulses and every
        flit at gate level
-     - CI 7434215, r5 and gatesim, r5 scripts
+     - CI c5f5ced, r17 (bench and gatesim), r17 scripts
    * - C3
      - ``workload`` with a 16-cycle round trip outside the pins, and ``credits``, which
        sends exactly 24 messages per channel with the east port stalled
-     - CI 7434215. r5 and gatesim: 1000 and 1000
+     - CI c5f5ced. 1000 and 1000 in r17 (bench and gatesim)
    * - C4
      - position sweep of ``retry``, RETRY.Req at all five points of a header flit and
        three all-data flits. The pipeline model passes with the bound at 12 and fails
        at 11
-     - CI 7434215. r5, gatesim and r5 scripts: replay latency 12. Model c43fbea
+     - CI c5f5ced. Replay latency 12 in r17 (bench and gatesim) and in r17 scripts.
+       Model c43fbea
    * - C5
      - ``reset_ll``, where an access in the first cycle after ``rst_ll_n`` ends gets
        ERROR and ID is answered, and ``reset_both``
-     - CI 7434215, r5 and gatesim
+     - CI c5f5ced, r17 (bench and gatesim)
 
 Questions left open by the review
 ---------------------------------
@@ -309,8 +301,9 @@ The review left three questions to later work. The credit margin is now derived 
 the specification (section Sizing ``RX_CREDITS``), which gives 24 credits per channel
 for the whole loop (C3). The first synthesis showed what the receive queues cost: 75,342
 cells at ``HDR_QUEUE_DEPTH`` 4, which the specification now takes as the planned size
-(section Floorplan), and r5's ``size`` check passed on it. Whether the staging channel
-can escape its four macros' pins is not answered yet (below).
+(section Floorplan). r17's size check passes on its synthesis of 75,307 cells. The
+staging channel escapes its four macros' pins on r17, whose staging banks stand one
+grid step (2.16 um) apart and whose routing and LVS checks pass (R7).
 
 Not covered
 -----------
@@ -318,28 +311,20 @@ Not covered
 Depths 2 and 6 (R1) are run only by the depth script, outside CI, and only the
 workload at each.
 
-The bench of 0a8de83 has not run at gate level. Gatesim in r5 ran the bench of
-3622cc3, and the register run now takes 62 us of simulated time (row
-``gatesim_registers_run``).
+Insertion at SS misses its limit (R8) on r17, which has the new clock network and
+the root driver of 98e0876. Its latest sink is a receive request queue register
+(``u_rx/u_req_queue``). Run r18 reshapes the tree's last two levels for this and has
+reached global routing only (record of run r18).
 
-No routed run has the floorplan of b0d1dc8 and later (R7). The first placements
-checked the channels, but the only routed run, r5, predates the channel above the
-field and left 22 routing markers and 6 LVS shorts at the staging corner (rows
-``steatite_ll:routing`` and ``steatite_ll:lvs``), and run r11 still overflows there.
-So the staging channel's pin escape is still open.
-
-Insertion at SS misses its limit (R8) in every measured run. The root driver of
-98e0876 has run only in tree-only experiments (356.6 ps at best, record of the clock
-structure). No routed run has the new network.
-
-The drop (R10) was measured at TT only, in r5, which passes the 2.4% target. The
+The drop (R10) was measured at TT only, in r17, which passes the 2.4% target. The
 slow-voltage drop was not computed. The grid drop record's estimate of 19.5% from
 OpenROAD is unexplained, and no pending row carries it.
 
 No run applies resets at random phases of the rate clocks (R11). The rate test places
 ``rst_ll_n`` at fixed times and the four offsets move only ``clk_rb``, and every
 netlist run is zero-delay, so the enable's timing at the ICG latch is left to static
-timing, which is open on r5 (row ``steatite_ll:slack``).
+timing. Sign-off ``slack`` passes it on r17 (setup, hold and recovery in every mode
+and corner).
 
 The protocol models (R3, R4, C1, C4) model the specification's pipeline, not the RTL,
 and are not run in CI.

@@ -5,9 +5,12 @@ Steatite-LL integration notes
 sit on the west edge (the ARB/MUX and the PHY's rate handshake), the east edge (the
 controller's request path) and the north edge (AHB fabric, resets and test pins), and
 its supplies are 19 M7 stripes each of VDD and VSS. The south edge holds no pin. The
-block is not signed off. The figures on this page come from routed run r5, its
-complete sign-off run and the hand-off views built from its database, or from the
-document named beside them.
+figures on this page come from routed run r17 (its second hold pass), which release
+1.1 hands out, from its complete sign-off run, the project's scripts on its final
+netlist and the hand-off views built from its database, or from the document named
+beside them. The complete sign-off run of r17 gave SIGNOFF PASS. The project's clock
+scripts still fail on the ``clk_ll`` insertion (section Clocks), so the block is not
+signed off in the requirements' sense.
 
 Clocks
 ------
@@ -52,14 +55,14 @@ The constraints assume that the top's tree ends in an LVT BUFx8
 pin. The outside driver's own delay, and the source latency up to the pin, belong to the
 top.
 
-The table gives the insertion delay that r5's hand-off models carry
+The table gives the insertion delay that r17's hand-off models carry
 (``min_clock_tree_path`` and ``max_clock_tree_path``, rising edge at the pin, in ps).
 The maximum from the selected rate pin is the latest ``clk_ll`` sink. The minimum is the
 earliest sink on that pin, which is one of the mux's own synchronizers beside it, not a
 ``clk_ll`` sink. A rate pin that is not selected reaches only those synchronizers. The
 models take an ideal edge at each clock pin.
 
-.. list-table:: Insertion delay, r5 hand-off models, min / max in ps
+.. list-table:: Insertion delay, r17 hand-off models, min / max in ps
    :header-rows: 1
 
    * - mode
@@ -70,71 +73,75 @@ models take an ideal edge at each clock pin.
      - ``clk_scan``
    * - ``rate_a``
      - SS
-     - 58.6 / 686.3
-     - 59.5 / 63.3
-     - 88.3 / 100.6
+     - 17.1 / 368.1
+     - 17.1 / 18.8
+     - 323.8 / 341.9
      -
    * - ``rate_a``
      - TT
-     - 47.0 / 546.4
-     - 47.8 / 50.8
-     - 68.8 / 77.8
+     - 13.4 / 304.1
+     - 13.5 / 14.6
+     - 237.7 / 250.5
      -
    * - ``rate_a``
      - FF
-     - 40.2 / 476.1
-     - 41.0 / 43.5
-     - 57.3 / 64.5
+     - 11.3 / 272.6
+     - 11.4 / 12.3
+     - 187.6 / 197.8
      -
    * - ``rate_b``
      - SS
-     - 58.6 / 62.2
-     - 59.5 / 685.3
-     - 88.3 / 100.6
+     - 17.1 / 19.0
+     - 17.1 / 367.7
+     - 323.8 / 341.9
      -
    * - ``rate_b``
      - TT
-     - 47.0 / 49.7
-     - 47.8 / 545.9
-     - 68.8 / 77.8
+     - 13.4 / 14.8
+     - 13.5 / 303.8
+     - 237.7 / 250.5
      -
    * - ``rate_b``
      - FF
-     - 40.2 / 42.3
-     - 41.0 / 475.7
-     - 57.3 / 64.5
+     - 11.3 / 12.4
+     - 11.4 / 272.3
+     - 187.6 / 197.8
      -
    * - ``scan_shift``
      - SS
-     - 58.6 / 62.2
-     - 59.5 / 63.3
+     - 17.1 / 19.0
+     - 17.1 / 18.8
      -
-     - 159.0 / 636.2
+     - 345.0 / 433.5
    * - ``scan_shift``
      - TT
-     - 47.0 / 49.7
-     - 47.8 / 50.8
+     - 13.4 / 14.8
+     - 13.5 / 14.6
      -
-     - 110.2 / 501.2
+     - 268.8 / 347.9
    * - ``scan_shift``
      - FF
-     - 40.2 / 42.3
-     - 41.0 / 43.5
+     - 11.3 / 12.4
+     - 11.4 / 12.3
      -
-     - 85.0 / 427.8
+     - 210.6 / 305.6
 
-The project's clock scripts on routed run r5 measured a ``clk_ll`` insertion of
-711 ps at SS, 556 ps at TT and 478 ps at FF, with the two rate modes 1.0 ps apart and a
-``clk_ll`` skew of 232 ps at SS. These figures include the driving cell that the
-constraints set at the rate pins at the time (``BUFx2_ASAP7_75t_R``), which the
-models leave out. The complete sign-off run of r5 found 115 ps of skew between the
-``clk_ll`` port registers at SS, against 44.4 ps allowed.
+The project's clock scripts on r17's final database, with the flow's extracted
+parasitics, measured a ``clk_ll`` insertion of 358.5 ps at SS in ``rate_a`` (357.6 ps
+in ``rate_b``), 295.6 ps at TT and 264.4 ps at FF, each the latest sink's nominal
+arrival (the mean of its early and late arrival, with the driving cell's own delay
+taken off). With the constraints' late derate the latest SS arrival is 388.7 ps. The
+models' maximum lies between the two, since they take an ideal edge at the pin and
+their own extraction. The ``clk_ll`` skew is 68.2 ps at SS, and the two rate modes are
+0.9 ps apart.
 
 The specification (section Insertion budget) asks for at most 350 ps of ``clk_ll``
 insertion from either rate pin at SS, with the two modes within 20 ps, and the
 requirements (section Targets) for at most 80 ps of skew on ``clk_ll`` and
-``clk_fab``. Run r5 misses both. A new clock structure is being built for these
-targets, and the figures above will be replaced by those of its routed run.
+``clk_fab``. Run r17 meets the skew and the mode match, and misses the insertion limit
+by 8.5 ps at SS. The latest sinks are receive-queue registers under leaf buffers 85 to
+101 um from their level-4 buffer, and the item stays open. A top that balances to the
+block should use the models' figures.
 
 Port timing
 -----------
@@ -182,8 +189,10 @@ clock, and our outputs hold their value until then. Every output is loaded with 
 In ``scan_shift`` the west, east and AHB ports are timed against ``clk_scan`` with the
 same shares (5500, 6000 and 4500 ps). In the rate modes the scan ports also get half of
 their chain's clock period, ``clk_fab`` for the last chain and ``clk_ll`` for the others.
-The complete sign-off run of r5 left 45 of the 1,358 outputs short of their budget, by
-up to 75 ps in ``rate_a`` at SS (``m2s_req_hdr``).
+In the complete sign-off run of r17 every input and output meets its budget in every
+mode and corner. The least setup margin at a port is 1.3 ps at SS in ``rate_a``
+(``rx_flit_data[478]`` into the receive front end), and the least at an output is
+3.1 ps (``m2s_rwd_data[102]``).
 
 ``phy_rate_sel``, ``rst_ll_n`` and ``rst_fab_n`` are asynchronous. The constraints bound
 each of them to its registers at 888.9 ps from the pin, one rate-A period, with no hold
@@ -201,10 +210,10 @@ group starts above the replay macros, the rate clocks and their handshake come n
 the receive group takes the rest. The flit groups share the west edge by pin count, as
 ``s2m_*`` and ``m2s_*`` share the east edge. ``clk_scan``, ``test_mode`` and
 ``rst_ll_n`` take the west end of the north edge, next to the clock root cells. From
-run r15 on (commit 03c94bb), every east pin beside the east staging macros (y 110.2 to
-205.8 um in r15) stands on M6 alone, so that its net can pass over the macros, which
+run r15 on (commit 03c94bb), every east pin beside the east staging macros stands on
+M6 alone, so that its net can pass over the macros, which
 block M1 to M4 (runs/pins-m6.rst); the top's routing to those pins comes down from M6.
-The spans below are r5's, from ``steatite_ll_pins.txt``, which lists every pin with its
+The spans below are r17's, from ``steatite_ll_pins.txt``, which lists every pin with its
 side, layer and centre, clockwise from the north-west corner. The scan and AHB pins
 share one region, so their spans overlap.
 
@@ -214,7 +223,7 @@ share one region, so their spans overlap.
    * - side
      - group
      - pins
-     - span along the edge in r5 (um)
+     - span along the edge in r17 (um)
      - layers
    * - west
      - ``tx_flit_*``
@@ -229,17 +238,17 @@ share one region, so their spans overlap.
    * - west
      - ``rx_flit_*``
      - 529
-     - y 179.2 to 208.4
+     - y 179.2 to 244.0
      - M4, M6
    * - east
      - ``s2m_*``
      - 586
-     - y 12.3 to 117.4
+     - y 79.0 to 129.4
      - M4, M6
    * - east
      - ``m2s_*``
      - 754
-     - y 117.4 to 260.8
+     - y 129.5 to 264.7
      - M4, M6
    * - north
      - ``clk_scan``, ``rst_ll_n``, ``test_mode``
@@ -249,12 +258,12 @@ share one region, so their spans overlap.
    * - north
      - ``scan_en``, ``scan_in``, ``scan_out``
      - 81
-     - x 15.7 to 172.1
+     - x 13.1 to 182.7
      - M5, M7
    * - north
      - ``clk_fab``, ``rst_fab_n``, ``ahb_*``
      - 88
-     - x 136.5 to 191.3
+     - x 13.0 to 191.3
      - M5, M7
 
 What the top must hold
@@ -333,31 +342,32 @@ in reset at the latest 13 ns before the release.
 Power
 -----
 
-Power was measured once, in the complete sign-off run of r5, at TT in ``rate_a``, with
-the activity of the testbench's workload (2,694.5 ns) on the final netlist and its
-extracted parasitics. ``rate_b`` and ``scan_shift`` were not measured, and neither were
-SS and FF.
+Power was measured in the complete sign-off run of r17, at TT in ``rate_a``, with the
+activity of the testbench's workload on the final netlist and its extracted
+parasitics. ``rate_b`` and ``scan_shift`` were not measured, and neither were SS and
+FF. The parts below add up that run's table of instance power, with its clock list
+for the clock network.
 
-.. list-table:: Power at TT, ``rate_a``, workload, complete sign-off run of r5
+.. list-table:: Power at TT, ``rate_a``, workload, complete sign-off run of r17
    :header-rows: 1
 
    * - part
      - mW
    * - clock network
-     - 13.3
+     - 17.8
    * - sequential cells
-     - 22.7
+     - 22.3
    * - combinational cells
-     - 24.7
+     - 27.8
    * - macros, from their Liberty views
-     - 30.0
+     - 29.2
    * - macros, fixed figures (6 mW per replay macro, 5 mW per staging macro, the requirements, section Targets)
      - 50.0
    * - total
-     - 140.7
+     - 147.1
 
-The macros' 80.0 mW are an estimate. In the same run the static drop was 1.76% on VDD
-and 1.43% on VSS, with ideal supplies on the M7 stripes. The requirements' limit of 3%
+The macros' 79.2 mW are an estimate. In the same run the static drop was 1.10% on VDD
+and 1.18% on VSS, with ideal supplies on the M7 stripes. The requirements' limit of 3%
 per rail is shared with the level above, whose grid drop adds to ours.
 
 Figures on the SRAMs' typical views
@@ -367,7 +377,7 @@ The replay macros (``fakeram_256x128``) and the staging macros (``fakeram7_64x25
 come with a typical Liberty view only. The constraints use it at every corner and
 derate its cell delays by 10% both ways. These figures rest on it and are estimates:
 
-* every SS and FF slack on a path that starts or ends at a macro, in the sign-off of r5
+* every SS and FF slack on a path that starts or ends at a macro, in the sign-off of r17
   and in the hand-off models
 * the SS and FF insertion delay to the nine macro clock pins, which load the tree with
   the typical view's 25 fF
@@ -378,7 +388,7 @@ Hand-off views
 
 ``make handoff HANDOFF_DIR=DIR`` builds the views from the database and GDS that
 sign-off reads, and then checks them against each other and against the sign-off files.
-The table is that of the views built on run r5's database.
+The table is that of the views built on run r17's database.
 
 .. list-table::
    :header-rows: 1
@@ -391,7 +401,7 @@ The table is that of the views built on run r5's database.
      - the same bytes as the sign-off GDS, reads in KLayout with top cell ``steatite_ll``, 193.536 x 267.840 um
    * - ``steatite_ll.v``
      - ``write_verilog`` without the physical-only cells
-     - equals the flow's final netlist, links with the TT libraries (2,575 ports, 85,051 instances)
+     - equals the flow's final netlist, links with the TT libraries (2,575 ports, 93,244 instances)
    * - ``steatite_ll_pg.v``
      - ``write_verilog -include_pwr_gnd``
      - adds exactly the ports VDD and VSS, and is the only netlist that connects cell supplies
@@ -414,10 +424,9 @@ The table is that of the views built on run r5's database.
      - the three mode models merged under a Liberty ``mode_definition``
      - each mode's arcs, tagged with the mode, equal those of its own model
 
-The views of release 1.0 were built again from r5's database with the scripts of the
-release commit (``make handoff-views``, four jobs, about 25 minutes on a loaded
-machine). Every check passed, 102 in all with none failed, the three read-back
-sessions among them, and the ``scan_shift`` models now carry setup and hold arcs at
-all 1,182 inputs with a budget and delay arcs at all 1,358 outputs with one. Their
-SDCs set ``BUFx8_ASAP7_75t_L`` at the four clock pins. The insertion delays in the table
-above are those of the rebuilt models.
+The views of release 1.1 were built from r17's final database with the scripts of
+commit c5f5ced (``make handoff``, four jobs, 10.4 minutes beside the sign-off run).
+Every check passed, 102 in all with none failed, the three read-back sessions among
+them. Their SDCs set ``BUFx8_ASAP7_75t_L`` at the four clock pins. The insertion delays
+in the table above are those of these models. The views of release 1.0 came from run
+r5's database.

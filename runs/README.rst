@@ -212,13 +212,13 @@ records beside this file give the paths and the pictures.
      - run-r15c.rst; electrical passes (r15: 4 slew pins)
    * - run r17 (placement 15: staging banks 2.16 um apart, ``make grt``, then ``make route``, then the swap and fix stages)
      - 55debad (flow 767c64d; fix stage 87774c8, marker rounds ec958c8, second hold pass 842dd1e)
-     - routed to GDS through the fix stage and its marker rounds; first complete sign-off run stopped after 1 h 45 min (SS timing audits unfinished); second hold pass, its complete sign-off run unfinished at landing (slack passes), the project's scripts (insertion fails)
-     - +4.2 after the repairs at global routing (25 ps margin read); +0.6 in the flow view after the swap ECO; sign-off: setup passes in every mode and corner
+     - routed to GDS through the fix stage and its marker rounds; first complete sign-off run stopped after 1 h 45 min (SS timing audits unfinished); second hold pass, its complete sign-off run SIGNOFF PASS (28 checks, 66 min), the project's scripts (insertion fails, 358.5 ps at SS); release 1.1
+     - +4.2 after the repairs at global routing (25 ps margin read); +0.6 in the flow view after the swap ECO; sign-off +1.3 at SS ``rate_a``, passes in every mode and corner
      - 0 (sign-off)
-     - 7,879 in the tree stage, 179 for scan_shift, 1,281 at global routing; fix stage 39 delay cells; first sign-off: FF passes, -3.4 ps at SS in ``scan_shift`` on one endpoint; second pass 4 delay cells, and sign-off's slack passes in every mode and corner
+     - 7,879 in the tree stage, 179 for scan_shift, 1,281 at global routing; fix stage 39 delay cells; first sign-off: FF passes, -3.4 ps at SS in ``scan_shift`` on one endpoint; second pass 4 delay cells, sign-off +2.4 ps at FF, +9.7 ps at SS in ``scan_shift``
      - 0 after global routing
      - 0 after the router's 8th round; the fix stage's router left 515, its marker rounds 0; the routing check passes (its stale pending row failed it)
-     - not read
+     - 93,235 standard cells in the final database; cell area 17,552 um2 (sign-off)
      - run-r17.rst
    * - run r18 (placement 15 again, the tree reshaped, ``make -o .../placed.odb grt`` in a worktree)
      - 55debad (flow d1a7097)
@@ -348,7 +348,7 @@ above are from the earlier machine):
      - 8.3 min (7 min on r15c)
    * - complete sign-off run and the project's scripts
      - 10
-     - 1 h 20 min and 14 min (run r15c; r15's at 12 had not ended after 1 h 35 min beside other runs)
+     - 1 h 20 min and 14 min (run r15c; r15's at 12 had not ended after 1 h 35 min beside other runs); run r17's second pass 66 min at 14 with the scripts beside it
 
 From a clean checkout to the GDS this is about 3 h 25 min on this machine with the fix stage (about 2 h 40 min without it).
 

@@ -163,9 +163,47 @@ fail on insertion only::
   skew at SS 68.2 ps (``clk_ll``) and 2.3 ps (``clk_fab``), modes 0.9 ps apart,
   SLVT 11.42% of 93,235 standard cells.
 
-Next
-----
+Complete sign-off of the second pass
+------------------------------------
 
-A complete sign-off run on the second pass's database (build-r17's
-``fixed.odb``; ``make -o .../fixed.odb final`` and the sign-off target's
-commands, about 1 h 45 min with its SS timing audits), for the verdict.
+The first sign-off run of the second pass was stopped at landing. On the next
+session the sign-off target's commands ran again on the same final database
+(its hashes equal those of the first run), from 07:50 to 08:56 (66 min, ``-j
+14``, ``--record``), with the project's scripts beside it. The files' hashes
+before and after the run are equal. Its last lines::
+
+    PASS  routing      5 of 5 items passed, 2339 s
+    PASS  exceptions   3 of 3 items passed, 3940 s
+    PASS  clocks       21 of 21 items passed, 3942 s
+    PASS  constrained  26 of 26 items passed, 3942 s
+    PASS  sdc          35 of 35 items passed, 3948 s
+    PASS  goals        6 of 6 items passed, 0 s
+    SIGNOFF PASS steatite_ll: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The worst slacks it read (``timing/*/sta.tsv``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode, corner
+     - setup (ps)
+     - hold (ps)
+   * - ``rate_a`` SS
+     - +1.3 (``rx_flit_data[478]`` to ``u_rx/u_frontend/r1_flit[478]``), outputs +3.1
+     - +25.4
+   * - ``rate_a`` FF
+     - +104.0
+     - +2.4 (a scan successor in the RwD queue)
+   * - ``rate_b`` SS
+     - +270.8
+     - +25.4
+   * - ``scan_shift`` SS
+     - +116.7
+     - +9.7 (``scan_in[16]`` to an RwD queue slot)
+
+It wrote its figures to ``runs/signoff.csv``: 147.1 mW at TT in the workload,
+cell area 17,552 um2, 178,195 timed endpoints. The project's scripts ran again
+beside it with the figures above (insertion 358.5 ps at SS fails, the rest
+passes). ``make handoff`` on this database (10.4 min, four jobs) passed all
+102 view checks. The layout picture of the final database is
+``run-r17-final.png``.

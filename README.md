@@ -8,48 +8,31 @@ flat ASAP7 block, `steatite_ll`, with nine SRAM macros (five `fakeram_256x128` f
 replay, four `fakeram7_64x256` for DRS staging), in modes `rate_a`, `rate_b` and
 `scan_shift`.
 
-![routed layout of run r5, release 1.0](runs/routing-5.png)
+![routed layout of run r17, release 1.1](runs/run-r17-final.png)
 
-The design is **not signed off**. Release 1.0 goes out from routed run r5 (RTL
-55debad), whose complete `signoff run` ended SIGNOFF OPEN with routing, LVS, setup,
-hold, clock skew, slew and the RTL match open (runs/routing-5.rst).
+Release 1.1 (tag `release-1.1`) hands out routed run r17 after its second hold pass
+(RTL 55debad, runs/run-r17.rst). Its complete `signoff run` (`-j 14`, 66 min) gave
+**SIGNOFF PASS**: 28 checks passed, among them setup and hold in every mode and corner
+(worst setup +1.3 ps at SS in `rate_a`, worst hold +2.4 ps at FF), routing with 0
+markers, DRC, LVS, gate simulation, equivalence, the RTL match, crossings, clocks,
+electrical and drop (1.10% VDD, 1.18% VSS). The design is still not signed off in the
+requirements' sense, for two reasons.
 
-Run r17 (runs/run-r17.rst, picture runs/run-r17-routed.png) is the newest routed run:
-the staging banks one grid step (2.16 um) apart, global routing overflow 0, detailed
-routing with 0 markers, the swap stage, the fix stage (87774c8) whose router left 515
-markers, and the fix stage's new marker rounds (ec958c8), which routed those nets again
-to 0 markers. Its first complete sign-off run was stopped after 1 h 45 min, with its
-SS timing audits still running, once its result had called for another pass: setup
-passes in every mode and corner (outputs included), hold passes at FF in all three
-modes, and one `scan_shift` hold endpoint misses by 3.4 ps at SS (`scan_in[23]` to a
-receive-queue entry behind a clock gate, which the flow's `scan_shift` view left
-unclocked); routing passes (the check failed only on its stale pending row), and
-LVS, DRC, gate simulation, equivalence, the RTL match, mutants, bench, coverage,
-power, drop (1.10% VDD, 1.18% VSS), electrical, crossings, macros, corners and
-parasitics pass; its clocks, sdc, constrained and exceptions checks and the project's
-scripts had not reported when it was stopped. A second
-hold pass of the fix stage (plans now clock the gated registers in `scan_shift` and
-plan hold at SS there) added 4 delay cells. Its complete sign-off run (from 05:48,
-`-j 14`, the project's scripts beside it) had passed 15 checks when this session
-landed, and every check that reported passed (23: `slack` with all 63 items, so
-setup and hold pass in every mode and corner; routing, DRC, LVS, gate simulation,
-equivalence, the RTL match, mutants, bench, coverage, power, drop, electrical and
-the rest). It had not ended: clocks, sdc, constrained and exceptions (its SS timing
-audits) had not reported, so the run has no verdict. The project's scripts on its final database pass the four-state
-reset, scan flush, rate switch, latency bounds and floorplan rules, and fail the
-clock scripts on insertion only (358.5 ps at SS against 350).
+- The project's clock scripts fail on `clk_ll` insertion, 358.5 ps at SS against the
+  specification's 350. Skew, the mode match, the SLVT share, the four-state reset,
+  scan flush, rate switch, latency bounds and floorplan rules pass.
+- r17 was not built by one `make signoff` from a clean checkout. Its second hold pass
+  ran as `scripts/study/fix_pass2.sh` on the fix stage's database, and the flow's fix
+  stage with that pass's changes (29c38d5, 37c8b7c, 842dd1e) has not run end to end.
 
-Run r15c (runs/run-r15c.rst) is the last run whose complete sign-off ended (SIGNOFF
-FAIL on a stale pending row, slack and routing open). Run r18 (runs/run-r18.rst)
-reshapes the `clk_ll` tree's last two levels at the tree stage, for the insertion
-target (358.5 ps at SS on r17's final database against 350; 17.9 ps off the latest sink
-in the tree stage's own view); it has reached global routing (overflow 0). No run
-is released after 1.0, and the integration notes still give r5's figures. Each open
-item stands in `signoff/pending`.
+Run r18 (runs/run-r18.rst) reshapes the `clk_ll` tree's last two levels for the
+insertion limit (17.9 ps off the latest sink in the tree stage's view) and is being
+routed. Release 1.0 (run r5) stays as the first hand-off. Each open item stands in
+`signoff/pending`.
 
 ## Targets and results
 
-| target | limit | release 1.0 (run r5) | run r15c (r15 and the fix stage) | run r17 (first fix pass, then the second hold pass; neither sign-off run ended) | from |
+| target | limit | release 1.0 (run r5) | run r15c (r15 and the fix stage) | release 1.1, run r17 (second hold pass, SIGNOFF PASS) | from |
 |---|---|---|---|---|---|
 | protocol flits per 1000 cycles, transmit and receive | at least 990 | 1000 and 1000 | same RTL | same RTL | bench workload run, commit 55debad |
 | receive latency | at most 7 cycles | 4 (workload), 7 bound asserted in every run | same RTL; 7 and 14 bounds pass on the final netlist | same RTL; 7 and 14 bounds pass on the second pass's final netlist | bench, latency script |
@@ -57,8 +40,8 @@ item stands in `signoff/pending`.
 | `clk_ll` insertion from the rate pin, SS | at most 350 ps, modes within 20 ps | 711 ps (open) | 359.2 ps (open; r15 355.5); TT 298.7, FF 269.9; modes 0.8 ps apart | 358.5 ps at SS (`rate_a`; `rate_b` 357.6), TT 295.6, FF 264.4, modes 0.9 ps apart (open), second pass's final database | clock scripts on the final database with its SPEF |
 | `clk_ll` skew, SS | at most 80 ps | 232 ps (open) | 71.0 ps (r15 67.2) | 68.2 ps, second pass's final database | clock scripts |
 | `clk_fab` skew, SS | at most 80 ps | passes | 10.8 ps | 2.3 ps | clock scripts |
-| setup slack, sign-off, SS `rate_a` | 0 | -118.8 ps (open) | -4.3 ps on 7 east outputs (open; r15 -14.5 on 12); `rate_b` +272.8 | passes in every mode and corner, outputs included (both sign-off runs) | sign-off timing |
-| hold slack, sign-off | 0 | -191.8 ps at SS, -195.5 at FF (open) | -6.3 ps at FF in `rate_a` and `rate_b`, -10.0 ps in `scan_shift`, 11 endpoints each (open; r15 +1.9 in the rate modes and -2.5 on one `scan_shift` endpoint) | passes in every mode and corner on the second pass (the first: -3.4 ps at SS in `scan_shift`, 1 endpoint) | sign-off timing |
+| setup slack, sign-off, SS `rate_a` | 0 | -118.8 ps (open) | -4.3 ps on 7 east outputs (open; r15 -14.5 on 12); `rate_b` +272.8 | +1.3 ps (`rx_flit_data[478]` into the receive front end), outputs +3.1 ps; passes in every mode and corner | sign-off timing |
+| hold slack, sign-off | 0 | -191.8 ps at SS, -195.5 at FF (open) | -6.3 ps at FF in `rate_a` and `rate_b`, -10.0 ps in `scan_shift`, 11 endpoints each (open; r15 +1.9 in the rate modes and -2.5 on one `scan_shift` endpoint) | +2.4 ps at FF, +9.7 ps at SS in `scan_shift`; passes in every mode and corner (the first pass: -3.4 ps at SS in `scan_shift`, 1 endpoint) | sign-off timing |
 | slew | Liberty's and the SDC's | 311 pins over at SS (open) | none over (r15: 4 pins, worst 336 ps against 320) | none over (electrical passes on both) | sign-off electrical |
 | routing markers after the router | 0 | 22 (open) | 2 (open; the routing check fails on them), the upper staging macros' rdata[0], as on r13 and r15; run r17 (banks apart): 0 after the router, not yet through sign-off | 0 after the router on both passes (515 after the fix stage's first router, 0 after its marker round); the routing check passes on both | router's last round, routing check |
 | DRC deck, LVS | clean | DRC clean, 6 LVS shorts (open) | both clean | both clean on both passes | sign-off decks |
@@ -69,7 +52,7 @@ item stands in `signoff/pending`.
 | die area | at most 51,900 um2 | 51,837 um2 (192.7 x 267.8 um), core 49,862 um2, 53.0% starting utilization | same floorplan | same die; staging banks 2.16 um apart | floorplan |
 | macro area | at least 13,000 um2 | 13,247 um2 | same | same | LEF sizes |
 | static drop at TT | 2.4% by design, 3% limit | 1.76% VDD, 1.43% VSS | 1.23% VDD, 1.30% VSS (the ir check passes) | 1.10% VDD, 1.18% VSS on both passes (ir passes) | sign-off ir |
-| power at TT, workload | none set | 140.7 mW, 80.0 of it in the macros (estimate: the macros have only a typical view) | 146.9 mW (estimate, as for r5) | the power check passes on both passes; its figure was not read | sign-off power |
+| power at TT, workload | none set | 140.7 mW, 80.0 of it in the macros (estimate: the macros have only a typical view) | 146.9 mW (estimate, as for r5) | 147.1 mW, 79.2 of it in the macros (estimate, as for r5) | sign-off power |
 
 The planned size was about 50,000 cells. The first synthesis gave 75,342 because the
 M2S RwD queue holds 24 lines of 663 bits (16,000 flops), sized from the credit loop
@@ -126,23 +109,25 @@ floorplan check. The closing line is `N passed, N failed`.
   one command, and the final stage was run again after the swap stage's fix. Run r15c
   took r15's routed database through the fix and final stages and then ran the
   target's sign-off and script steps (1 h 20 min for the sign-off at `-j 10`, 14 min for
-  the scripts), in a worktree.
+  the scripts), in a worktree. For run r17's second hold pass the target's sign-off and
+  script steps ran on the final database (66 min at `-j 14`, the scripts beside it).
 - `make handoff [HANDOFF_DIR=...]`: from the database and GDS that sign-off reads, the
   GDS, the netlist with and without supplies, the LEF abstract, the pin order file, the
   SPEF, one SDC per mode with the clocks at the pins, and a Liberty model for SS, TT and
   FF in each mode (and one per corner with mode groups), each checked against the
   committed SDC on the database (doc/integration.rst lists the views and their checks).
-  It ran on r15's final database (the swap stage of 49c600d) and on r15c's.
+  It ran on r15's final database (the swap stage of 49c600d), on r15c's and on r17's
+  (release 1.1, 10.4 min, all 102 view checks pass).
 
 ## Open items
 
 Each failing check stands in `signoff/pending` with its figure (the command takes one
 list, so the testbench rows stand there too). The rows give run r17's figures.
 
-- Sign-off: run r17's second hold pass has no complete sign-off run (the one begun
-  was stopped at landing with clocks, sdc, constrained and exceptions unreported;
-  the 23 checks that reported passed, slack and routing among them, whose rows are
-  out of `signoff/pending`).
+- Sign-off passes on run r17's second hold pass (SIGNOFF PASS), but that pass ran as a
+  study script on the fix stage's database. No single `make signoff` from a clean
+  checkout has given the verdict yet, and the flow's fix stage with the second pass's
+  changes has not run end to end.
 - `clk_ll` insertion: 358.5 ps at SS on run r17's final database (second pass) against
   350 (r15c 359.2, r13 344.2); skew 68.2 ps and the mode match pass. The late sinks sit under leaf buffers 85
   to 101 um from their level-4 buffer, which the tree builder left on the macros'
@@ -187,18 +172,18 @@ where such a reason may still come from.
 
 ## Release
 
-Release 1.0 is commit b92b75e (tag `release-1.0`). It hands out
-routed run r5 (RTL 55debad, the RTL freeze), not signed off: its complete sign-off run
-ended SIGNOFF OPEN with the list of its day in `signoff/pending`. Its hand-off views were built again with
-the release's scripts by `make handoff-views`, and every view check passed (102,
-none failed; doc/integration.rst). The project's scripts ran again on r5's final netlist with the
-release's scripts: the four-state reset, the scan flush, the rate switch and the
-latency bounds (receive 7 cycles, replay 14) passed, and the clock checks and the
-floorplan rules fail on r5.
+Release 1.1 is the commit tagged `release-1.1`. It hands out routed run r17 after its
+second hold pass (RTL 55debad), whose complete sign-off run gave SIGNOFF PASS (28
+checks passed). The project's scripts on its final netlist pass the four-state reset,
+the scan flush, the rate switch, the latency bounds (receive 7 cycles, replay 12 of
+14) and the floorplan rules. The clock scripts fail on `clk_ll` insertion (358.5 ps at
+SS against 350), which stays open in `signoff/pending`. `make handoff` built every view
+from the database and GDS that the sign-off run read, and all 102 view checks passed.
+The integration notes give r17's figures.
 
-No later run is released yet. `make handoff` built every view of r15's final database
-(the swap stage of 49c600d) and of r15c's (`make -o .../final.odb handoff` in the
-worktree of r15c), and all view checks passed on both; the integration notes still give
-r5's figures (insertion per mode and corner, port timing, pin spans, power), and
-neither run is better than r15 on every count. The pending list now gives run r15c's
-figures.
+Release 1.0 is commit b92b75e (tag `release-1.0`). It handed out routed run r5, not
+signed off: its complete sign-off run ended SIGNOFF OPEN, with routing, LVS, setup,
+hold, clock skew, slew and the RTL match open (runs/routing-5.rst). Its views passed
+all 102 checks, and the project's scripts on r5's final netlist passed the four-state
+reset, the scan flush, the rate switch and the latency bounds, while the clock checks
+and the floorplan rules failed.

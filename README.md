@@ -10,7 +10,7 @@ replay, four `fakeram7_64x256` for DRS staging), in modes `rate_a`, `rate_b` and
 
 ![routed layout of run r17, release 1.1](runs/run-r17-final.png)
 
-Release 1.1 (tag `release-1.1`) hands out routed run r17 after its second hold pass
+Release 1.1 (commit 416a970, tag `release-1.1`) hands out routed run r17 after its second hold pass
 (RTL 55debad, runs/run-r17.rst). Its complete `signoff run` (`-j 14`, 66 min) gave
 **SIGNOFF PASS**: 28 checks passed, among them setup and hold in every mode and corner
 (worst setup +1.3 ps at SS in `rate_a`, worst hold +2.4 ps at FF), routing with 0
@@ -172,7 +172,7 @@ where such a reason may still come from.
 
 ## Release
 
-Release 1.1 is the commit tagged `release-1.1`. It hands out routed run r17 after its
+Release 1.1 is commit 416a970 (tag `release-1.1`). It hands out routed run r17 after its
 second hold pass (RTL 55debad), whose complete sign-off run gave SIGNOFF PASS (28
 checks passed). The project's scripts on its final netlist pass the four-state reset,
 the scan flush, the rate switch, the latency bounds (receive 7 cycles, replay 12 of

@@ -220,15 +220,15 @@ records beside this file give the paths and the pictures.
      - 0 after the router's 8th round; the fix stage's router left 515, its marker rounds 0; the routing check passes (its stale pending row failed it)
      - 93,235 standard cells in the final database; cell area 17,552 um2 (sign-off)
      - run-r17.rst
-   * - run r18 (placement 15 again, the tree reshaped, ``make -o .../placed.odb grt`` in a worktree)
-     - 55debad (flow d1a7097)
-     - global routing
-     - -1.85 after the tree stage's repair; at global routing +0.2 in the repair table, -117.4 in the report after the hold repair (one receive input path; +40.0 with placement parasitics)
-     - -0.25 at global routing after its repairs
-     - 6,927 in the tree stage, 138 for scan_shift, 793 at global routing; +9.1 ps there
+   * - run r18 (placement 15 again, the tree reshaped, ``make -o .../placed.odb final`` in a worktree)
+     - 55debad (flow d1a7097, fix stage of c5f5ced)
+     - routed to GDS through the swap and fix stages; the fix stage's router left 187 markers; not signed off
+     - -1.85 after the tree stage's repair; -117.4 in the report after global routing's hold repair; -143.3 after detailed routing, +0.2 after the swap stage (flow view)
+     - 0 after the swap stage (flow view)
+     - 6,927 in the tree stage, 138 for scan_shift, 793 at global routing; fix stage 33 delay cells
      - 0 after global routing
-     - not routed
-     - not read
+     - 0 after the router's 9th round; 187 after the fix stage and both its marker rounds
+     - insertion 363.8 ps at SS (r17 358.5), skew 75.1 ps
      - run-r18.rst
 
 The floorplan and power grid studies on a development netlist are in
@@ -336,13 +336,13 @@ above are from the earlier machine):
      - 38.5 min (hold repair 15.9)
    * - detailed routing
      - 12
-     - 66.9 min (43.2 GB peak); run r17 54.9 min, 0 markers after 8 rounds
+     - 66.9 min (43.2 GB peak); run r17 54.9 min, 0 markers after 8 rounds; run r18 53.2 min (43.7 GB), 0 after 9
    * - flavour-swap ECO
      - 8
      - 4.7 min
    * - fix ECO (run r15c): plans, then edits and the router
      - 4 (plans), 12 (router)
-     - 43 min (plans 4 min; the router ran twice, 8 min to its DRT-1231 stop and 24.5 min after, 44.9 GB peak); run r17 64 min (plans 4 min, three DRT-1231 stops of about 8 min, the router 23.2 min, 515 markers left) and its marker round 34 min (router 28.4 min, 45.9 GB peak)
+     - 43 min (plans 4 min; the router ran twice, 8 min to its DRT-1231 stop and 24.5 min after, 44.9 GB peak); run r17 64 min (plans 4 min, three DRT-1231 stops of about 8 min, the router 23.2 min, 515 markers left) and its marker round 34 min (router 28.4 min, 45.9 GB peak); run r18 86 min (one DRT-1231 stop, two marker rounds of about 20 min that kept 187 markers)
    * - final stage
      - 8
      - 8.3 min (7 min on r15c)

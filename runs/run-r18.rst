@@ -1,5 +1,5 @@
-Run r18: the clk_ll tree's last two levels reshaped (to global routing)
-======================================================================
+Run r18: the clk_ll tree's last two levels reshaped
+===================================================
 
 Commit d1a7097 (flow/clock_reshape.tcl, called from flow/cts_post.tcl), RTL
 55debad. Run r17's synthesis, floorplan and placement (placement 15) were kept:
@@ -70,7 +70,77 @@ Figures
   put a long route on it. The router's result decides; r17 gained 20 ps or
   more from global to detailed routing.
 
-Not run: detailed routing, the swap and fix stages, the final stage and the
-sign-off. Next: ``make route`` (12 threads, 43 GB: nothing heavy beside it),
-then ``make signoff SIGNOFF_FLAGS=--record``, in a folder whose build/ holds
-this run.
+Routing, swap, fix and final stages
+-----------------------------------
+
+The worktree went on with ``make -o .../placed.odb final`` (commit c5f5ced,
+whose fix stage has the hold_si plan lines, hold planned at SS in
+``scan_shift`` and the clock gates held open in the plans' ``scan_shift``
+views), from 08:59 to 11:31 with nothing else heavy beside it.
+
+- Detailed routing (12 threads, 53.2 min, 43.7 GB peak): 40,701 markers after
+  the first round, 0 after the 9th.
+- Swap stage: -143.3 ps at SS before (TNS -564.0), +0.2 ps after, with 122
+  cells swapped (121 for setup, 1 for hold); the fast corner's hold went from
+  -2.0 to +1.3 ps. The -117.4 ps of global routing on the receive inputs did
+  not come back after detailed routing.
+- Fix stage: 5 registers clocked one stage earlier, 13 new drivers, 33 delay
+  cells (46 cells, 102 nets). Its router stopped once on an untouched pin
+  (DRT-1231, ``u_rx/u_rwd_queue/entry[1].data[420]`` SE) and then ended at 187
+  markers. Both marker rounds routed the 119 signal nets named by them again
+  and ended at the same 187 markers (113 shorts, 39 end-of-line keep-outs, 19
+  metal spacing, 11 cut spacing, 5 end-of-line spacing)::
+
+      eco_reroute: 187 markers on 121 nets in 5_5_fix_drc.rpt
+      eco_reroute: round 2, 119 nets routed again
+      eco_reroute: 187 markers on 121 nets in 5_5_fix_drc.rpt
+      [WARNING FLW-0964] eco_fix: the router leaves 187 markers
+
+  The marked nets include three leaf clock nets that took an early-clocked
+  register (``clknet_leaf_6``, ``clknet_leaf_125``, ``clknet_leaf_137``) and
+  long signal nets with a short at every crossing along one track
+  (``net1314`` on M4 at y 257.5 um, a new driver's net on M6 at y 98.9 um).
+  Each round reuses the nets' old guides, so the router meets the same
+  crossings again.
+
+Insertion
+---------
+
+The project's clock scripts on r18's final database with its extraction::
+
+    corner mode    pin     input  sinks     min    mean     max  late max    root          macros  latest sink
+    SS     rate_a  clk_ra    5.0  26756   288.7   327.6   363.8     393.4    56.2  314.1 to 335.1  u_rx/u_decoder/r3_body[300]$_DFF_P_/CLK (flop)
+    SS     rate_b  clk_rb    5.1  26756   287.8   326.7   363.0     392.7    55.3  313.2 to 334.2  u_rx/u_decoder/r3_body[300]$_DFF_P_/CLK (flop)
+    TT     rate_a  clk_ra    3.8  26756   232.4   263.4   298.1     321.9    42.4  253.0 to 270.3  u_rx/u_decoder/r3_body[300]$_DFF_P_/CLK (flop)
+    FF     rate_a  clk_ra    3.1  26756   203.0   230.3   264.0     285.0    34.7  221.3 to 237.0  u_rx/u_decoder/r3_body[300]$_DFF_P_/CLK (flop)
+
+.. list-table::
+   :header-rows: 1
+
+   * - final database
+     - insertion SS (ps)
+     - latest sink
+     - ``clk_ll`` skew SS (ps)
+   * - r17 (second hold pass)
+     - 358.5
+     - ``u_rx/u_req_queue/entry[9].data[25]``
+     - 68.2
+   * - r18 (tree reshaped)
+     - 363.8
+     - ``u_rx/u_decoder/r3_body[300]``
+     - 75.1
+
+The reshape took the old latest sinks earlier, as planned, but the routed
+block's latest sink is now in the receive decoder, 5.3 ps later than r17's,
+and the skew grew by 6.9 ps. The reshape judged the tree with placement
+parasitics and one latest sink at a time, before the tree stage's repairs,
+global routing and the fix stage, which all move the leaves' loads; its 17.9 ps
+in that view did not carry to the routed block. That path has not been broken
+down stage by stage. So the reshape is the third attempt at the insertion
+limit that missed it (after the new clock network of r13 to r15 and the leaf
+twins of r15c), and r17's 358.5 ps stays the best figure of a signed-off
+database.
+
+Not run: the sign-off, since the router's markers alone fail the routing
+check. The marker study (``scripts/study/fix_reguide.tcl``) gives each marked
+net new guides from an incremental global route before the router.

@@ -25,9 +25,10 @@ requirements' sense, for two reasons.
   ran as `scripts/study/fix_pass2.sh` on the fix stage's database, and the flow's fix
   stage with that pass's changes (29c38d5, 37c8b7c, 842dd1e) has not run end to end.
 
-Run r18 (runs/run-r18.rst) reshapes the `clk_ll` tree's last two levels for the
-insertion limit (17.9 ps off the latest sink in the tree stage's view) and is being
-routed. Release 1.0 (run r5) stays as the first hand-off. Each open item stands in
+Run r18 (runs/run-r18.rst) reshaped the `clk_ll` tree's last two levels for the
+insertion limit (17.9 ps off the latest sink in the tree stage's view), but routed it
+reads 363.8 ps at SS, 5.3 ps over r17, and its fix stage left 187 router markers, so
+it was not taken to sign-off. Release 1.0 (run r5) stays as the first hand-off. Each open item stands in
 `signoff/pending`.
 
 ## Targets and results
@@ -129,17 +130,17 @@ list, so the testbench rows stand there too). The rows give run r17's figures.
   checkout has given the verdict yet, and the flow's fix stage with the second pass's
   changes has not run end to end.
 - `clk_ll` insertion: 358.5 ps at SS on run r17's final database (second pass) against
-  350 (r15c 359.2, r13 344.2); skew 68.2 ps and the mode match pass. The late sinks sit under leaf buffers 85
-  to 101 um from their level-4 buffer, which the tree builder left on the macros'
-  edges; run r18's tree reshape takes 17.9 ps off the latest sink in the tree stage's
-  view, and has not been routed.
-- Run r18 at global routing reads -117.4 ps on one receive input path (six hold
-  buffers on it; +40.0 ps with placement parasitics), and four more between -39 and
-  -16 ps there; detailed routing has not run.
+  350 (r15c 359.2, r13 344.2). Skew 68.2 ps and the mode match pass. Three attempts
+  have missed the limit on the routed block: the clock network of r13 to r15, the leaf
+  twins of r15c and the tree reshape of r18 (363.8 ps, its latest sink moved to the
+  receive decoder). r17's latest sinks sit under leaf buffers 85 to 101 um from their
+  level-4 buffer, which the tree builder left on the macros' edges.
 - The fix stage's router may stop on pins that the stage did not touch (DRT-1231, three
-  times on r17, about 8 minutes each) and may leave markers on the nets it routes (515
-  on r17); the stage now takes every named pin's net at once and ends with two rounds
-  that route the marked nets again (0 markers on r17 after one).
+  times on r17 and once on r18, about 8 minutes each) and may leave markers on the nets
+  it routes. The stage takes every named pin's net at once and ends with two rounds
+  that route the marked nets again. That took r17's 515 markers to 0, but r18's 187
+  stayed through both rounds, since the rounds keep the nets' old guides
+  (scripts/study/fix_reguide.tcl tries new guides).
 - The tree stage's `scan_shift` hold repair (flow/shift_hold.tcl) held `test_mode`, and
   so every clock gate's SE, at 1, and OpenSTA then passed no clock to the gated
   registers. Since this change it holds the gates' SE at 0, as the fix stage's plans do:

@@ -50,7 +50,7 @@ it was not taken to sign-off. Release 1.0 (run r5) stays as the first hand-off. 
 | global routing overflow | 0 | 756 | 0 | 0 | global routing |
 | SLVT share | at most 32% | 6.07% | 11.52% of 92,605 standard cells | 11.42% of 93,235 standard cells | clock scripts |
 | cells | at most 100,000 | 75,342 synthesized | 92,605 standard cells in the final database (r15's 8,875 hold buffers and the fix stage's 20 cells) | 93,235 standard cells in the second pass's final database | clock scripts, stage logs |
-| die area | at most 51,900 um2 | 51,837 um2 (192.7 x 267.8 um), core 49,862 um2, 53.0% starting utilization | same floorplan | same die; staging banks 2.16 um apart | floorplan |
+| die area | at most 51,900 um2 | 51,837 um2 (193.5 x 267.8 um), core 49,862 um2, 53.0% starting utilization | same floorplan | same die; staging banks 2.16 um apart | floorplan |
 | macro area | at least 13,000 um2 | 13,247 um2 | same | same | LEF sizes |
 | static drop at TT | 2.4% by design, 3% limit | 1.76% VDD, 1.43% VSS | 1.23% VDD, 1.30% VSS (the ir check passes) | 1.10% VDD, 1.18% VSS on both passes (ir passes) | sign-off ir |
 | power at TT, workload | none set | 140.7 mW, 80.0 of it in the macros (estimate: the macros have only a typical view) | 146.9 mW (estimate, as for r5) | 147.1 mW, 79.2 of it in the macros (estimate, as for r5) | sign-off power |

@@ -141,6 +141,35 @@ limit that missed it (after the new clock network of r13 to r15 and the leaf
 twins of r15c), and r17's 358.5 ps stays the best figure of a signed-off
 database.
 
+Markers of the fix stage
+------------------------
+
+Two of the stuck nets, read from the fix database:
+
+- ``net1314`` runs from the input buffer ``input1315`` at (105.6, 264.3) um, under
+  the north pins, to the delay cell ``eco_fix_hold_2`` that the stage put at its
+  endpoint at (14.4, 204.1). The incremental global route gave the new net a
+  corridor one gcell wide, on M4 at y 257.1 to 257.6 um for 75 um, through
+  the crowded region under the north pins, and the router shorts it at every
+  crossing there.
+- ``eco_fix_drive_3_net30132`` runs from the new driver of ``s2m_drs_hdr[1]``,
+  placed beside its east pin at (187.5, 96.9), to the input buffer at (49.7,
+  105.8): one gcell wide on M6 at y 98.6 to 99.2 um for 93 um.
+
+So the stage's new cells split long nets, and global routing with congestion
+allowed puts the new long halves in corridors that the router cannot use. The
+marker rounds reuse those guides.
+
+``scripts/study/fix_reguide.tcl`` gave the 119 marked signal nets new guides
+(one pin disconnected and connected again inside an incremental global
+route) before the router, on a copy of the fix database (12 threads, 37 min). The router ended at 385 markers (193
+shorts, 140 end-of-line keep-outs), worse than the 187 it started from, so the
+new guides alone do not cure it. Not tried: keeping the long net's wire and
+routing only the stub to a new cell, or putting an input's delay cell beside
+its input buffer.
+
 Not run: the sign-off, since the router's markers alone fail the routing
-check. The marker study (``scripts/study/fix_reguide.tcl``) gives each marked
-net new guides from an incremental global route before the router.
+check, and the insertion is worse than r17's.
+
+.. image:: run-r18-routed.png
+   :alt: run r18's final database

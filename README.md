@@ -140,7 +140,9 @@ list, so the testbench rows stand there too). The rows give run r17's figures.
   it routes. The stage takes every named pin's net at once and ends with two rounds
   that route the marked nets again. That took r17's 515 markers to 0, but r18's 187
   stayed through both rounds, since the rounds keep the nets' old guides
-  (scripts/study/fix_reguide.tcl tries new guides).
+  (scripts/study/fix_reguide.tcl gave them new guides and ended at 385). The stuck
+  nets are long halves of nets that the stage's new cells split, which global routing
+  put in corridors one gcell wide.
 - The tree stage's `scan_shift` hold repair (flow/shift_hold.tcl) held `test_mode`, and
   so every clock gate's SE, at 1, and OpenSTA then passed no clock to the gated
   registers. Since this change it holds the gates' SE at 0, as the fix stage's plans do:

@@ -221,8 +221,8 @@ reach 256. Those checks apply to every run below.
      - ``stress`` (two seeds) with gaps in the S2M offers, and the position sweep of
        ``retry`` with three DRS per header flit, every line checked against the
        controller's
-     - CI c5f5ced, r17 (bench and gatesim). r17's coverage check covers all 872 lines
-       and 383 branches, with four unreachable points of the transmit packer left out
+     - CI c5f5ced, r17 (bench and gatesim). r17's coverage check passes (6 of 6 items),
+       with 4 of its 530 points left out as unreachable in the transmit packer
    * - R6
      - ``replay_full``, acks withheld until the DUT stops, then a request for the oldest
        flit

@@ -65,10 +65,25 @@ proc eco_reroute_read {report} {
     return [list $markers [dict keys $nets]]
 }
 
+# The signal nets among the named ones
+proc eco_signal_nets {names} {
+    set block [ord::get_db_block]
+    set nets {}
+    foreach name $names {
+        set net [$block findNet $name]
+        if {$net eq "NULL"} {
+            utl::error FLW 963 "eco_reroute: no net $name"
+        }
+        if {![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
+            lappend nets $net
+        }
+    }
+    return $nets
+}
+
 # Up to rounds times: the named signal nets' wires destroyed and the router
 # again. Returns the markers left.
 proc eco_reroute {report rounds} {
-    set block [ord::get_db_block]
     for {set round 1} {1} {incr round} {
         lassign [eco_reroute_read $report] markers names
         puts "eco_reroute: $markers markers on [llength $names] nets in [file tail $report]"
@@ -76,14 +91,7 @@ proc eco_reroute {report rounds} {
             return $markers
         }
         set destroyed 0
-        foreach name $names {
-            set net [$block findNet $name]
-            if {$net eq "NULL"} {
-                utl::error FLW 963 "eco_reroute: no net $name"
-            }
-            if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
-                continue
-            }
+        foreach net [eco_signal_nets $names] {
             if {[$net getWire] ne "NULL"} {
                 odb::dbWire_destroy [$net getWire]
                 incr destroyed

@@ -10,20 +10,12 @@ source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_5_fix.odb 5_5_fix.sdc
 source $::env(PROJECT_DIR)/flow/eco_route.tcl
 set report $::env(REPORTS_DIR)/5_5_fix_drc.rpt
-set block [ord::get_db_block]
 
 lassign [eco_reroute_read $report] markers names
 puts "fix_reguide: $markers markers on [llength $names] nets"
 global_route -start_incremental
 set count 0
-foreach name $names {
-    set net [$block findNet $name]
-    if {$net eq "NULL"} {
-        utl::error FLW 963 "fix_reguide: no net $name"
-    }
-    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
-        continue
-    }
+foreach net [eco_signal_nets $names] {
     set iterms [$net getITerms]
     if {[llength $iterms]} {
         set iterm [lindex $iterms 0]

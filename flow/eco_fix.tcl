@@ -2,7 +2,7 @@
 #
 # Applies the plans of flow/eco_fix_plan.tcl (SS rate_a, FF rate_a, FF
 # scan_shift, SS scan_shift), then places the new cells beside their targets with every
-# other cell locked, and routes again only the nets whose pins changed:
+# other cell locked, and routes the block again (see below):
 #   early   a register's clock pin moves from its leaf stage buffer's output
 #           to the stage's input, when its own input paths keep the setup
 #           margin and its output paths the hold margin at FF in both modes;
@@ -285,8 +285,26 @@ foreach name [dict keys $touched] {
 }
 puts "eco_fix: [dict size $touched] nets to route again, [llength $added] cells added"
 global_route -end_incremental -allow_congestion
-# The router, again after DRT-1231 on an untouched pin, and again on the nets
-# that its markers name (flow/eco_route.tcl)
+# Then every signal net loses its wires, and the router routes the whole block
+# again inside the guides that the database keeps (the global route's, and the
+# incremental route's for the changed nets), as the routing stage does. On
+# run r18 the incremental way (only the changed nets without wires) left 187
+# markers that both marker rounds kept: the new halves of long nets that the
+# stage's cells split lay in corridors one gcell wide among routed nets that
+# the router would not move far enough. The routing stage's search reaches 0
+# markers from the same guides (runs r17 and r18). The new wires change the
+# parasitics of the whole block, so the stage ends with a second flavour swap
+# on its own extraction (flow/flow.mk).
+set rerouted 0
+foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr rerouted
+    }
+}
+puts "eco_fix: $rerouted more nets lose their wires; the router routes the block again"
+# The router, again after DRT-1231 on a pin, and again on the nets that its
+# markers name (flow/eco_route.tcl)
 source $::env(PROJECT_DIR)/flow/eco_route.tcl
 eco_route $::env(REPORTS_DIR)/5_5_fix_drc.rpt
 set left [eco_reroute $::env(REPORTS_DIR)/5_5_fix_drc.rpt 2]

@@ -32,6 +32,7 @@ proc eco_route {report} {
         if {$attempt >= 5 || ![llength $pins]} {
             utl::error FLW 958 "detailed_route stopped: $message"
         }
+        set destroyed 0
         foreach pin_name $pins {
             set slash [string last / $pin_name]
             set inst [$block findInst [string range $pin_name 0 [expr {$slash - 1}]]]
@@ -42,7 +43,12 @@ proc eco_route {report} {
             if {[$net getWire] ne "NULL"} {
                 puts "eco_route: router attempt $attempt stopped at $pin_name without access; net [$net getName] is routed again"
                 odb::dbWire_destroy [$net getWire]
+                incr destroyed
             }
+        }
+        # Nothing changed for the next attempt (the nets had no wires)
+        if {!$destroyed} {
+            utl::error FLW 965 "detailed_route stopped on pins without access whose nets have no wires ([join $pins {, }]): $message"
         }
     }
 }

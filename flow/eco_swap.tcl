@@ -17,12 +17,16 @@
 # parasitics of the nets stay as read. Run
 # through ORFS's "run" target (both corners' libraries, the flow SDC).
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_route.odb 5_route.sdc
+# SWAP_INPUT, SWAP_SPEF and SWAP_OUTPUT name other files: the fix stage's
+# second swap, after its router has routed the block again (flow/flow.mk)
+set input [expr {[info exists ::env(SWAP_INPUT)] ? $::env(SWAP_INPUT) : "5_route"}]
+set output [expr {[info exists ::env(SWAP_OUTPUT)] ? $::env(SWAP_OUTPUT) : "5_4_swap"}]
+load_design $input.odb $input.sdc
 set_propagated_clock [all_clocks]
 
 # Extracted by flow/eco_extract.tcl in a session of its own, since extraction
 # rewrites the wire encoding of the database that this session writes
-set ::spef $::env(RESULTS_DIR)/5_4_swap_before.spef
+set ::spef $::env(RESULTS_DIR)/[expr {[info exists ::env(SWAP_SPEF)] ? $::env(SWAP_SPEF) : "5_4_swap_before.spef"}]
 
 # The parasitics of each corner, read again after every batch of swaps: a
 # swap drops the parasitics of the nets on the cell's pins (in a trial on
@@ -224,5 +228,5 @@ swap_report after
 report_checks -path_delay max -group_path_count 5 -format end
 report_checks -path_delay min -group_path_count 5 -format end
 
-orfs_write_db $::env(RESULTS_DIR)/5_4_swap.odb
-orfs_write_sdc $::env(RESULTS_DIR)/5_4_swap.sdc
+orfs_write_db $::env(RESULTS_DIR)/$output.odb
+orfs_write_sdc $::env(RESULTS_DIR)/$output.sdc

@@ -145,7 +145,9 @@ $(WORK_HOME)/swapped.odb: $(STAMPS)/swap.hash
 # one corner and one mode
 # (flow/eco_fix_plan.tcl), against the parasitics that the swap stage
 # extracted; then new cells placed beside their targets with every other
-# cell locked, and the changed nets routed again (flow/eco_fix.tcl).
+# cell locked, and the block routed again inside its guides
+# (flow/eco_fix.tcl); then the flavour swap once more on the new wires'
+# extraction (flow/eco_extract.tcl and flow/eco_swap.tcl, files 5_6_*).
 FIX_DIR = $(WORK_HOME)/fix
 # $(1) corner, $(2) mode, $(3) the SS plan, read by the FF sessions
 fix_plan = cd $(FIX_DIR) && FIX_CORNER=$(1) FIX_MODE=$(2) FIX_PLAN=$(FIX_DIR)/$(1)_$(2).plan FIX_EARLY=$(3) \
@@ -154,7 +156,7 @@ fix_plan = cd $(FIX_DIR) && FIX_CORNER=$(1) FIX_MODE=$(2) FIX_PLAN=$(FIX_DIR)/$(
 FIX_PLANS = $(FIX_DIR)/SS_rate_a.plan $(FIX_DIR)/FF_rate_a.plan $(FIX_DIR)/FF_scan_shift.plan $(FIX_DIR)/SS_scan_shift.plan
 
 $(STAMPS)/fix.hash: $(WORK_HOME)/swapped.odb
-$(eval $(call stage_hash,fix,$(STAMPS)/swap.hash $(PROJECT_DIR)/flow/eco_fix_plan.tcl $(PROJECT_DIR)/flow/eco_fix.tcl $(PROJECT_DIR)/flow/eco_route.tcl $(PROJECT_DIR)/scripts/clock/corner_libraries.tcl \
+$(eval $(call stage_hash,fix,$(STAMPS)/swap.hash $(PROJECT_DIR)/flow/eco_fix_plan.tcl $(PROJECT_DIR)/flow/eco_fix.tcl $(PROJECT_DIR)/flow/eco_route.tcl $(PROJECT_DIR)/scripts/clock/corner_libraries.tcl $(PROJECT_DIR)/flow/eco_extract.tcl $(PROJECT_DIR)/flow/eco_swap.tcl \
 	$(PROJECT_DIR)/constraints/rate_a.sdc $(PROJECT_DIR)/constraints/scan_shift.sdc $(PROJECT_DIR)/constraints/common.tcl,$(BLOCK_DONT_USE_CELLS) $(ROUTE_THREADS)))
 
 $(WORK_HOME)/fixed.odb: $(STAMPS)/fix.hash
@@ -168,8 +170,10 @@ $(WORK_HOME)/fixed.odb: $(STAMPS)/fix.hash
 	cp $(WORK_HOME)/swapped.odb $(RESULTS)/5_4_swap.odb
 	cp $(WORK_HOME)/swapped.sdc $(RESULTS)/5_4_swap.sdc
 	$(ORFS) NUM_CORES=$(ROUTE_THREADS) FIX_PLANS='$(FIX_PLANS)' RUN_SCRIPT=$(PROJECT_DIR)/flow/eco_fix.tcl RUN_LOG_NAME_STEM=5_5_fix run
-	cp $(RESULTS)/5_5_fix.sdc $(WORK_HOME)/fixed.sdc
-	cp $(RESULTS)/5_5_fix.odb $@
+	$(ORFS) SWAP_INPUT=5_5_fix SWAP_SPEF=5_6_reswap_before.spef RUN_SCRIPT=$(PROJECT_DIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_6_extract run
+	$(ORFS) SWAP_INPUT=5_5_fix SWAP_SPEF=5_6_reswap_before.spef SWAP_OUTPUT=5_6_reswap RUN_SCRIPT=$(PROJECT_DIR)/flow/eco_swap.tcl RUN_LOG_NAME_STEM=5_6_reswap run
+	cp $(RESULTS)/5_6_reswap.sdc $(WORK_HOME)/fixed.sdc
+	cp $(RESULTS)/5_6_reswap.odb $@
 
 # Final report, netlist and GDS, from the repaired database, after nets named
 # like instances are renamed (flow/final_names.tcl)

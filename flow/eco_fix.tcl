@@ -8,7 +8,9 @@
 #           margin and its output paths the hold margin at FF in both modes;
 #   drive   a BUFx4f beside the net's driver (a port, or a cell's output);
 #   hold    a delay cell ahead of the endpoint pin, when its setup slack at
-#           SS under the flow SDC leaves room for it.
+#           SS under the flow SDC leaves room for it;
+#   unhold  a hold buffer out of a setup path from a port, when the hold
+#           slack at FF in both modes keeps the margin without it.
 # Run through ORFS's "run" target, with FIX_PLANS naming the plan files.
 source $::env(SCRIPTS_DIR)/load.tcl
 # The swap stage's database and parasitics, or (FIX_INPUT, FIX_INPUT_SPEF) a
@@ -34,6 +36,8 @@ set hold_from {}
 set hold_si {}
 set drives {}
 set holds {}
+set unholds {}
+set hold_at {}
 foreach file $::env(FIX_PLANS) {
     set channel [open $file]
     foreach line [split [read $channel] \n] {
@@ -53,6 +57,14 @@ foreach file $::env(FIX_PLANS) {
             }
             drive {
                 dict set drives [lindex $fields 1] [lindex $fields 2]
+            }
+            unhold {
+                lassign $fields - pin buffer slack delay
+                dict set unholds $pin [list $buffer $slack $delay]
+            }
+            hold_at {
+                lassign $fields - pin buffer slack delay
+                dict lappend hold_at $pin [list $buffer $slack $delay]
             }
             hold {
                 lassign $fields - pin slack start
@@ -184,6 +196,60 @@ dict for {reg figures} $early {
     }
 }
 puts "eco_fix: $count registers clocked one stage earlier"
+
+# Hold buffers out of setup paths from ports: the SS plan names an endpoint
+# within the setup margin and a hold buffer inside its path; the buffer goes
+# when both FF plans leave the hold margin at that endpoint after its delay.
+# (Run r18's fix edits, the block routed again and swapped again, as a study:
+# a receive input ended at -0.3 ps at SS with every cell on it SLVT, while
+# its hold slack at FF was 102 ps with six hold buffers on it.)
+set count 0
+dict for {pin_name figures} $unholds {
+    lassign $figures buffer setup buffer_delay
+    set ok 1
+    set reasons "setup $setup ps at SS, $buffer $buffer_delay ps there"
+    set figures_ff [expr {[dict exists $hold_at $pin_name] ? [dict get $hold_at $pin_name] : {}}]
+    if {[llength $figures_ff] < 2} {
+        set ok 0
+        append reasons ", [llength $figures_ff] FF figures"
+    }
+    foreach entry $figures_ff {
+        lassign $entry other fast_slack fast_delay
+        append reasons ", hold $fast_slack ps less $fast_delay ps at FF"
+        if {$other ne $buffer || $fast_slack eq "none" || $fast_delay eq "none" || $fast_slack - $fast_delay < $hold_margin} {
+            set ok 0
+        }
+    }
+    if {!$ok} {
+        puts "eco_fix: unhold $pin_name left: $reasons"
+        continue
+    }
+    set inst [db_inst $buffer]
+    set in_net [[$inst findITerm A] getNet]
+    set out_net [[$inst findITerm Y] getNet]
+    set loads {}
+    foreach iterm [$out_net getITerms] {
+        if {[$iterm getInst] ne $inst} {
+            lappend loads $iterm
+        }
+    }
+    if {[llength $loads] != 1 || [llength [$out_net getBTerms]] || [llength [$in_net getBTerms]]} {
+        puts "eco_fix: unhold $pin_name left: $buffer drives [llength $loads] pins"
+        continue
+    }
+    touch $in_net
+    set load [lindex $loads 0]
+    $load disconnect
+    [$inst findITerm Y] disconnect
+    [$inst findITerm A] disconnect
+    $load connect $in_net
+    odb::dbInst_destroy $inst
+    dict unset touched [$out_net getName]
+    odb::dbNet_destroy $out_net
+    incr count
+    puts "eco_fix: unhold $pin_name: $buffer taken out ($reasons)"
+}
+puts "eco_fix: $count hold buffers taken out"
 
 # Drivers beside the driver of a net with a slow pin
 set count 0

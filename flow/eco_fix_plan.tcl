@@ -21,6 +21,12 @@
 #   hold_si REG PIN slack delay (FF) a scan input that such a register
 #                             reaches with less hold slack than that delay and
 #                             the margin
+#   unhold PIN BUFFER slack delay (SS) an endpoint within the setup margin on
+#                             a path from a port, and a hold buffer inside that
+#                             path that could be taken out, with its delay here
+#   hold_at PIN BUFFER slack delay (FF) for each 'unhold' line of FIX_EARLY:
+#                             the hold slack at the endpoint and the buffer's
+#                             delay on that hold path ("none" if not on it)
 #   note TEXT                 what was seen and left
 #
 #   openroad -exit flow/eco_fix_plan.tcl, with FIX_ODB FIX_SPEF FIX_CORNER
@@ -142,6 +148,59 @@ proc nominal_arrival {pin_name} {
     }
     return [expr {([lindex $times 0] + [lindex $times 1]) / 2.0}]
 }
+# A path point's arrival in ps (the property is in the timer's user unit, ps)
+proc path_time {value} {
+    return [expr {double($value)}]
+}
+# The cell delay of each instance on a path, ps, by its input pin's and its
+# output pin's arrival (the path's points); a dict of instance name to delay
+proc path_cell_delays {end} {
+    set delays {}
+    set last_inst ""
+    set last_time ""
+    foreach point [sta::get_property $end points] {
+        set pin [sta::get_property $point pin]
+        set time [sta::get_property $point arrival]
+        if {[$pin is_top_level_port]} {
+            set last_inst ""
+            continue
+        }
+        set inst [get_full_name [$pin instance]]
+        if {$inst eq $last_inst && [sta::get_property $pin direction] eq "output"} {
+            dict set delays $inst [expr {[path_time $time] - [path_time $last_time]}]
+        }
+        set last_inst $inst
+        set last_time $time
+    }
+    return $delays
+}
+# A hold buffer (named hold* by the resizer's hold repair) inside a path from
+# a port: not driven by the port itself and driving one pin, which is not a
+# port; the one with the smallest delay of at least 20 ps (the gain that a
+# setup miss within the margin needs), else the slowest. Returns
+# {name delay} or "".
+proc hold_buffer_on {end} {
+    set best ""
+    dict for {inst delay} [path_cell_delays $end] {
+        if {![string match hold* $inst]} {
+            continue
+        }
+        set db [db_inst $inst]
+        set input [[$db findITerm A] getNet]
+        set output [[$db findITerm Y] getNet]
+        if {$input eq "NULL" || $output eq "NULL" || [llength [$input getBTerms]] || [llength [$output getBTerms]]
+            || [llength [$output getITerms]] != 2} {
+            continue
+        }
+        if {$best eq ""
+            || ([lindex $best 1] < 20.0 && $delay > [lindex $best 1])
+            || ($delay >= 20.0 && $delay < [lindex $best 1])} {
+            set best [list $inst [format %.1f $delay]]
+        }
+    }
+    return $best
+}
+
 if {$corner eq "SS" && $mode ne "scan_shift"} {
     # Setup misses within the margin, by the register that launches them
     # (a later search frees the path ends of this one, so they are read first)
@@ -150,13 +209,22 @@ if {$corner eq "SS" && $mode ne "scan_shift"} {
                      -slack_max [expr {$setup_margin * [sta::time_sta_ui 1e-12]}]] {
         set pin [sta::get_property $end startpoint]
         set port [$pin is_top_level_port]
-        lappend misses [list [get_full_name $pin] $port [expr {$port ? "" : [get_full_name [$pin instance]]}] [$end slack]]
+        set buffer ""
+        if {$port} {
+            set buffer [hold_buffer_on $end]
+        }
+        lappend misses [list [get_full_name $pin] $port [expr {$port ? "" : [get_full_name [$pin instance]]}] [$end slack] \
+                            [get_full_name [sta::get_property $end endpoint]] $buffer]
     }
     set seen {}
     foreach miss $misses {
-        lassign $miss pin_name port inst slack
+        lassign $miss pin_name port inst slack end_name buffer
         if {$port} {
-            emit note "setup [ps $slack] ps from port $pin_name, left"
+            if {$buffer eq ""} {
+                emit note "setup [ps $slack] ps from port $pin_name, no hold buffer inside the path; left"
+            } else {
+                emit unhold $end_name [lindex $buffer 0] [ps $slack] [lindex $buffer 1]
+            }
             continue
         }
         if {[dict exists $seen $inst]} {
@@ -229,6 +297,22 @@ if {$corner eq "SS" && $mode ne "scan_shift"} {
         close $early
         foreach line $lines {
             lassign [split $line \t] action reg stage
+            if {$action eq "unhold"} {
+                # The hold slack here at the endpoint whose setup path the
+                # SS plan would take a hold buffer out of, and that buffer's
+                # delay on the hold path ("none" when it is not on it)
+                lassign [split $line \t] - end_name buffer
+                set ends [sta::find_timing_paths -path_delay min -to [get_pins $end_name] -group_path_count 1 -endpoint_path_count 1]
+                if {![llength $ends]} {
+                    emit hold_at $end_name $buffer none none
+                    continue
+                }
+                set end [lindex $ends 0]
+                set delays [path_cell_delays $end]
+                emit hold_at $end_name $buffer [ps [$end slack]] \
+                    [expr {[dict exists $delays $buffer] ? [format %.1f [dict get $delays $buffer]] : "none"}]
+                continue
+            }
             if {$action ne "early"} {
                 continue
             }

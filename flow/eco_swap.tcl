@@ -5,8 +5,9 @@
 # flavours of a cell share footprint and pin shapes, so a swap between them
 # needs no placement or routing change. This stage reads the routed database
 # and its extracted parasitics (flow/eco_extract.tcl), and
-#   1. on every path that misses setup, moves the cells between startpoint and
-#      endpoint (the startpoint register included) to SLVT, and takes back the
+#   1. on every path that misses setup or comes within a margin of it, moves
+#      the cells between startpoint and endpoint (the startpoint register
+#      included) to SLVT, and takes back the
 #      swaps on the path of any endpoint whose hold gets worse and fails;
 #   2. on every path that misses hold, moves the combinational cells between
 #      the registers one flavour slower (SLVT to LVT, LVT to RVT), and takes
@@ -81,12 +82,12 @@ proc on_clock_network {inst} {
     return 0
 }
 
-# Instances on the data part of each failing path, in path order, as STA
-# objects
-proc path_cells {kind include_start} {
+# Instances on the data part of each path that fails, or is within margin ps
+# of failing, in path order, as STA objects
+proc path_cells {kind include_start {margin 0}} {
     set cells [dict create]
     set ends [find_timing_paths -path_delay $kind -group_path_count 2000 \
-        -endpoint_path_count 1 -slack_max -0.0001 -sort_by_slack]
+        -endpoint_path_count 1 -slack_max [expr {$margin * [sta::time_sta_ui 1e-12] - 0.0001}] -sort_by_slack]
     foreach path_end $ends {
         set pins [[$path_end path] pins]
         set end_cell [get_cells -of_objects [lindex $pins end]]
@@ -183,9 +184,14 @@ proc swap_round {label candidates guard} {
     return [dict size $active]
 }
 
-# 1. Setup: faster flavours on failing paths, hold guarded
+# 1. Setup: faster flavours on paths within a margin of failing, hold guarded.
+# The margin stands for the difference between this view and sign-off's: run
+# r18's fix stage, with the block routed again and this swap after it on run
+# r18's database (a study), ended at -0.3 ps at SS on a receive input and
+# +0.45 ps at an output, where sign-off would decide by fractions of a ps.
+set setup_margin 5.0
 for {set round 1} {$round <= 6} {incr round} {
-    lassign [path_cells max 1] count cells
+    lassign [path_cells max 1 $setup_margin] count cells
     set candidates {}
     foreach cell $cells {
         set inst [sta::sta_to_db_inst $cell]
@@ -196,7 +202,7 @@ for {set round 1} {$round <= 6} {incr round} {
         }
         lappend candidates [list $cell $inst $master [lindex $parts 0]SL]
     }
-    puts "eco_swap: setup round $round: $count endpoints fail"
+    puts "eco_swap: setup round $round: $count endpoints fail or are within $setup_margin ps"
     if {[llength $candidates] == 0 || [swap_round "setup round $round" $candidates min] == 0} {
         break
     }

@@ -230,6 +230,16 @@ records beside this file give the paths and the pictures.
      - 0 after the router's 9th round; 187 after the fix stage and both its marker rounds
      - insertion 363.8 ps at SS (r17 358.5), skew 75.1 ps
      - run-r18.rst
+   * - run r19 (one ``make signoff`` from an empty build folder in /work/main)
+     - 55debad (flow b9ee831, started on 2c59e08)
+     - routed to GDS in 4 h 10 min; complete sign-off run SIGNOFF FAIL on ``slack`` and ``electrical`` (the rest passes); the project's scripts
+     - -29.3 after global routing's repairs; -47.5 after detailed routing, -4.3 after the swap stage (flow view); +6.4 after the fix stage (flow view); sign-off +12.6 at SS ``rate_a``, passes in every mode and corner
+     - 0 (sign-off)
+     - 150 for scan_shift in the tree stage, 1,474 at global routing; fix stage 55 delay cells, 2 hold buffers taken out; sign-off +3.0 ps at FF in the rate modes, -0.25 ps at FF in ``scan_shift`` (1 endpoint)
+     - 0 after global routing
+     - 0 after the router's 9th round; the fix stage's route of the whole block 0 after its 10th; the routing check passes
+     - RUN19_CELLS
+     - run-r19.rst; electrical fails on 33 pins of one net (338.1 ps at SS)
 
 The floorplan and power grid studies on a development netlist are in
 ``2026-12-23-channels.rst`` and ``2026-12-23-grid-drop.rst``, the clock tree
@@ -350,7 +360,11 @@ above are from the earlier machine):
      - 10
      - 1 h 20 min and 14 min (run r15c; r15's at 12 had not ended after 1 h 35 min beside other runs); run r17's second pass 66 min at 14 with the scripts beside it
 
-From a clean checkout to the GDS this is about 3 h 25 min on this machine with the fix stage (about 2 h 40 min without it).
+Run r19 measured the whole target in one command from an empty build folder: 2 h 40
+min to the routed database, 4 h 10 min to the GDS (the fix stage, which now routes the
+whole block again, 77 min), then the sign-off run and the scripts (RUN19_SIGNOFF);
+its stage table is in ``run-r19.rst``. Before it, the sum of the stages read about
+3 h 25 min to the GDS.
 
 On the earlier machine, up to global routing the flow took about 2 h 15 min. On run r13 detailed routing
 took 1 h 38 min and the final stage 19 min, so the flow reaches the GDS in about 4 h 10
@@ -358,5 +372,4 @@ min from a clean checkout. The sign-off groups of r13 ran side by side with the 
 scripts and other runs. Placement, grid, size, structure, LVS and equivalence ended
 within 10 minutes, the timing group's slack and electrical checks after 31 minutes,
 the macros check after 60 minutes, and the rest of the timing group and DRC were still
-running after 75 minutes. A complete ``make signoff`` has not run end to end in one
-command.
+running after 75 minutes.

@@ -22,8 +22,20 @@ requirements' sense, for two reasons.
   specification's 350. Skew, the mode match, the SLVT share, the four-state reset,
   scan flush, rate switch, latency bounds and floorplan rules pass.
 - r17 was not built by one `make signoff` from a clean checkout. Its second hold pass
-  ran as `scripts/study/fix_pass2.sh` on the fix stage's database, and the flow's fix
-  stage with that pass's changes (29c38d5, 37c8b7c, 842dd1e) has not run end to end.
+  ran as `scripts/study/fix_pass2.sh` on the fix stage's database.
+
+Run r19 (runs/run-r19.rst) is the first single `make signoff` from an empty build
+folder, on the flow of commit b9ee831 (started on 2c59e08; the record says why): 4 h
+10 min to the GDS, then the complete sign-off run. Its verdict is SIGNOFF FAIL on two
+checks, each by a little: `slack`, one hold endpoint in `scan_shift` at FF at
+-0.25 ps (`s2m_drs_data[236]` into the DRS staging port register), and `electrical`,
+33 pins of one 92-load net at 338 ps against 320 at SS. The other 26 checks passed,
+among them routing with 0 markers, DRC, LVS, equivalence, the RTL match, gate
+simulation, clocks and drop, and setup in every mode and corner (worst +7.5 ps at SS,
+at the output `m2s_rwd_data[90]`).
+Both misses come from the fix stage's order: it plans on the swapped database and
+then routes the whole block again, and nothing plans after that route. They stand in
+`signoff/pending`. RUN19_SCRIPTS
 
 Run r18 (runs/run-r18.rst) reshaped the `clk_ll` tree's last two levels for the
 insertion limit (17.9 ps off the latest sink in the tree stage's view), but routed it
@@ -95,11 +107,13 @@ floorplan check. The closing line is `N passed, N failed`.
 ## Other targets
 
 - `make final`: synthesis, floorplan, placement, clock tree, global and detailed
-  routing, the flavour-swap ECO stage, the repair ECO stage (`fix`: a register on an
-  output setup miss clocked one tree stage earlier, buffers beside the drivers of slow
-  nets, delay cells at hold endpoints, planned one corner and one mode a session and
-  routed again only where changed) and the GDS, each stage saved and redone only when
-  its inputs' content changes.
+  routing, the flavour-swap ECO stage (setup swaps on paths within 5 ps of failing),
+  the repair ECO stage (`fix`: a register on an output setup miss clocked one tree
+  stage earlier, a hold buffer taken out of an input's setup path where the fast
+  corner keeps the hold margin, buffers beside the drivers of slow nets, delay cells at
+  hold endpoints, planned one corner and one mode a session; then the whole block
+  routed again inside its guides and the flavour swap run once more) and the GDS, each
+  stage saved and redone only when its inputs' content changes.
 - `make signoff`: `make final`, then the full `signoff run` and the project's own
   scripts (`scripts/own_checks.sh`: four-state reset, scan flush, rate switch and
   latency on the final netlist, clock insertion, skew and SLVT share, floorplan rules).
@@ -111,7 +125,9 @@ floorplan check. The closing line is `N passed, N failed`.
   took r15's routed database through the fix and final stages and then ran the
   target's sign-off and script steps (1 h 20 min for the sign-off at `-j 10`, 14 min for
   the scripts), in a worktree. For run r17's second hold pass the target's sign-off and
-  script steps ran on the final database (66 min at `-j 14`, the scripts beside it).
+  script steps ran on the final database (66 min at `-j 14`, the scripts beside it). Run r19
+  is the first run of the whole target from an empty build folder (`make signoff
+  SIGNOFF_CORES=14 SIGNOFF_FLAGS=--record`, 13:35 to RUN19_END).
 - `make handoff [HANDOFF_DIR=...]`: from the database and GDS that sign-off reads, the
   GDS, the netlist with and without supplies, the LEF abstract, the pin order file, the
   SPEF, one SDC per mode with the clocks at the pins, and a Liberty model for SS, TT and
@@ -126,23 +142,24 @@ Each failing check stands in `signoff/pending` with its figure (the command take
 list, so the testbench rows stand there too). The rows give run r17's figures.
 
 - Sign-off passes on run r17's second hold pass (SIGNOFF PASS), but that pass ran as a
-  study script on the fix stage's database. No single `make signoff` from a clean
-  checkout has given the verdict yet, and the flow's fix stage with the second pass's
-  changes has not run end to end.
+  study script on the fix stage's database. The single `make signoff` of run r19 gave
+  SIGNOFF FAIL on `slack` (-0.25 ps hold at FF in `scan_shift`, one endpoint) and
+  `electrical` (33 slew pins of one net, 338.1 ps at SS). The fix stage plans before it
+  routes the block again; a second plan and a small edit after that route (as r17's
+  second hold pass did, with its router on the changed nets only) has not been written
+  into the flow yet.
 - `clk_ll` insertion: 358.5 ps at SS on run r17's final database (second pass) against
   350 (r15c 359.2, r13 344.2). Skew 68.2 ps and the mode match pass. Three attempts
   have missed the limit on the routed block: the clock network of r13 to r15, the leaf
   twins of r15c and the tree reshape of r18 (363.8 ps, its latest sink moved to the
   receive decoder). r17's latest sinks sit under leaf buffers 85 to 101 um from their
   level-4 buffer, which the tree builder left on the macros' edges.
-- The fix stage's router may stop on pins that the stage did not touch (DRT-1231, three
-  times on r17 and once on r18, about 8 minutes each) and may leave markers on the nets
-  it routes. The stage takes every named pin's net at once and ends with two rounds
-  that route the marked nets again. That took r17's 515 markers to 0, but r18's 187
-  stayed through both rounds, since the rounds keep the nets' old guides
-  (scripts/study/fix_reguide.tcl gave them new guides and ended at 385). The stuck
-  nets are long halves of nets that the stage's new cells split, which global routing
-  put in corridors one gcell wide.
+- The fix stage's incremental router left markers: r17's 515 went to 0 in a marker
+  round, r18's 187 stayed through both rounds, on long halves of nets that the stage's
+  new cells split, which global routing put in corridors one gcell wide. Since
+  2c59e08 the stage routes the whole block again inside its guides after the edits: on
+  a study of r18's edits and on r19 the router ended at 0 markers (10 rounds, 61 min
+  at 12 threads on r19), at the cost of the figures' drift noted above.
 - The tree stage's `scan_shift` hold repair (flow/shift_hold.tcl) held `test_mode`, and
   so every clock gate's SE, at 1, and OpenSTA then passed no clock to the gated
   registers. Since this change it holds the gates' SE at 0, as the fix stage's plans do:

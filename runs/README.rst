@@ -238,7 +238,7 @@ records beside this file give the paths and the pictures.
      - 150 for scan_shift in the tree stage, 1,474 at global routing; fix stage 55 delay cells, 2 hold buffers taken out; sign-off +3.0 ps at FF in the rate modes, -0.25 ps at FF in ``scan_shift`` (1 endpoint)
      - 0 after global routing
      - 0 after the router's 9th round; the fix stage's route of the whole block 0 after its 10th; the routing check passes
-     - RUN19_CELLS
+     - 92,463 standard cells, cell area 17,497 um2 (sign-off); insertion 349.7 ps at SS (passes), skew 63.7 ps
      - run-r19.rst; electrical fails on 33 pins of one net (338.1 ps at SS)
 
 The floorplan and power grid studies on a development netlist are in
@@ -362,7 +362,7 @@ above are from the earlier machine):
 
 Run r19 measured the whole target in one command from an empty build folder: 2 h 40
 min to the routed database, 4 h 10 min to the GDS (the fix stage, which now routes the
-whole block again, 77 min), then the sign-off run and the scripts (RUN19_SIGNOFF);
+whole block again, 77 min), then the sign-off run (72.4 min at 14 jobs) and the scripts (26 min, one after another);
 its stage table is in ``run-r19.rst``. Before it, the sum of the stages read about
 3 h 25 min to the GDS.
 

@@ -12,7 +12,9 @@ began at 16:20, and each stage hashes its input files when it begins. The makefi
 (``Makefile``, ``flow/flow.mk``, ``flow/pnr.mk``, ``flow/config.mk``) are equal in
 the two commits, so make, which had read them at 13:35, ran the recipes of b9ee831.
 So the run is one ``make signoff`` from an empty build folder, but not from one
-unchanged checkout: its files are b9ee831's. FIGURE_HASHCHECK
+unchanged checkout: its files are b9ee831's. After the run, ``make final`` in the
+same checkout at b9ee831 (19:03) found every stage's input hash equal to the one
+the run had written, printed no stage, and left the stamps' dates as they were.
 
 Why the fix stage changed
 -------------------------
@@ -102,7 +104,7 @@ Stages
    * - sign-off command (``-j 14``), then the project's scripts
      - 14
      - 17:45:42
-     - 72.4 min, then SCRIPTS_TIME
+     - 72.4 min, then the scripts from 18:58 to 19:24 (fourstate 59 s, scan flush 120 s, rate switch 297 s, latency 304 s, clocks 498 s, floorplan 291 s)
 
 From the empty folder: 2 h 40 min to the routed database, 4 h 10 min to the final
 database and GDS. The stages up to global routing shared the machine with the study
@@ -196,7 +198,30 @@ fix stage's own extraction with a small edit after it, routed on the changed net
 only (as run r17's second hold pass did); not written into the flow, and not run.
 
 The project's scripts (``scripts/own_checks.sh``, run by the target after the
-sign-off command): OWN_SCRIPTS
+sign-off command), from /work/main/build/own:
+
+- four-state reset, scan flush, rate switch and latency bounds pass;
+- clock scripts pass (18 insertion, 18 skew, 1 SLVT items)::
+
+    PASS insertion SS rate_a: 349.7 ps at u_rx/u_decoder/r3_body[300]$_DFF_P_/CLK, at most 350.0
+    PASS insertion SS rate_b: 348.8 ps at u_rx/u_decoder/r3_body[300]$_DFF_P_/CLK, at most 350.0
+    PASS insertion TT rate_a: 285.0 ps at u_tx_output/write_body[308]$_DFF_P_/CLK, at most 350.0
+    PASS insertion FF rate_a: 252.9 ps at u_tx_output/write_body[308]$_DFF_P_/CLK, at most 350.0
+    PASS modes SS: rate_a 349.7, rate_b 348.8, 0.9 ps apart, at most 20.0
+    PASS skew SS rate_a clk_ll: 63.7 ps over 26756 sinks, latest u_rx/u_decoder/r3_body[300]$_DFF_P_/CLK (flop), at most 80.0
+    PASS skew SS rate_a clk_fab: 2.5 ps over 57 sinks, latest u_reset_fab/stage2_reg$_DFF_PN0_/CLK (flop), at most 80.0
+    PASS slvt_share: 11.58% of 92463 standard cells are SLVT, at most 32%
+
+  The insertion meets the specification's 350 ps by 0.3 ps (r17 358.5, r18 363.8,
+  the same latest sink as r18); the margin is a fraction of a ps, so a new route
+  can lose it.
+- the floorplan rules pass (291 s; 40 scan chains, longest 686 flops).
+
+The scripts ended ``6 passed, 0 failed`` at 19:24; ``make signoff`` exited with 2,
+from the sign-off command's FAIL.
+
+.. image:: run-r19-final.png
+   :alt: run r19's final database
 
 .. image:: run-r19-grt-rudy.png
    :alt: run r19, congestion map (RUDY) after global routing

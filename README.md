@@ -35,7 +35,11 @@ simulation, clocks and drop, and setup in every mode and corner (worst +7.5 ps a
 at the output `m2s_rwd_data[90]`).
 Both misses come from the fix stage's order: it plans on the swapped database and
 then routes the whole block again, and nothing plans after that route. They stand in
-`signoff/pending`. RUN19_SCRIPTS
+`signoff/pending`. The project's scripts on r19's final database: four-state reset,
+scan flush, rate switch, latency bounds and the clock scripts pass; `clk_ll`
+insertion reads 349.7 ps at SS (`rate_a`; `rate_b` 348.8), 0.3 ps under the
+specification's 350 and the first routed block to meet it, skew 63.7 ps, SLVT
+11.58% of 92,463 cells, and the floorplan rules pass (6 of 6 scripts).
 
 Run r18 (runs/run-r18.rst) reshaped the `clk_ll` tree's last two levels for the
 insertion limit (17.9 ps off the latest sink in the tree stage's view), but routed it
@@ -127,7 +131,7 @@ floorplan check. The closing line is `N passed, N failed`.
   the scripts), in a worktree. For run r17's second hold pass the target's sign-off and
   script steps ran on the final database (66 min at `-j 14`, the scripts beside it). Run r19
   is the first run of the whole target from an empty build folder (`make signoff
-  SIGNOFF_CORES=14 SIGNOFF_FLAGS=--record`, 13:35 to RUN19_END).
+  SIGNOFF_CORES=14 SIGNOFF_FLAGS=--record`, 13:35 to 19:25; the scripts, one after another, took 26 min).
 - `make handoff [HANDOFF_DIR=...]`: from the database and GDS that sign-off reads, the
   GDS, the netlist with and without supplies, the LEF abstract, the pin order file, the
   SPEF, one SDC per mode with the clocks at the pins, and a Liberty model for SS, TT and
@@ -148,12 +152,11 @@ list, so the testbench rows stand there too). The rows give run r17's figures.
   routes the block again; a second plan and a small edit after that route (as r17's
   second hold pass did, with its router on the changed nets only) has not been written
   into the flow yet.
-- `clk_ll` insertion: 358.5 ps at SS on run r17's final database (second pass) against
-  350 (r15c 359.2, r13 344.2). Skew 68.2 ps and the mode match pass. Three attempts
-  have missed the limit on the routed block: the clock network of r13 to r15, the leaf
-  twins of r15c and the tree reshape of r18 (363.8 ps, its latest sink moved to the
-  receive decoder). r17's latest sinks sit under leaf buffers 85 to 101 um from their
-  level-4 buffer, which the tree builder left on the macros' edges.
+- `clk_ll` insertion: 358.5 ps at SS on run r17's final database (release 1.1) against
+  350, after three attempts that missed (the clock network of r13 to r15, the leaf
+  twins of r15c, the tree reshape of r18 at 363.8 ps). Run r19, with r18's reshape,
+  reads 349.7 ps at SS, under the limit by 0.3 ps, so the figure depends on the
+  route; its row left `signoff/pending`, and r19 is not signed off.
 - The fix stage's incremental router left markers: r17's 515 went to 0 in a marker
   round, r18's 187 stayed through both rounds, on long halves of nets that the stage's
   new cells split, which global routing put in corridors one gcell wide. Since

@@ -36,7 +36,7 @@ $(STAMPS)/$(1).hash: FORCE
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "$(1): inputs changed"; fi
 endef
 
-.PHONY: synth floorplan place cts grt route swap fix final early fpcheck fpcheck-case FORCE
+.PHONY: synth floorplan place cts grt route swap fix touchup final early fpcheck fpcheck-case FORCE
 FORCE:
 
 synth: $(WORK_HOME)/synth.odb
@@ -47,6 +47,7 @@ grt: $(WORK_HOME)/grt.odb
 route: $(WORK_HOME)/routed.odb
 swap: $(WORK_HOME)/swapped.odb
 fix: $(WORK_HOME)/fixed.odb
+touchup: $(WORK_HOME)/touched.odb
 final: $(WORK_HOME)/final.odb
 
 # Synthesis
@@ -175,14 +176,47 @@ $(WORK_HOME)/fixed.odb: $(STAMPS)/fix.hash
 	cp $(RESULTS)/5_6_reswap.sdc $(WORK_HOME)/fixed.sdc
 	cp $(RESULTS)/5_6_reswap.odb $@
 
-# Final report, netlist and GDS, from the repaired database, after nets named
-# like instances are renamed (flow/final_names.tcl)
-$(STAMPS)/final.hash: $(WORK_HOME)/fixed.odb
-$(eval $(call stage_hash,final,$(STAMPS)/fix.hash $(PROJECT_DIR)/flow/final_names.tcl,$(BLOCK_DONT_USE_CELLS)))
+# Touch-up on the fix stage's database: the same four plans against the
+# extraction of its new wires (the fix stage plans before its route of the
+# whole block, which moves what it planned from: run r19), then the few edits
+# that they name, routed on the changed nets only (flow/eco_touchup.tcl),
+# then the flavour swap once more on the extraction of the result (files
+# 5_8_*)
+TOUCHUP_DIR = $(WORK_HOME)/touchup
+touchup_plan = cd $(TOUCHUP_DIR) && FIX_CORNER=$(1) FIX_MODE=$(2) FIX_PLAN=$(TOUCHUP_DIR)/$(1)_$(2).plan FIX_EARLY= \
+	FIX_ODB=$(WORK_HOME)/fixed.odb FIX_SPEF=$(RESULTS)/5_6_reswap_before.spef FLOW_HOME=$(FLOW_HOME) \
+	openroad -no_splash -threads 4 -exit $(PROJECT_DIR)/flow/eco_fix_plan.tcl > $(TOUCHUP_DIR)/$(1)_$(2).log 2>&1
+TOUCHUP_PLANS = $(TOUCHUP_DIR)/SS_rate_a.plan $(TOUCHUP_DIR)/FF_rate_a.plan $(TOUCHUP_DIR)/FF_scan_shift.plan $(TOUCHUP_DIR)/SS_scan_shift.plan
+
+$(STAMPS)/touchup.hash: $(WORK_HOME)/fixed.odb
+$(eval $(call stage_hash,touchup,$(STAMPS)/fix.hash $(PROJECT_DIR)/flow/eco_fix_plan.tcl $(PROJECT_DIR)/flow/eco_touchup.tcl $(PROJECT_DIR)/flow/eco_route.tcl $(PROJECT_DIR)/scripts/clock/corner_libraries.tcl $(PROJECT_DIR)/flow/eco_extract.tcl $(PROJECT_DIR)/flow/eco_swap.tcl \
+	$(PROJECT_DIR)/constraints/rate_a.sdc $(PROJECT_DIR)/constraints/scan_shift.sdc $(PROJECT_DIR)/constraints/common.tcl,$(BLOCK_DONT_USE_CELLS) $(ROUTE_THREADS)))
+
+$(WORK_HOME)/touched.odb: $(STAMPS)/touchup.hash
+	rm -rf $(TOUCHUP_DIR) && mkdir -p $(TOUCHUP_DIR)
+	( $(call touchup_plan,SS,rate_a) ) & first=$$!; \
+	( $(call touchup_plan,FF,rate_a) ) & second=$$!; \
+	( $(call touchup_plan,FF,scan_shift) ) & third=$$!; \
+	( $(call touchup_plan,SS,scan_shift) ) & fourth=$$!; \
+	wait $$first && wait $$second && wait $$third && wait $$fourth
+	grep -h '^eco_fix_plan:' $(TOUCHUP_DIR)/*.log
+	cp $(WORK_HOME)/fixed.odb $(RESULTS)/5_7_in.odb
+	cp $(WORK_HOME)/fixed.sdc $(RESULTS)/5_7_in.sdc
+	$(ORFS) NUM_CORES=$(ROUTE_THREADS) TOUCHUP_INPUT=5_7_in TOUCHUP_SPEF=$(RESULTS)/5_6_reswap_before.spef \
+		TOUCHUP_PLANS='$(TOUCHUP_PLANS)' RUN_SCRIPT=$(PROJECT_DIR)/flow/eco_touchup.tcl RUN_LOG_NAME_STEM=5_7_touchup run
+	$(ORFS) SWAP_INPUT=5_7_touchup SWAP_SPEF=5_8_reswap_before.spef RUN_SCRIPT=$(PROJECT_DIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_8_extract run
+	$(ORFS) SWAP_INPUT=5_7_touchup SWAP_SPEF=5_8_reswap_before.spef SWAP_OUTPUT=5_8_reswap RUN_SCRIPT=$(PROJECT_DIR)/flow/eco_swap.tcl RUN_LOG_NAME_STEM=5_8_reswap run
+	cp $(RESULTS)/5_8_reswap.sdc $(WORK_HOME)/touched.sdc
+	cp $(RESULTS)/5_8_reswap.odb $@
+
+# Final report, netlist and GDS, from the touched-up database, after nets
+# named like instances are renamed (flow/final_names.tcl)
+$(STAMPS)/final.hash: $(WORK_HOME)/touched.odb
+$(eval $(call stage_hash,final,$(STAMPS)/touchup.hash $(PROJECT_DIR)/flow/final_names.tcl,$(BLOCK_DONT_USE_CELLS)))
 
 $(WORK_HOME)/final.odb: $(STAMPS)/final.hash
-	cp $(WORK_HOME)/fixed.odb $(RESULTS)/5_route.odb
-	cp $(WORK_HOME)/fixed.sdc $(RESULTS)/5_route.sdc
+	cp $(WORK_HOME)/touched.odb $(RESULTS)/5_route.odb
+	cp $(WORK_HOME)/touched.sdc $(RESULTS)/5_route.sdc
 	$(ORFS) RUN_SCRIPT=$(PROJECT_DIR)/flow/final_names.tcl RUN_LOG_NAME_STEM=5_4_final_names run
 	$(ORFS) do-finish do-gds
 	cp $(RESULTS)/6_final.odb $@

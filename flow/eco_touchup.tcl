@@ -1,22 +1,25 @@
-# Touch-up ECO on the fix stage's database (flow/flow.mk, stage touchup)
+# Touch-up ECO on the fix stage's database: slow nets (flow/flow.mk, stage
+# touchup)
 #
 # The fix stage plans on the swapped database and then routes the whole
 # block again, which moves the figures that it planned from (run r19: a
-# scan_shift hold endpoint at FF went from above the 8 ps margin to -0.25 ps,
-# and a net of 92 loads from under the 294 ps slew threshold to 338 ps).
-# This stage plans once more on the fix stage's own extraction
-# (flow/eco_fix_plan.tcl, the same four sessions) and makes the few edits
-# that the plans name, routed on the changed nets only (run r17's second hold
-# pass: 4 delay cells, 8 nets, 0 markers after the router's 6th round):
-#   hold    a delay cell ahead of the endpoint pin, when its setup slack at
-#           SS under the flow SDC leaves room for it (as the fix stage does);
+# net of 92 loads went from under the 294 ps slew threshold to 338 ps, and a
+# scan_shift hold endpoint at FF from above the margin to -0.25 ps). The
+# touch-up plans once more on the fix stage's own extraction: hold by flavour
+# swaps (flow/eco_touchup_swap.tcl, no wire changes), and here the 'drive'
+# lines of the SS rate_a plan, the only edit that needs wires:
 #   drive   a net driven by a buffer with at least split_loads loads: a twin
-#           of that buffer on the same input net takes the half of the loads
-#           away from the driver, placed at their centre; a net driven
+#           of that buffer takes the half of the loads away from the driver,
+#           placed at their centre, its input on the net itself where setup
+#           through the net leaves room (series_setup), else on the driver's
+#           input net; a net driven
 #           otherwise (a port, a gate): a BUFx4f beside the driver drives it,
 #           as in the fix stage.
-# Setup lines of the SS plan (early, unhold) are reported and left: the
-# flavour swap after this stage reads setup on the new extraction.
+# The changed nets alone are routed again (run r17's second hold pass: 4
+# delay cells, 8 nets, 0 markers after the router's 6th round). Run r19's
+# first touch-up also put delay cells at 8 hold endpoints: the long input
+# nets that they split (80 um from the east pins) kept router markers
+# (runs/run-r20.rst), hence the swaps for hold.
 # Run through ORFS's "run" target, with TOUCHUP_INPUT (a database in the
 # results folder, without .odb), TOUCHUP_SPEF (its extraction) and
 # TOUCHUP_PLANS (the plan files) set; writes 5_7_touchup.odb and .sdc.
@@ -41,26 +44,22 @@ foreach scene_name [sta::scenes] {
 }
 # A net split in two needs this many loads; below it a new buffer drives it
 set split_loads 8
+# Setup slack at SS through a split net (ps) for the twin to hang on the net
+# itself, one buffer more on the moved loads' paths (about 20 ps at SS)
+set series_setup 40
 
-# Plans: the worst slack of each hold pin, the worst slew of each net
-set holds {}
+# Plans: the worst slew of each net
 set drives {}
 foreach file $::env(TOUCHUP_PLANS) {
     set channel [open $file]
     foreach line [split [read $channel] \n] {
         set fields [split $line \t]
         switch -- [lindex $fields 0] {
-            hold {
-                lassign $fields - pin slack start
-                if {![dict exists $holds $pin] || [dict get $holds $pin] > $slack} {
-                    dict set holds $pin $slack
-                }
-            }
             drive {
                 lassign $fields - net slew
                 dict set drives $net $slew
             }
-            early - unhold - hold_from - hold_si - hold_at {
+            early - unhold - hold - hold_from - hold_si - hold_at {
                 puts "eco_touchup: left: $line"
             }
             note - "" {}
@@ -71,7 +70,7 @@ foreach file $::env(TOUCHUP_PLANS) {
     }
     close $channel
 }
-puts "eco_touchup: [dict size $holds] hold pins, [dict size $drives] slow nets planned"
+puts "eco_touchup: [dict size $drives] slow nets planned"
 
 proc um {value} {
     return [expr {$value / double($::dbu)}]
@@ -125,7 +124,7 @@ proc new_net {name} {
 
 # Fill and decap cells go before the edits, so that the new cells find room;
 # filler_placement puts them back after routing
-set edits [expr {[dict size $holds] + [dict size $drives]}]
+set edits [dict size $drives]
 if {$edits} {
     remove_fillers
     global_route -start_incremental
@@ -182,20 +181,26 @@ dict for {net_name slew} $drives {
         }
         set x [expr {$sx / [llength $far]}]
         set y [expr {$sy / [llength $far]}]
-        set input [[$inst findITerm A] getNet]
+        # The twin hangs on the net itself when the paths through the net
+        # keep series_setup ps of setup at SS, so that only this net and the
+        # twin's are routed again; else beside the driver on its input net,
+        # which is then routed again too
+        set paths [sta::find_timing_paths -path_delay max -through $sta_net -group_path_count 1 -endpoint_path_count 1 -scenes $slow]
+        set setup [expr {[llength $paths] ? [sta::time_sta_ui [[lindex $paths 0] slack]] : 1e6}]
+        set input [expr {$setup >= $series_setup ? $net : [[$inst findITerm A] getNet]}]
         set twin [add_inst [[$inst getMaster] getName] $name $x $y]
         set out [new_net ${name}_net]
-        [$twin findITerm A] connect $input
-        [$twin findITerm Y] connect $out
         foreach entry $far {
             set iterm [lindex $entry 1]
             $iterm disconnect
             $iterm connect $out
         }
+        [$twin findITerm A] connect $input
+        [$twin findITerm Y] connect $out
         touch $input
         touch $net
         touch $out
-        puts "eco_touchup: drive $net_name ($slew ps, [llength $loads] loads from [$inst getName] [[$inst getMaster] getName]): $name takes [llength $far] at [format %.2f,%.2f [um $x] [um $y]]"
+        puts "eco_touchup: drive $net_name ($slew ps, [llength $loads] loads from [$inst getName] [[$inst getMaster] getName], setup [format %.1f $setup] ps through it): $name takes [llength $far] at [format %.2f,%.2f [um $x] [um $y]], its input on [$input getName]"
     } else {
         # A buffer beside the driver (a port, or a cell's output) drives the net
         set place ""
@@ -219,39 +224,6 @@ dict for {net_name slew} $drives {
     }
 }
 puts "eco_touchup: $count slow nets"
-
-# Delay cells ahead of hold endpoints, where setup at SS leaves room
-set count 0
-dict for {pin_name slack} $holds {
-    set pin [get_pins -quiet $pin_name]
-    if {$pin eq ""} {
-        utl::error FLW 977 "eco_touchup: no pin $pin_name"
-    }
-    set ends [sta::find_timing_paths -path_delay max -to $pin -group_path_count 1 -endpoint_path_count 1 -scenes $slow]
-    set setup [expr {[llength $ends] ? [sta::time_sta_ui [[lindex $ends 0] slack]] : 1e6}]
-    if {$setup >= 60} {
-        set cell HB1xp67_ASAP7_75t_R
-    } elseif {$setup >= 30} {
-        set cell BUFx2_ASAP7_75t_R
-    } else {
-        puts "eco_touchup: hold $pin_name ($slack ps) left: setup slack [format %.1f $setup] ps at SS"
-        continue
-    }
-    set sink [sta::sta_to_db_inst [get_cells -of_objects $pin]]
-    set iterm [$sink findITerm [file tail $pin_name]]
-    lassign [centre [$iterm getBBox]] x y
-    set name eco_touch_${count}_hold
-    incr count
-    touch [$iterm getNet]
-    insert_buffer -load_pins $pin -buffer_cell $cell -location [list [um $x] [um $y]] \
-        -buffer_name $name -net_name ${name}_net
-    set inst [inserted_like $name]
-    foreach other [$inst getITerms] {
-        touch [$other getNet]
-    }
-    puts "eco_touchup: hold $pin_name ($slack ps, setup [format %.1f $setup] ps) by $name ($cell)"
-}
-puts "eco_touchup: $count delay cells"
 
 if {$edits} {
     # Placement of the new cells only, every other cell locked meanwhile, with

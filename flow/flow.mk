@@ -176,34 +176,39 @@ $(WORK_HOME)/fixed.odb: $(STAMPS)/fix.hash
 	cp $(RESULTS)/5_6_reswap.sdc $(WORK_HOME)/fixed.sdc
 	cp $(RESULTS)/5_6_reswap.odb $@
 
-# Touch-up on the fix stage's database: the same four plans against the
-# extraction of its new wires (the fix stage plans before its route of the
-# whole block, which moves what it planned from: run r19), then the few edits
-# that they name, routed on the changed nets only (flow/eco_touchup.tcl),
-# then the flavour swap once more on the extraction of the result (files
-# 5_8_*)
+# Touch-up on the fix stage's database: the fix stage plans before its route
+# of the whole block, which moves what it planned from (run r19). The same
+# plans again on the extraction of its wires, one corner and one mode a
+# session, each session acting on its own plan in its own view and handing
+# its database to the next (flow/eco_touchup_swap.tcl): hold at FF in
+# scan_shift and rate_a and at SS in scan_shift by slower flavours on each
+# planned endpoint's path, no wire changed; then SS rate_a, which reads
+# setup at those endpoints and plans the slow nets. Those are split or driven
+# by a new buffer, routed on the changed nets only (flow/eco_touchup.tcl),
+# and the flavour swap runs once more on the result's extraction (files
+# 5_7_* and 5_8_*).
 TOUCHUP_DIR = $(WORK_HOME)/touchup
-touchup_plan = cd $(TOUCHUP_DIR) && FIX_CORNER=$(1) FIX_MODE=$(2) FIX_PLAN=$(TOUCHUP_DIR)/$(1)_$(2).plan FIX_EARLY= \
-	FIX_ODB=$(WORK_HOME)/fixed.odb FIX_SPEF=$(RESULTS)/5_6_reswap_before.spef FLOW_HOME=$(FLOW_HOME) \
-	openroad -no_splash -threads 4 -exit $(PROJECT_DIR)/flow/eco_fix_plan.tcl > $(TOUCHUP_DIR)/$(1)_$(2).log 2>&1
-TOUCHUP_PLANS = $(TOUCHUP_DIR)/SS_rate_a.plan $(TOUCHUP_DIR)/FF_rate_a.plan $(TOUCHUP_DIR)/FF_scan_shift.plan $(TOUCHUP_DIR)/SS_scan_shift.plan
+# $(1) corner, $(2) mode, $(3) input database, $(4) output database, $(5) plans read for setup
+touchup_swap = cd $(TOUCHUP_DIR) && TOUCHUP_CORNER=$(1) TOUCHUP_MODE=$(2) TOUCHUP_PLAN=$(TOUCHUP_DIR)/$(1)_$(2).plan \
+	TOUCHUP_IN=$(3) TOUCHUP_OUT=$(4) TOUCHUP_SPEF=$(RESULTS)/5_6_reswap_before.spef TOUCHUP_SETUP_PLANS='$(5)' FLOW_HOME=$(FLOW_HOME) \
+	openroad -no_splash -threads 8 -exit $(PROJECT_DIR)/flow/eco_touchup_swap.tcl > $(TOUCHUP_DIR)/$(1)_$(2).log 2>&1
+TOUCHUP_HOLD_PLANS = $(TOUCHUP_DIR)/FF_scan_shift.plan $(TOUCHUP_DIR)/FF_rate_a.plan $(TOUCHUP_DIR)/SS_scan_shift.plan
 
 $(STAMPS)/touchup.hash: $(WORK_HOME)/fixed.odb
-$(eval $(call stage_hash,touchup,$(STAMPS)/fix.hash $(PROJECT_DIR)/flow/eco_fix_plan.tcl $(PROJECT_DIR)/flow/eco_touchup.tcl $(PROJECT_DIR)/flow/eco_route.tcl $(PROJECT_DIR)/scripts/clock/corner_libraries.tcl $(PROJECT_DIR)/flow/eco_extract.tcl $(PROJECT_DIR)/flow/eco_swap.tcl \
+$(eval $(call stage_hash,touchup,$(STAMPS)/fix.hash $(PROJECT_DIR)/flow/eco_fix_plan.tcl $(PROJECT_DIR)/flow/eco_touchup_swap.tcl $(PROJECT_DIR)/flow/eco_touchup.tcl $(PROJECT_DIR)/flow/eco_route.tcl $(PROJECT_DIR)/scripts/clock/corner_libraries.tcl $(PROJECT_DIR)/flow/eco_extract.tcl $(PROJECT_DIR)/flow/eco_swap.tcl \
 	$(PROJECT_DIR)/constraints/rate_a.sdc $(PROJECT_DIR)/constraints/scan_shift.sdc $(PROJECT_DIR)/constraints/common.tcl,$(BLOCK_DONT_USE_CELLS) $(ROUTE_THREADS)))
 
 $(WORK_HOME)/touched.odb: $(STAMPS)/touchup.hash
 	rm -rf $(TOUCHUP_DIR) && mkdir -p $(TOUCHUP_DIR)
-	( $(call touchup_plan,SS,rate_a) ) & first=$$!; \
-	( $(call touchup_plan,FF,rate_a) ) & second=$$!; \
-	( $(call touchup_plan,FF,scan_shift) ) & third=$$!; \
-	( $(call touchup_plan,SS,scan_shift) ) & fourth=$$!; \
-	wait $$first && wait $$second && wait $$third && wait $$fourth
-	grep -h '^eco_fix_plan:' $(TOUCHUP_DIR)/*.log
-	cp $(WORK_HOME)/fixed.odb $(RESULTS)/5_7_in.odb
+	$(call touchup_swap,FF,scan_shift,$(WORK_HOME)/fixed.odb,$(TOUCHUP_DIR)/1.odb,)
+	$(call touchup_swap,FF,rate_a,$(TOUCHUP_DIR)/1.odb,$(TOUCHUP_DIR)/2.odb,)
+	$(call touchup_swap,SS,scan_shift,$(TOUCHUP_DIR)/2.odb,$(TOUCHUP_DIR)/3.odb,)
+	$(call touchup_swap,SS,rate_a,$(TOUCHUP_DIR)/3.odb,$(TOUCHUP_DIR)/4.odb,$(TOUCHUP_HOLD_PLANS))
+	grep -h '^eco_fix_plan:\|^eco_touchup_swap:' $(TOUCHUP_DIR)/*.log
+	cp $(TOUCHUP_DIR)/4.odb $(RESULTS)/5_7_in.odb
 	cp $(WORK_HOME)/fixed.sdc $(RESULTS)/5_7_in.sdc
 	$(ORFS) NUM_CORES=$(ROUTE_THREADS) TOUCHUP_INPUT=5_7_in TOUCHUP_SPEF=$(RESULTS)/5_6_reswap_before.spef \
-		TOUCHUP_PLANS='$(TOUCHUP_PLANS)' RUN_SCRIPT=$(PROJECT_DIR)/flow/eco_touchup.tcl RUN_LOG_NAME_STEM=5_7_touchup run
+		TOUCHUP_PLANS=$(TOUCHUP_DIR)/SS_rate_a.plan RUN_SCRIPT=$(PROJECT_DIR)/flow/eco_touchup.tcl RUN_LOG_NAME_STEM=5_7_touchup run
 	$(ORFS) SWAP_INPUT=5_7_touchup SWAP_SPEF=5_8_reswap_before.spef RUN_SCRIPT=$(PROJECT_DIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_8_extract run
 	$(ORFS) SWAP_INPUT=5_7_touchup SWAP_SPEF=5_8_reswap_before.spef SWAP_OUTPUT=5_8_reswap RUN_SCRIPT=$(PROJECT_DIR)/flow/eco_swap.tcl RUN_LOG_NAME_STEM=5_8_reswap run
 	cp $(RESULTS)/5_8_reswap.sdc $(WORK_HOME)/touched.sdc

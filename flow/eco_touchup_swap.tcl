@@ -1,22 +1,29 @@
 # Touch-up by flavour swaps on the fix stage's database: one corner and one
 # mode a session (flow/flow.mk, stage touchup)
 #
-# The view and the plan are flow/eco_fix_plan.tcl's: this script sets its
-# FIX_* settings and sources it, so the plan is made on this session's input
-# and then acted on in the same view. Every 'hold' line of the plan (an
-# endpoint within the hold margin: 8 ps on a path from a port, 2 ps between
-# registers) has the cells on its worst hold path made one flavour slower
-# (SLVT to LVT, LVT to RVT), from the endpoint back as far as each cell
-# drives that path alone (one load on its output net), so that no other
-# endpoint's setup changes; then the parasitics are read again and the
-# endpoint once more, three rounds at most. No cell moves and no wire
-# changes. Run r19's touch-up with delay cells and the changed nets routed
-# again left 65 router markers that the router's rounds kept (runs/run-r20.rst).
+# The fix stage plans on the swapped database and then routes the whole block
+# again, which moves what it planned from (run r19: a scan_shift hold endpoint
+# at FF went from above the 8 ps margin to -0.25 ps at sign-off). The view and
+# the plan here are flow/eco_fix_plan.tcl's: this script sets its FIX_*
+# settings and sources it, so the plan is made on this session's input and
+# then acted on in the same view. Every 'hold' line of the plan (an endpoint
+# within the hold margin: 8 ps on a path from a port, 2 ps between registers)
+# has the cells on its worst hold path made one flavour slower (SLVT to LVT,
+# LVT to RVT), from the endpoint back as far as each cell drives that path
+# alone (one load on its output net), so that no other endpoint's timing
+# changes; then the parasitics are read again and the endpoint once more,
+# three rounds at most. No cell moves and no wire changes.
+#
+# The plan's other lines are reported and left. 'drive' lines (slow nets)
+# would need new cells and wires: on run r19's fixed database, delay cells at
+# the hold endpoints and twin buffers on the two slow nets, routed on the
+# changed nets only, left 65 router markers, and the twins alone 27, which the
+# router's rounds kept both times (runs/run-r20.rst). 'early' and 'unhold'
+# lines (setup within the margin) are left to the flavour swap after the stage.
 #
 # With TOUCHUP_SETUP_PLANS naming earlier sessions' plans, the session (SS,
 # rate_a) reads the setup slack of every hold endpoint in them and stops if
-# one misses; within the setup margin it is reported for the flavour swap
-# that follows the stage.
+# one misses.
 #
 #   openroad -exit flow/eco_touchup_swap.tcl, with TOUCHUP_IN TOUCHUP_OUT
 #   TOUCHUP_SPEF TOUCHUP_CORNER TOUCHUP_MODE TOUCHUP_PLAN FLOW_HOME set
@@ -45,9 +52,18 @@ set holds {}
 set channel [open $::env(TOUCHUP_PLAN)]
 foreach line [split [read $channel] \n] {
     set fields [split $line \t]
-    if {[lindex $fields 0] eq "hold"} {
-        lassign $fields - pin slack start
-        dict set holds $pin [expr {[get_ports -quiet $start] ne ""}]
+    switch -- [lindex $fields 0] {
+        hold {
+            lassign $fields - pin slack start
+            dict set holds $pin [expr {[get_ports -quiet $start] ne ""}]
+        }
+        drive - early - unhold - note {
+            puts "eco_touchup_swap: $label left: [join $fields { }]"
+        }
+        "" {}
+        default {
+            stop "unknown plan line: $line"
+        }
     }
 }
 close $channel

@@ -182,11 +182,9 @@ $(WORK_HOME)/fixed.odb: $(STAMPS)/fix.hash
 # session, each session acting on its own plan in its own view and handing
 # its database to the next (flow/eco_touchup_swap.tcl): hold at FF in
 # scan_shift and rate_a and at SS in scan_shift by slower flavours on each
-# planned endpoint's path, no wire changed; then SS rate_a, which reads
-# setup at those endpoints and plans the slow nets. Those are split or driven
-# by a new buffer, routed on the changed nets only (flow/eco_touchup.tcl),
-# and the flavour swap runs once more on the result's extraction (files
-# 5_7_* and 5_8_*).
+# planned endpoint's path; then SS rate_a, which reads setup at those
+# endpoints and reports its slow nets (left: run r20). No wire changes, so the
+# flavour swap that follows reads the same extraction (files 5_7_*, 5_8_*).
 TOUCHUP_DIR = $(WORK_HOME)/touchup
 # $(1) corner, $(2) mode, $(3) input database, $(4) output database, $(5) plans read for setup
 touchup_swap = cd $(TOUCHUP_DIR) && TOUCHUP_CORNER=$(1) TOUCHUP_MODE=$(2) TOUCHUP_PLAN=$(TOUCHUP_DIR)/$(1)_$(2).plan \
@@ -195,8 +193,8 @@ touchup_swap = cd $(TOUCHUP_DIR) && TOUCHUP_CORNER=$(1) TOUCHUP_MODE=$(2) TOUCHU
 TOUCHUP_HOLD_PLANS = $(TOUCHUP_DIR)/FF_scan_shift.plan $(TOUCHUP_DIR)/FF_rate_a.plan $(TOUCHUP_DIR)/SS_scan_shift.plan
 
 $(STAMPS)/touchup.hash: $(WORK_HOME)/fixed.odb
-$(eval $(call stage_hash,touchup,$(STAMPS)/fix.hash $(PROJECT_DIR)/flow/eco_fix_plan.tcl $(PROJECT_DIR)/flow/eco_touchup_swap.tcl $(PROJECT_DIR)/flow/eco_touchup.tcl $(PROJECT_DIR)/flow/eco_route.tcl $(PROJECT_DIR)/scripts/clock/corner_libraries.tcl $(PROJECT_DIR)/flow/eco_extract.tcl $(PROJECT_DIR)/flow/eco_swap.tcl \
-	$(PROJECT_DIR)/constraints/rate_a.sdc $(PROJECT_DIR)/constraints/scan_shift.sdc $(PROJECT_DIR)/constraints/common.tcl,$(BLOCK_DONT_USE_CELLS) $(ROUTE_THREADS)))
+$(eval $(call stage_hash,touchup,$(STAMPS)/fix.hash $(PROJECT_DIR)/flow/eco_fix_plan.tcl $(PROJECT_DIR)/flow/eco_touchup_swap.tcl $(PROJECT_DIR)/scripts/clock/corner_libraries.tcl $(PROJECT_DIR)/flow/eco_swap.tcl \
+	$(PROJECT_DIR)/constraints/rate_a.sdc $(PROJECT_DIR)/constraints/scan_shift.sdc $(PROJECT_DIR)/constraints/common.tcl,$(BLOCK_DONT_USE_CELLS)))
 
 $(WORK_HOME)/touched.odb: $(STAMPS)/touchup.hash
 	rm -rf $(TOUCHUP_DIR) && mkdir -p $(TOUCHUP_DIR)
@@ -205,12 +203,9 @@ $(WORK_HOME)/touched.odb: $(STAMPS)/touchup.hash
 	$(call touchup_swap,SS,scan_shift,$(TOUCHUP_DIR)/2.odb,$(TOUCHUP_DIR)/3.odb,)
 	$(call touchup_swap,SS,rate_a,$(TOUCHUP_DIR)/3.odb,$(TOUCHUP_DIR)/4.odb,$(TOUCHUP_HOLD_PLANS))
 	grep -h '^eco_fix_plan:\|^eco_touchup_swap:' $(TOUCHUP_DIR)/*.log
-	cp $(TOUCHUP_DIR)/4.odb $(RESULTS)/5_7_in.odb
-	cp $(WORK_HOME)/fixed.sdc $(RESULTS)/5_7_in.sdc
-	$(ORFS) NUM_CORES=$(ROUTE_THREADS) TOUCHUP_INPUT=5_7_in TOUCHUP_SPEF=$(RESULTS)/5_6_reswap_before.spef \
-		TOUCHUP_PLANS=$(TOUCHUP_DIR)/SS_rate_a.plan RUN_SCRIPT=$(PROJECT_DIR)/flow/eco_touchup.tcl RUN_LOG_NAME_STEM=5_7_touchup run
-	$(ORFS) SWAP_INPUT=5_7_touchup SWAP_SPEF=5_8_reswap_before.spef RUN_SCRIPT=$(PROJECT_DIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_8_extract run
-	$(ORFS) SWAP_INPUT=5_7_touchup SWAP_SPEF=5_8_reswap_before.spef SWAP_OUTPUT=5_8_reswap RUN_SCRIPT=$(PROJECT_DIR)/flow/eco_swap.tcl RUN_LOG_NAME_STEM=5_8_reswap run
+	cp $(TOUCHUP_DIR)/4.odb $(RESULTS)/5_7_touchup.odb
+	cp $(WORK_HOME)/fixed.sdc $(RESULTS)/5_7_touchup.sdc
+	$(ORFS) SWAP_INPUT=5_7_touchup SWAP_SPEF=5_6_reswap_before.spef SWAP_OUTPUT=5_8_reswap RUN_SCRIPT=$(PROJECT_DIR)/flow/eco_swap.tcl RUN_LOG_NAME_STEM=5_8_reswap run
 	cp $(RESULTS)/5_8_reswap.sdc $(WORK_HOME)/touched.sdc
 	cp $(RESULTS)/5_8_reswap.odb $@
 

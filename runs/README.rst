@@ -240,6 +240,16 @@ records beside this file give the paths and the pictures.
      - 0 after the router's 9th round; the fix stage's route of the whole block 0 after its 10th; the routing check passes
      - 92,463 standard cells, cell area 17,497 um2 (sign-off); insertion 349.7 ps at SS (passes), skew 63.7 ps
      - run-r19.rst; electrical fails on 33 pins of one net (338.1 ps at SS)
+   * - run r20 (``make signoff`` in run r19's build folder with the touch-up stage; r19's stages to the fix stage taken over by hash)
+     - 55debad (flow c2b6703)
+     - touch-up (flavour swaps at 8 hold endpoints, no wire changed), final stage, complete sign-off run SIGNOFF FAIL on a stale pending row of ``slack`` (every timing item passes) with ``electrical`` open; the project's scripts
+     - sign-off +7.5 at SS ``rate_a`` (output), +12.6 from inputs; passes in every mode and corner
+     - 0 (sign-off)
+     - r19's and 9 input buffers made RVT; sign-off +3.0 ps at FF in every mode, ``port_line[236]`` +6.0 ps (r19 -0.25)
+     - 0 after global routing (r19's)
+     - r19's wires; the routing check passes
+     - 92,463 standard cells (r19's); the project's scripts pass 6 of 6 (insertion 349.7 ps at SS, skew 63.7 ps)
+     - run-r20.rst; electrical open on 33 pins of net16412 (338.1 ps at SS); two touch-up attempts with routed edits kept 65 and 27 router markers
 
 The floorplan and power grid studies on a development netlist are in
 ``2026-12-23-channels.rst`` and ``2026-12-23-grid-drop.rst``, the clock tree
@@ -363,7 +373,9 @@ above are from the earlier machine):
 Run r19 measured the whole target in one command from an empty build folder: 2 h 40
 min to the routed database, 4 h 10 min to the GDS (the fix stage, which now routes the
 whole block again, 77 min), then the sign-off run (72.4 min at 14 jobs) and the scripts (26 min, one after another);
-its stage table is in ``run-r19.rst``. Before it, the sum of the stages read about
+its stage table is in ``run-r19.rst``. Run r20's touch-up stage took 11.2 min and its final stage 7.9 min,
+and its sign-off run 106 min at 14 jobs (two SS timing audits on one thread each for
+about 50 min). Before it, the sum of the stages read about
 3 h 25 min to the GDS.
 
 On the earlier machine, up to global routing the flow took about 2 h 15 min. On run r13 detailed routing

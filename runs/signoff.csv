@@ -10,7 +10,7 @@ steatite_ll,core_area_um2,49862.2
 steatite_ll,die_area_um2,51836.7
 steatite_ll,excepted_endpoints,1404
 steatite_ll,exceptions,23
-steatite_ll,hold_slack_ns,-0.000254
+steatite_ll,hold_slack_ns,0.003041
 steatite_ll,max_delays_ns,0.8889
 steatite_ll,period_ns,0.8889
 steatite_ll,power_mw,146.945

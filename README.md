@@ -29,17 +29,25 @@ folder, on the flow of commit b9ee831 (started on 2c59e08; the record says why):
 10 min to the GDS, then the complete sign-off run. Its verdict is SIGNOFF FAIL on two
 checks, each by a little: `slack`, one hold endpoint in `scan_shift` at FF at
 -0.25 ps (`s2m_drs_data[236]` into the DRS staging port register), and `electrical`,
-33 pins of one 92-load net at 338 ps against 320 at SS. The other 26 checks passed,
-among them routing with 0 markers, DRC, LVS, equivalence, the RTL match, gate
-simulation, clocks and drop, and setup in every mode and corner (worst +7.5 ps at SS,
-at the output `m2s_rwd_data[90]`).
-Both misses come from the fix stage's order: it plans on the swapped database and
-then routes the whole block again, and nothing plans after that route. They stand in
-`signoff/pending`. The project's scripts on r19's final database: four-state reset,
-scan flush, rate switch, latency bounds and the clock scripts pass; `clk_ll`
-insertion reads 349.7 ps at SS (`rate_a`; `rate_b` 348.8), 0.3 ps under the
-specification's 350 and the first routed block to meet it, skew 63.7 ps, SLVT
-11.58% of 92,463 cells, and the floorplan rules pass (6 of 6 scripts).
+33 pins of one 92-load net at 338 ps against 320 at SS. Both come from the fix
+stage's order: it plans on the swapped database and then routes the whole block
+again, and nothing planned after that route.
+
+Run r20 (runs/run-r20.rst) adds the touch-up stage (`touchup`, commit c2b6703): the
+fix stage's plans again on the extraction of its own route, one corner and one mode a
+session, and each planned hold endpoint's path made one flavour slower, with no wire
+changed. `make signoff` in r19's build folder took r19's stages up to the fix stage
+over by their hashes and ran the touch-up (11 min), the final stage and the complete
+sign-off. Its verdict is SIGNOFF FAIL with `electrical` open (the slow net below) and
+`slack` failed only on r19's pending row, which its hold fix made stale: every setup
+and hold item passed in every mode and corner (worst setup +7.5 ps at SS, worst hold
++3.0 ps at FF; `port_line[236]` from -0.25 to +6.0 ps), and `signoff run --only
+slack` with the row removed passed 63 of 63 items. The other 26 checks passed.
+The slow net is left: twin buffers routed on the changed nets only kept 27 router
+markers (two attempts, in the record), and the net's slew comes from its wire, not its
+driver. The project's scripts on r20's final database: four-state reset, scan flush, rate switch,
+latency bounds, clock scripts (`clk_ll` insertion 349.7 ps at SS, r19's wires and
+clock cells unchanged; skew 63.7 ps; SLVT 11.58%) and floorplan rules pass, 6 of 6.
 
 Run r18 (runs/run-r18.rst) reshaped the `clk_ll` tree's last two levels for the
 insertion limit (17.9 ps off the latest sink in the tree stage's view), but routed it
@@ -116,7 +124,9 @@ floorplan check. The closing line is `N passed, N failed`.
   stage earlier, a hold buffer taken out of an input's setup path where the fast
   corner keeps the hold margin, buffers beside the drivers of slow nets, delay cells at
   hold endpoints, planned one corner and one mode a session; then the whole block
-  routed again inside its guides and the flavour swap run once more) and the GDS, each
+  routed again inside its guides and the flavour swap run once more), the touch-up
+  stage (`touchup`: the same plans on the extraction of that route, hold endpoints'
+  paths one flavour slower, no wire changed, then the flavour swap) and the GDS, each
   stage saved and redone only when its inputs' content changes.
 - `make signoff`: `make final`, then the full `signoff run` and the project's own
   scripts (`scripts/own_checks.sh`: four-state reset, scan flush, rate switch and
@@ -143,15 +153,17 @@ floorplan check. The closing line is `N passed, N failed`.
 ## Open items
 
 Each failing check stands in `signoff/pending` with its figure (the command takes one
-list, so the testbench rows stand there too). The rows give run r17's figures.
+list, so the testbench rows stand there too). Each row names the run whose figure it gives.
 
 - Sign-off passes on run r17's second hold pass (SIGNOFF PASS), but that pass ran as a
   study script on the fix stage's database. The single `make signoff` of run r19 gave
-  SIGNOFF FAIL on `slack` (-0.25 ps hold at FF in `scan_shift`, one endpoint) and
-  `electrical` (33 slew pins of one net, 338.1 ps at SS). The fix stage plans before it
-  routes the block again; a second plan and a small edit after that route (as r17's
-  second hold pass did, with its router on the changed nets only) has not been written
-  into the flow yet.
+  SIGNOFF FAIL on `slack` (-0.25 ps hold at FF in `scan_shift`) and `electrical`. Run
+  r20's touch-up stage mends the hold (+6.0 ps there; every timing item passes) but
+  leaves the slow net: `net16412`, 92 loads of one `BUFx10`, 338.1 ps at SS against
+  320, from its wire. Twin buffers routed on the changed nets only kept 27 router
+  markers; what is left is to split such nets before detailed routing (a fanout or
+  slew margin in the repairs at placement or global routing), which needs a run from
+  the start. No single `make signoff` from an empty folder has given SIGNOFF PASS.
 - `clk_ll` insertion: 358.5 ps at SS on run r17's final database (release 1.1) against
   350, after three attempts that missed (the clock network of r13 to r15, the leaf
   twins of r15c, the tree reshape of r18 at 363.8 ps). Run r19, with r18's reshape,

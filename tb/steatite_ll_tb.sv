@@ -846,6 +846,8 @@ module steatite_ll_tb;
     } ahb_result_t;
 
     longint ahb_start_cycle = 0;
+    int     ahb_data_waits = 0;     // wait cycles in the data phase of the last access
+    real    ahb_drive_time = 0.0;   // when the last access drove its address phase
 
     function automatic void ahb_idle();
         ahb_hsel = 0;
@@ -868,11 +870,13 @@ module steatite_ll_tb;
         bit error_first = 0;
         rdata = '0;
         result = AHB_ABORTED;
+        ahb_data_waits = 0;
         @(posedge clk_fab);
         #(FAB_PERIOD * 0.25);
         if (!rst_fab_n)
             return;
         ahb_start_cycle = steatite_host_pkg::cycle;
+        ahb_drive_time = $realtime;
         ahb_hsel = 1;
         ahb_htrans = 2'b10;
         ahb_haddr = address;
@@ -917,6 +921,7 @@ module steatite_ll_tb;
             end
             error_first = ahb_hresp;
             waits++;
+            ahb_data_waits++;
             if (waits > 400) begin
                 fail($sformatf("AHB access to %h hung", address));
                 result = AHB_HUNG;
@@ -1153,12 +1158,6 @@ module steatite_ll_tb;
         #(low_ns - 0.01);
         rst_fab_n = 1;
         fab_in_reset = 0;
-    endtask
-
-    // The slave leaves its reset synchronizer two clk_fab edges after rst_fab_n rises
-    task automatic fab_slave_out_of_reset();
-        @(posedge clk_fab);
-        @(posedge clk_fab);
     endtask
 
     // Both resets fall together; rst_fab_n rises first when it is the shorter
@@ -2094,18 +2093,100 @@ module steatite_ll_tb;
         check_registers("after the link-down reset");
     endtask
 
-    // Accesses from the first cycle after rst_fab_n; the slave leaves reset two edges later
+    // Accesses from the first cycle after rst_fab_n: the ID read is driven after the first
+    // clk_fab edge after the release and must be answered like any other
     task automatic accesses_after_fab_reset(bit [31:0] crc_errors);
         bit [31:0]   value;
         ahb_result_t result;
         ahb_access(0, REG_ID, '0, 3'd2, value, result);
-        if (result == AHB_HUNG)
-            fail("ID read in the first cycle after rst_fab_n hung");
+        if (result != AHB_OKAY || value != ID_VALUE)
+            fail($sformatf("ID read in the first cycle after rst_fab_n: %s %h", result.name(), value));
         ahb_access(0, REG_CTRL, '0, 3'd2, value, result);
         if (result != AHB_OKAY || value != 0)
             fail($sformatf("CTRL read after rst_fab_n: %s %h", result.name(), value));
-        reg_expect(REG_CRC_ERRORS, crc_errors, "CRC_ERRORS after rst_fab_n");
         reg_expect(REG_ID, ID_VALUE, "ID after rst_fab_n");
+        // Last, so that the ID read after the next reset does not find the ID already there
+        reg_expect(REG_CRC_ERRORS, crc_errors, "CRC_ERRORS after rst_fab_n");
+    endtask
+
+    // One access in the first clk_fab cycle after rst_fab_n, at a quiet link at rate A with
+    // no other access. rst_fab_n rises release_phase of a clk_fab period after an edge; the
+    // master drives a NONSEQ transfer after the next edge (edge 1) and the slave samples its
+    // address phase at edge 2. It must be served like any other access: an RX_FLITS read with
+    // wait states and the count the bench expects, a write of 0 to TX_FLITS with wait states
+    // that clears it, an unmapped read with the two-cycle ERROR (ahb_access checks its first
+    // cycle). Both counters are made non-zero first and the ID is read last, so stale read
+    // data or a write not done shows.
+    localparam int FIRST_READ     = 0;
+    localparam int FIRST_WRITE    = 1;
+    localparam int FIRST_UNMAPPED = 2;
+
+    task automatic first_access_after_fab_reset(int kind, real low_ns, real release_phase);
+        bit [31:0]   value;
+        bit [31:0]   expected;
+        ahb_result_t result;
+        real         offset;
+        real         released;
+        real         edge_1;
+        string       what;
+        wait_quiet();
+        if (saturate16(shadow.accepted - counter_base[counter_index(REG_RX_FLITS)]) == 0) begin
+            host.llcrd_next = 1;
+            wait_quiet();
+        end
+        if (saturate16(monitor.next_number - counter_base[counter_index(REG_TX_FLITS)]) == 0) begin
+            controller_send(1, 0);
+            wait_quiet();
+        end
+        reg_expect(REG_ID, ID_VALUE, "ID before rst_fab_n");
+        case (kind)
+            FIRST_READ: what = "RX_FLITS read";
+            FIRST_WRITE: what = "TX_FLITS write of 0";
+            default: what = "unmapped read";
+        endcase
+        what = $sformatf("%s in the first clk_fab cycle after rst_fab_n of %0.0f ns (released %0.2f period after an edge)",
+                         what, low_ns, release_phase);
+
+        // Assert so that the release falls release_phase of a period after a clk_fab edge
+        offset = release_phase * FAB_PERIOD - (low_ns - FAB_PERIOD * $floor(low_ns / FAB_PERIOD));
+        if (offset < 0.0)
+            offset += FAB_PERIOD;
+        @(posedge clk_fab);
+        #(offset);
+        fab_reset_pulse(low_ns);
+        released = $realtime;
+        case (kind)
+            FIRST_READ: begin
+                expected = saturate16(shadow.accepted - counter_base[counter_index(REG_RX_FLITS)]);
+                ahb_access(0, REG_RX_FLITS, '0, 3'd2, value, result);
+                edge_1 = ahb_drive_time - FAB_PERIOD * 0.25;
+                if (result != AHB_OKAY || ahb_data_waits == 0 || value != expected)
+                    fail($sformatf("%s ended %s after %0d wait states with %h, expected OKAY after wait states with %h",
+                                   what, result.name(), ahb_data_waits, value, expected));
+            end
+            FIRST_WRITE: begin
+                ahb_access(1, REG_TX_FLITS, 32'd0, 3'd2, value, result);
+                edge_1 = ahb_drive_time - FAB_PERIOD * 0.25;
+                counter_base[counter_index(REG_TX_FLITS)] = monitor.next_number;
+                if (result != AHB_OKAY || ahb_data_waits == 0)
+                    fail($sformatf("%s ended %s after %0d wait states, expected OKAY after wait states", what,
+                                   result.name(), ahb_data_waits));
+                reg_read(REG_TX_FLITS, value);
+                if (value != 0)
+                    fail($sformatf("%s not done: TX_FLITS reads %0d after it", what, value));
+            end
+            default: begin
+                ahb_access(0, REG_UNMAPPED, '0, 3'd2, value, result);
+                edge_1 = ahb_drive_time - FAB_PERIOD * 0.25;
+                if (result != AHB_ERROR)
+                    fail($sformatf("%s ended %s, expected the two-cycle ERROR", what, result.name()));
+            end
+        endcase
+        // ahb_access drives a quarter period after the first edge after the release
+        if (edge_1 - released < 0.1 || edge_1 - released > FAB_PERIOD - 0.1)
+            fail($sformatf("bench: %s driven after the edge %0.3f ns after the release, not edge 1", what,
+                           edge_1 - released));
+        reg_expect(REG_ID, ID_VALUE, {"ID after the ", what});
     endtask
 
     task automatic test_reset_fab();
@@ -2119,8 +2200,7 @@ module steatite_ll_tb;
         wait_cycles(200);
         #(FAB_PERIOD * 0.61);
         fab_reset_pulse(FAB_RESET_NS);
-        fab_slave_out_of_reset();
-        reg_expect(REG_ID, ID_VALUE, "ID after rst_fab_n in traffic");
+        reg_expect(REG_ID, ID_VALUE, "ID read in the first cycle after rst_fab_n in traffic");
         wait_cycles(300);
         traffic_on = 0;
         wait_quiet();
@@ -2138,8 +2218,7 @@ module steatite_ll_tb;
         monitor.inject_deadline = 64'h7FFF_FFFF_FFFF_FFFF;
         reg_write(REG_CTRL, 32'd1);
         fab_reset_pulse(FAB_RESET_NS);
-        fab_slave_out_of_reset();
-        reg_expect(REG_CTRL, 32'd1, "CTRL.INJECT_CRC across rst_fab_n");
+        reg_expect(REG_CTRL, 32'd1, "CTRL.INJECT_CRC read in the first cycle after rst_fab_n");
         check_registers_without_ctrl();
         monitor.inject_deadline = steatite_host_pkg::cycle;
         controller_send(2, 0);
@@ -2162,6 +2241,18 @@ module steatite_ll_tb;
         run_traffic(100);
         wait_quiet();
         check_registers("after the rst_fab_n sweep");
+
+        // Each kind of access in the first cycle after rst_fab_n of each length, each kind and
+        // each length released at three points of the clk_fab period
+        begin
+            real lengths [3] = '{FAB_RESET_NS, 12.0, 40.0};
+            real phases [3] = '{0.25, 0.5, 0.75};
+            foreach (lengths[i])
+                for (int kind = FIRST_READ; kind <= FIRST_UNMAPPED; kind++)
+                    first_access_after_fab_reset(kind, lengths[i], phases[(i + kind) % 3]);
+        end
+        wait_quiet();
+        check_registers("after the accesses in the first cycle after rst_fab_n");
     endtask
 
     task automatic check_registers_without_ctrl();

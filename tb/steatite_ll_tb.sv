@@ -151,6 +151,7 @@ module steatite_ll_tb;
     bit     bench_rate_b = 0;
     longint last_flit_cycle = 0;
     longint last_tx_cycle = 0;
+    longint tx_transfers = 0;
     event   cycle_done;
 
     link_host  host;
@@ -184,7 +185,6 @@ module steatite_ll_tb;
     bit           next_req_ready = 1;
     bit           next_rwd_ready = 1;
     bit           tx_hold = 0;
-    bit           tx_may_drop = 0;
     int           tag_counter = 0;
 
     // Traffic from the host
@@ -511,7 +511,7 @@ module steatite_ll_tb;
     function automatic void check_stable();
         if (steatite_host_pkg::cycle <= disturb_cycle + 1)
             return;
-        if (last_tx_valid && !last_tx_ready && !tx_may_drop && (!tx_flit_valid || tx_flit_data != last_tx_data))
+        if (last_tx_valid && !last_tx_ready && (!tx_flit_valid || tx_flit_data != last_tx_data))
             fail("tx_flit_valid fell or its data changed before the transfer");
         if (last_req_valid && !last_req_ready && (!m2s_req_valid || m2s_req_hdr != last_req_hdr))
             fail("m2s_req_valid fell or its header changed before the transfer");
@@ -668,6 +668,7 @@ module steatite_ll_tb;
         end
 
         if (tx_fire) begin
+            tx_transfers++;
             west_transmit_step();
             last_flit_cycle = now;
             last_tx_cycle = now;
@@ -749,7 +750,6 @@ module steatite_ll_tb;
         req_credits_lost = 0;
         rwd_credits_lost = 0;
         tx_hold = 0;
-        tx_may_drop = 0;
         foreach (counter_base[i])
             counter_base[i] = 0;
         ecc_corrected_expected = 0;
@@ -1259,6 +1259,40 @@ module steatite_ll_tb;
         rate_hold = 0;
         disturb_cycle = steatite_host_pkg::cycle;
         s2m_hold = 0;
+    endtask
+
+    // STATUS read over and over in the background until it shows LINK_DOWN. The link went
+    // down after the start of the last read that showed it up (poll_up_start, the cycle
+    // before that read was driven) and before the end of the first that showed it down.
+    bit        poll_busy = 0;
+    bit        poll_stop = 0;
+    bit        poll_down = 0;
+    longint    poll_up_start = -1;
+    longint    poll_down_end = -1;
+    bit [31:0] poll_down_status = '0;
+
+    task automatic poll_link_down();
+        poll_busy = 1;
+        poll_stop = 0;
+        poll_down = 0;
+        poll_up_start = -1;
+        poll_down_end = -1;
+        fork
+            begin
+                while (!poll_stop && !poll_down) begin
+                    longint    read_start = steatite_host_pkg::cycle;
+                    bit [31:0] value;
+                    reg_read(REG_STATUS, value);
+                    if (value[0]) begin
+                        poll_down = 1;
+                        poll_down_end = steatite_host_pkg::cycle;
+                        poll_down_status = value;
+                    end else
+                        poll_up_start = read_start;
+                end
+                poll_busy = 0;
+            end
+        join_none
     endtask
 
     // Replay-buffer faults
@@ -2029,9 +2063,15 @@ module steatite_ll_tb;
         protocol_error_trial("five RwD headers owed data", ERROR_OVERFLOW);
         protocol_error_trial("a data chunk with nothing owed", ERROR_ORPHAN);
 
-        // No RETRY.Ack ever: four RETRY.Req, then the link goes down. S2M traffic runs until
-        // tx_flit_ready falls 20 cycles before, so the link goes down with flits held in the
-        // transmit pipeline, and they must stay there when tx_flit_ready rises again.
+        // No RETRY.Ack ever: four RETRY.Req, then the link goes down about 256 cycles after the
+        // fourth. NDR are offered from 220 cycles after it, so that header flits reach the west
+        // port, and tx_flit_ready falls 10 cycles later, about 25 before the link goes down, so
+        // a header flit is held there. From then STATUS is read over and over: the link went
+        // down after the start of the last read that showed it up and before the end of the
+        // first that showed it down, and tx_flit_ready must be low with the flit held across
+        // both. That flit must stay valid and unchanged (check_stable) until tx_flit_ready
+        // rises, about 45 cycles after the link went down, and must then be taken; nothing may
+        // follow it, even with new S2M messages offered.
         host.deaf = 1;
         host.allow_link_down = 1;
         for (int i = 0; i < 4; i++)
@@ -2041,47 +2081,106 @@ module steatite_ll_tb;
         begin
             longint requests_before = monitor.retry_requests;
             longint start = steatite_host_pkg::cycle;
-            longint last = 0;
+            longint release_cycle = -1;
+            bit     poll_started = 0;
+            longint transfers_before = 0;
+            longint sent_before = 0;
+            bit     seen_valid [longint];
+            bit     seen_ready [longint];
+            flit_t  seen_data [longint];
+            flit_t  taken [$];
+            bit [31:0] held [11];
+            bit [31:0] later [11];
             while (steatite_host_pkg::cycle - start < 1500) begin
+                longint now;
                 @(cycle_done);
+                now = steatite_host_pkg::cycle;
                 if (monitor.retry_requests != requests_before + request_cycles.size())
                     request_cycles.push_back(monitor.last_request_cycle);
-                if (request_cycles.size() == 4 && steatite_host_pkg::cycle - request_cycles[3] == 200)
-                    controller_send(40, 0);
-                if (request_cycles.size() == 4 && steatite_host_pkg::cycle - request_cycles[3] == 236) begin
-                    tx_hold = 1;
-                    tx_may_drop = 1;
+                if (request_cycles.size() == 4) begin
+                    longint since = now - request_cycles[3];
+                    if (since >= 200) begin
+                        seen_valid[now] = tx_flit_valid;
+                        seen_ready[now] = tx_flit_ready;
+                        seen_data[now] = tx_flit_data;
+                    end
+                    if (since == 220)
+                        controller_send(40, 0);
+                    if (since == 230)
+                        tx_hold = 1;
+                    if (since >= 230 && !poll_started && tx_flit_valid && !tx_flit_ready) begin
+                        poll_link_down();
+                        poll_started = 1;
+                    end
+                    if (since == 500 && poll_busy)
+                        poll_stop = 1;
+                    if (release_cycle >= 0 && tx_flit_valid && tx_flit_ready)
+                        taken.push_back(tx_flit_data);
+                    if (release_cycle < 0 && ((poll_down && since >= 302 && now >= poll_down_end + 10) || since >= 520)) begin
+                        transfers_before = tx_transfers;
+                        sent_before = monitor.next_number + monitor.retry_requests;
+                        tx_hold = 0;
+                        release_cycle = now;
+                    end
                 end
             end
+            while (poll_busy)
+                @(cycle_done);
             if (request_cycles.size() != 4)
                 fail($sformatf("%0d RETRY.Req sent without an answer, expected 4", request_cycles.size()));
             for (int i = 1; i < request_cycles.size(); i++)
                 if (request_cycles[i] - request_cycles[i - 1] < 250 || request_cycles[i] - request_cycles[i - 1] > 300)
                     fail($sformatf("RETRY.Req resent after %0d cycles", request_cycles[i] - request_cycles[i - 1]));
-            if (request_cycles.size() > 0 && last_tx_cycle > request_cycles[request_cycles.size() - 1] + 300)
-                fail("flits sent after the link went down");
-        end
-        begin
-            bit [31:0] held [11];
-            bit [31:0] later [11];
-            longint    sent = monitor.next_number + monitor.retry_requests;
+
+            // The case must be reached: a flit at the west port with tx_flit_ready low from
+            // before the link went down until after
+            if (!poll_started)
+                fail("bench: no flit at the west port with tx_flit_ready low before the link went down");
+            else if (!poll_down)
+                fail("STATUS.LINK_DOWN not seen 500 cycles after the fourth RETRY.Req");
+            else if (poll_up_start < 0 || !seen_valid.exists(poll_up_start))
+                fail("bench: the link was down before STATUS was first read");
+            else begin
+                bit held_throughout = seen_valid[poll_up_start];
+                for (longint c = poll_up_start; c <= poll_down_end; c++)
+                    if (!seen_ready.exists(c) || seen_ready[c])
+                        held_throughout = 0;
+                if (!held_throughout)
+                    fail($sformatf("bench: no flit held at the west port with tx_flit_ready low when the link went down (cycles %0d to %0d, %0d after the fourth RETRY.Req)",
+                                   poll_up_start, poll_down_end, poll_up_start - request_cycles[3]));
+                else if (taken.size() == 0)
+                    fail("the flit held at the west port when the link went down was not taken when tx_flit_ready rose");
+                else if (taken[0] != seen_data[poll_up_start])
+                    fail("the flit taken after the link went down is not the one held at the west port");
+            end
+            if (release_cycle < 0) begin
+                tx_hold = 0;
+                transfers_before = tx_transfers;
+                sent_before = monitor.next_number + monitor.retry_requests;
+            end
+
             read_registers(held);
             if (!held[REG_STATUS >> 2][0])
                 fail("STATUS.LINK_DOWN not set after four unanswered RETRY.Req");
             if (!held[REG_ERROR >> 2][ERR_LINK_DOWN])
                 fail("ERROR.LINK_DOWN not set");
-            tx_hold = 0;
+            if (poll_down && held[REG_STATUS >> 2] != poll_down_status)
+                fail($sformatf("STATUS reads %h after tx_flit_ready rose with the link down, %h when the link was seen down",
+                               held[REG_STATUS >> 2], poll_down_status));
             controller_send(4, 2);
             wait_cycles(200);
-            if (monitor.next_number + monitor.retry_requests != sent)
-                fail("S2M messages sent after the link went down");
+            if (tx_transfers - transfers_before > 1)
+                fail($sformatf("flits sent after the link went down: %0d, expected only the one held at the west port",
+                               tx_transfers - transfers_before));
+            if (monitor.next_number + monitor.retry_requests - sent_before > 1)
+                fail($sformatf("S2M messages sent after the link went down: %0d flits, expected only the one held at the west port",
+                               monitor.next_number + monitor.retry_requests - sent_before));
             read_registers(later);
             for (int i = 1; i < 11; i++)
                 if (later[i] != held[i])
-                    fail($sformatf("register %h reads %h with the link down and tx_flit_ready high again, %h before",
+                    fail($sformatf("register %h reads %h with the link down and new S2M messages offered, %h before",
                                    12'(4 * i), later[i], held[i]));
         end
-        tx_may_drop = 0;
         host.deaf = 0;
         host.allow_link_down = 0;
 

@@ -79,7 +79,7 @@ transmit path runs from the east pins to the west pins and owns all nine macros.
    * - ``clock_mux``
      - clk_ra, clk_rb, clk_scan
      - glitch-free rate mux and test mux at the root of ``clk_ll``, test mux at the root of ``clk_fab``
-   * - ``reset_sync``, ``port_enable``, ``sync_2ff``, ``clock_gate``, ``cdc_handshake``, ``replay_ram``, ``staging_ram``
+   * - ``reset_sync``, ``reset_copy``, ``port_enable``, ``sync_2ff``, ``clock_gate``, ``cdc_handshake``, ``replay_ram``, ``staging_ram``
      - any
      - cell and macro wrappers, crossings, port enables
 
@@ -586,7 +586,8 @@ sequence number, and in retry-wait it also returns the receiver to normal. A sta
 RETRY.Ack after a resent RETRY.Req is followed by a second replay, whose copies the
 ``inseq`` rule then drops. If no RETRY.Ack comes within 256 cycles the RETRY.Req is sent
 again. After 4 sends without one the link is down: ``STATUS.LINK_DOWN`` is set, nothing
-more is sent or accepted, and only ``rst_ll_n`` restores it.
+new is sent or accepted (a flit already offered at the west port stays until it is
+taken), and only ``rst_ll_n`` restores it.
 
 **Remote retry.** A RETRY.Req for sequence ``s`` within the unacknowledged flits, or
 equal to the next number, is honoured in every state. The packer stops, even between
@@ -777,17 +778,20 @@ follow their pins directly.
      - 8 ns
 
 The 16 ns of ``rst_ll_n`` covers two edges of ``clk_rb`` for the branch reset
-synchronizers, two ``clk_fab`` edges for the AHB side to see the reset, and a full
+synchronizers, four ``clk_fab`` edges for the AHB side to see the reset, and a full
 ``clk_rb`` period of margin. The 8 ns of ``rst_fab_n`` covers two edges of the slower
-``clk_ll`` (rate B), which the handshake's link-layer side needs to see it, and two
-``clk_fab`` edges. After release the mux needs two edges for its reset synchronizer and its opening
+``clk_ll`` (rate B) and two ``clk_fab`` edges. After release the mux needs two edges for its reset synchronizer and its opening
 window, so the first ``clk_ll`` edge comes about 7.2 ns (rate A) or 9 to 10.4 ns
 (rate B) after release, and two ``clk_ll`` edges later the link layer leaves reset.
-``rst_fab_n`` may come while ``clk_ll`` is stopped for a switch (up to 9.6 ns); the
-link-layer side of the handshake then clears on the first edges after the restart, and
-the AHB side stays busy until it does, so no access is served after the reset. The AHB side's copy of the link reset is taken from the link layer's own
-reset synchronizer, so it ends only after ``clk_ll`` has run and cleared the
-handshake.
+Each domain's copy of the other's reset (``reset_copy``) passes two more flops after
+its reset synchronizer, so that it is asserted as well as released on an edge of its
+own clock, because the logic that reads it (the AHB slave's state, the handshake's
+strobes) is not cleared by it. The AHB side's copy of the link reset is taken from the
+link layer's own reset synchronizer, so it ends only after ``clk_ll`` has run and
+cleared the handshake. No access starts on the link-layer side while the ports are
+closed for a switch, so none is pending while ``clk_ll`` is stopped (up to 9.6 ns). A
+``rst_fab_n`` in that time is kept by the link-layer side's copy and clears that side
+a few edges after the restart.
 
 Every valid and ready at the ports is forced low by its domain's synchronized reset
 through one gate after its register, so no port offers or accepts a transfer while

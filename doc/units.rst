@@ -25,6 +25,8 @@ Common wrappers
      - ``clk``, ``d`` in; ``q`` out. Two flops, no reset; the first is named ``stage1_reg`` and the second ``stage2_reg``
    * - ``reset_sync``
      - ``clk``, ``rst_in_n``, ``test_mode`` in; ``rst_out_n`` out. Asynchronous assertion, release after two edges; in ``test_mode`` the output follows ``rst_in_n``
+   * - ``reset_copy``
+     - ``clk``, ``rst_in_n``, ``test_mode`` in; ``rst_out_n`` out. A ``reset_sync`` (``u_hold``) and a ``sync_2ff`` (``u_sync``) after it, so that assertion and release are both synchronous; in ``test_mode`` the output follows ``rst_in_n``
    * - ``port_enable``
      - ``clk``, ``rst_in_n``, ``test_mode``, ``closed_next`` in; ``open`` out. A ``reset_sync`` of its own and a register loaded with ``~closed_next``; ``open`` is high out of reset while the ports are not closed. The synthesis hook keeps each instance's registers apart
    * - ``clock_gate``

@@ -68,45 +68,34 @@ module ahb_regs (
     end
 
     // response
+    // The reset branch takes an address phase like IDLE does, because ahb_hreadyout is
+    // high in reset and the master may start a transfer at the edge that ends it.
     always @(posedge clk) begin
-        if (!rst_n) begin
+        if (!rst_n || (state == IDLE)) begin
             state         <= IDLE;
             hreadyout_reg <= 1'b1;
             hresp_reg     <= 1'b0;
-        end else begin
-            case (state)
-                IDLE: begin
-                    hreadyout_reg <= 1'b1;
-                    hresp_reg     <= 1'b0;
-                    if (accept) begin
-                        if (!mapped) begin
-                            state         <= ERROR_FIRST;
-                            hreadyout_reg <= 1'b0;
-                            hresp_reg     <= 1'b1;
-                        end else if (!is_id) begin
-                            state         <= START;
-                            hreadyout_reg <= 1'b0;
-                        end
-                    end
+            if (accept) begin
+                if (!mapped) begin
+                    state         <= ERROR_FIRST;
+                    hreadyout_reg <= 1'b0;
+                    hresp_reg     <= 1'b1;
+                end else if (!is_id) begin
+                    state         <= START;
+                    hreadyout_reg <= 1'b0;
                 end
-
-                ERROR_FIRST: begin
-                    state         <= IDLE;
-                    hreadyout_reg <= 1'b1;
-                end
-
-                START, WAIT: begin
-                    if (!link_rst_n) begin
-                        state     <= ERROR_FIRST;
-                        hresp_reg <= 1'b1;
-                    end else if ((state == START) & !busy) begin
-                        state <= WAIT;
-                    end else if ((state == WAIT) & done) begin
-                        state         <= IDLE;
-                        hreadyout_reg <= 1'b1;
-                    end
-                end
-            endcase
+            end
+        end else if (state == ERROR_FIRST) begin
+            state         <= IDLE;
+            hreadyout_reg <= 1'b1;
+        end else if (!link_rst_n) begin
+            state     <= ERROR_FIRST;
+            hresp_reg <= 1'b1;
+        end else if ((state == START) & !busy) begin
+            state <= WAIT;
+        end else if ((state == WAIT) & done) begin
+            state         <= IDLE;
+            hreadyout_reg <= 1'b1;
         end
     end
 

@@ -20,6 +20,7 @@ module cdc_handshake #(
     input  wire                      clk_ll,
     input  wire                      ll_rst_n,
     input  wire                      ll_fab_rst_n,
+    input  wire                      ll_hold,
     output wire                      ll_access,
     output reg  [REQUEST_WIDTH-1:0]  ll_request,
     input  wire [RESPONSE_WIDTH-1:0] ll_response
@@ -66,7 +67,10 @@ module cdc_handshake #(
         .q   (request_seen)
     );
 
-    assign ll_start = request_seen & ~pending_reg & ~acknowledge_reg;
+    // No access starts while the ports are closed for a rate switch, so none is pending
+    // when clk_ll stops, and request_seen has been sampled again after the restart
+    // before the next one starts. A fabric reset in the stop is then seen in time.
+    assign ll_start = request_seen & ~pending_reg & ~acknowledge_reg & ~ll_hold;
 
     always @(posedge clk_ll) begin
         if (!ll_reset_n) begin
@@ -91,9 +95,6 @@ module cdc_handshake #(
             response_reg <= ll_response;
     end
 
-    // A fabric reset can arrive while clk_ll is stopped for a rate switch, and pending_reg
-    // then keeps its value until the first edge. Gating the strobe keeps that old request
-    // from being served at the edge that clears it.
-    assign ll_access = pending_reg & ll_reset_n;
+    assign ll_access = pending_reg;
 
 endmodule

@@ -205,7 +205,7 @@ module steatite_ll #(
 
     // The AHB side's copy of the link reset comes from the link layer's own
     // synchronizer, so it ends only after clk_ll has run.
-    reset_sync u_reset_ll_fab (
+    reset_copy u_reset_ll_fab (
         .clk       (clk_fab_tree),
         .rst_in_n  (rst_ll_sync_n),
         .test_mode (test_mode),
@@ -219,7 +219,7 @@ module steatite_ll #(
         .rst_out_n (rst_fab_sync_n)
     );
 
-    reset_sync u_reset_fab_ll (
+    reset_copy u_reset_fab_ll (
         .clk       (clk_ll),
         .rst_in_n  (rst_fab_n),
         .test_mode (test_mode),
@@ -327,6 +327,7 @@ module steatite_ll #(
         .clk_ll         (clk_ll),
         .ll_rst_n       (rst_ll_sync_n),
         .ll_fab_rst_n   (rst_fab_ll_n),
+        .ll_hold        (ports_closed),
         .ll_access      (register_access),
         .ll_request     ({register_write, register_index, register_wdata}),
         .ll_response    (register_read_data)

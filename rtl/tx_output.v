@@ -179,9 +179,15 @@ module tx_output (
     reg [527:0] skid_data;
     wire        port_free = !port_valid || (tx_flit_ready && port_open);
 
+    // After link down a flit already offered stays until it is taken, and the skid's
+    // flit, not yet offered, is dropped.
     always @(posedge clk) begin
-        if (!rst_n || link_down) begin
+        if (!rst_n) begin
             port_valid <= 1'b0;
+            skid_valid <= 1'b0;
+        end else if (link_down) begin
+            if (port_free)
+                port_valid <= 1'b0;
             skid_valid <= 1'b0;
         end else if (port_free) begin
             port_valid <= skid_valid || incoming;

@@ -97,8 +97,9 @@ reason = "the mux select follows phy_rate_sel while the link layer is in reset a
 [[crossing]]
 scheme = "reset"
 from = ["rst_ll_n", "rst_fab_n", "u_reset_ll.stage2_reg"]
+to = ["u_reset_ll.stage*_reg", "u_reset_ack.stage*_reg", "u_reset_fab.stage*_reg", "u_port_*.u_sync.stage*_reg", "u_clock_mux.u_reset_a.stage*_reg", "u_clock_mux.u_reset_b.stage*_reg", "u_reset_ll_fab.u_hold.stage*_reg", "u_reset_fab_ll.u_hold.stage*_reg"]
 modes = ["rate_a", "rate_b"]
-reason = "asserted at once, released through a reset synchronizer on each receiving clock"
+reason = "asserted at once, released through a reset synchronizer on each receiving clock. The synchronizer's output clears only logic of that clock, except the copies of one domain's reset in the other's (u_reset_ll_fab, u_reset_fab_ll), which pass two more flops of that clock first, since the logic that reads them is not cleared by them"
 
 [[crossing]]
 scheme = "synchroniser"

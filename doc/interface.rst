@@ -192,7 +192,7 @@ East ports
 Messages of one channel leave in the order of their slots and flits. The two M2S
 channels are independent, and their relative order is free. ``m2s_rwd_be`` is all ones
 for a MemWr. ``s2m_ndr_ready`` and ``s2m_drs_ready`` are registered. An S2M message
-transferred at edge ``e`` reaches the west pins after edge ``e+7`` at the earliest.
+transferred at edge ``e`` reaches the west pins after edge ``e+6`` at the earliest.
 
 Registers
 ---------

@@ -525,18 +525,22 @@ Each cycle the packer picks, in this order:
 
 #. the next committed all-data flit, while any remain;
 #. a header flit with ``d`` DRS and ``n`` NDR, where ``d`` is the least of the DRS queue
-   count, the DRS credits, ``HDR_QUEUE_DEPTH`` and the free replay entries less 3, and
+   count, the DRS credits, ``HDR_QUEUE_DEPTH`` and what the replay room below allows, and
    ``n`` the least of the NDR queue count and the NDR credits; at least one of them is
-   not zero. It carries the acks and M2S credits owed, up to 15 each;
-#. an LLCRD, when M2S credits are owed or 8 or more acks are owed, and a replay entry is
-   free;
+   not zero, and the replay room allows the flit. It carries the acks and M2S credits
+   owed, up to 15 each;
+#. an LLCRD, when M2S credits are owed or 8 or more acks are owed, and the replay room
+   allows it;
 #. nothing (``tx_flit_valid`` stays low).
 
-A header flit with ``d`` DRS reserves ``1 + d`` replay entries, and two entries are kept
-for LLCRDs, so acks still flow when the buffer is otherwise full. Any header flit, an
-NDR-only one too, therefore needs at least ``3 + d`` free entries. The LLCRD threshold
-of 8 owed acks must stay below the 253 flits that header flits may leave unacknowledged,
-or leftover owed acks would block header flits.
+Replay room: a header flit with ``d`` DRS, an NDR-only one too, is decided only while at
+most ``250 - d`` flits are unacknowledged, and an LLCRD only while at most 252 are,
+because up to two flits already decided are not yet counted. A header flit and its
+all-data flits therefore leave at most 253 flits unacknowledged, and the last two
+entries stay for LLCRDs, so acks still flow when the buffer is otherwise full and no
+more than 255 are ever unacknowledged. The LLCRD threshold of 8 owed acks must stay
+below the 253 flits that header flits may leave unacknowledged, or leftover owed acks
+would block header flits.
 
 ``tx_flit_ready`` is used directly only by the west port register and its one-entry
 skid. Every other stage stalls on a registered copy, so it moves one step more after

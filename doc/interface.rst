@@ -198,7 +198,8 @@ Registers
 ---------
 
 Every register is 32 bits, and only word accesses (``ahb_hsize`` 2) are served; any
-other size, and any unmapped address, ends with ERROR. Reserved bits read 0.
+other size, and any unmapped address, ends with ERROR. Reserved bits read 0. A write to
+ID or STATUS ends OKAY and changes nothing.
 
 .. list-table::
    :header-rows: 1
@@ -214,15 +215,15 @@ other size, and any unmapped address, ends with ERROR. Reserved bits read 0.
    * - 0x004
      - CTRL
      - RW
-     - bit 0 INJECT_CRC: write 1 to send the next new header flit with its CRC inverted, cleared when done; reads 1 while pending
+     - bit 0 INJECT_CRC: write 1 to send the next new header flit with its CRC inverted; reads 1 up to the cycle after that flit is decided; a write of 0 has no effect, and a write of 1 served no later than the cycle that decides that flit marks no second flit
    * - 0x008
      - STATUS
      - RO
-     - bit 0 LINK_DOWN, bit 1 RETRY_WAIT, bit 2 REPLAY, bit 3 RATE (1 for rate B), bit 4 SWITCHING, bits 15:8 unacknowledged flits, bits 23:16 NDR credits held (saturating at 255), bits 31:24 DRS credits held
+     - bit 0 LINK_DOWN, bit 1 RETRY_WAIT, bit 2 REPLAY, bit 3 RATE (1 for rate B), bit 4 SWITCHING, bits 15:8 unacknowledged flits, bits 23:16 NDR credits held, bits 31:24 DRS credits held
    * - 0x00C
      - ERROR
      - RW1C
-     - sticky: bit 0 CRC, bit 1 ECC_CORRECTED, bit 2 ECC_UNCORRECTABLE (also set by a sequence mismatch), bit 3 SEQUENCE, bit 4 PROTOCOL, bit 5 CREDIT, bit 6 LINK_DOWN
+     - sticky: bit 0 CRC, bit 1 ECC_CORRECTED, bit 2 ECC_UNCORRECTABLE, bit 3 SEQUENCE (a replayed entry's stored sequence number, in a codeword that was not uncorrectable, differed from its address; bit 2 is set too), bit 4 PROTOCOL, bit 5 CREDIT, bit 6 LINK_DOWN
    * - 0x010
      - CRC_ERRORS
      - RW
@@ -234,7 +235,7 @@ other size, and any unmapped address, ends with ERROR. Reserved bits read 0.
    * - 0x018
      - REPLAYS
      - RW
-     - replays started
+     - replays started: each RETRY.Ack that is not Empty, counted when it is decided (one that a later RETRY.Req overtakes before it leaves still counts)
    * - 0x01C
      - ECC_CORRECTED
      - RW

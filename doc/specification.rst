@@ -436,10 +436,12 @@ Credits
 ~~~~~~~
 
 The host grants S2M NDR credits in RspCrd and S2M DRS credits in DataCrd. We start with
-none and use one per message sent. We grant M2S Req credits in ReqCrd and M2S RwD credits
-in DataCrd, ``RX_CREDITS`` per channel, all owed to the host at reset. A credit is owed
-again in the cycle after its message leaves the east port. A credit returned in cycle ``t`` can be
-used from cycle ``t+1``. A credit used and one returned in the same cycle both count.
+none and use one per message sent. We hold at most 255 credits of each S2M channel, and
+the host must not grant more than that beyond those used. We grant M2S Req credits in
+ReqCrd and M2S RwD credits in DataCrd, ``RX_CREDITS`` per channel, all owed to the host
+at reset. A credit is owed again in the cycle after its message leaves the east port. A
+credit returned in cycle ``t`` can be used from cycle ``t+1``. A credit used and one
+returned in the same cycle both count.
 
 Sizing ``RX_CREDITS``
 ~~~~~~~~~~~~~~~~~~~~~

@@ -588,11 +588,12 @@ Retry
 **Local retry.** A flit with a bad CRC, in the normal state, moves the receiver to
 retry-wait and asks for a RETRY.Req carrying ``eseq``. In retry-wait every flit but a
 RETRY flit is dropped. Every good RETRY.Ack, in either state, sets ``inseq`` to its
-sequence number, and in retry-wait it also returns the receiver to normal. A stale
-RETRY.Ack after a resent RETRY.Req is followed by a second replay, whose copies the
-``inseq`` rule then drops. If no RETRY.Ack comes within 256 cycles the RETRY.Req is sent
-again. After 4 sends without one the link is down: ``STATUS.LINK_DOWN`` is set, nothing
-more is sent or accepted, and only ``rst_ll_n`` restores it.
+sequence number, and in retry-wait it also returns the receiver to normal. If no
+RETRY.Ack comes within 256 cycles of the RETRY.Req passing the transmit mux, the
+RETRY.Req is sent again. A RETRY.Req that has passed the transmit mux is sent even if
+its RETRY.Ack arrives meanwhile; the far end then replays again, and the ``inseq`` rule
+drops the copies. After 4 sends without one the link is down: ``STATUS.LINK_DOWN`` is
+set, nothing more is sent or accepted, and only ``rst_ll_n`` restores it.
 
 **Remote retry.** A RETRY.Req for sequence ``s`` within the unacknowledged flits, or
 equal to the next number, is honoured in every state. The packer stops, even between
@@ -615,7 +616,10 @@ The RETRY.Req is decided in R3, in the third cycle after it reaches the west pin
 last flit decided before the stop is written by the seventh. The read then takes
 address, macro read, capture with syndrome and correction, and the transmit mux, so the
 first replayed flit leaves by the twelfth cycle. With committed all-data flits the stop
-is immediate, so this holds for any flit that the request meets. The bound is 14.
+is immediate, so this holds for any flit that the request meets. The bound is 14,
+counted like the receive latency, from the edge that samples the RETRY.Req at the west
+pins to the edge at which the ARB/MUX first sees the replayed flit, with
+``tx_flit_ready`` high.
 
 Rate switch
 -----------

@@ -327,10 +327,13 @@ block. Either may come alone, at any time, or both together.
 The 16 ns cover two ``clk_rb`` edges for the mux's branch reset synchronizers, two
 ``clk_fab`` edges for the AHB side, and one ``clk_rb`` period of margin. After
 ``rst_ll_n`` rises, the first ``clk_ll`` edge comes about 7.2 ns later at rate A and
-9 to 10.4 ns later at rate B, and the link layer leaves reset two edges after that. An
-AHB access to a link-layer register ends with ERROR while the link layer is in reset.
-``rst_fab_n`` may come while ``clk_ll`` is stopped for a rate switch. The link-layer
-side of the register handshake then clears on the first edges after the restart.
+9 to 10.4 ns later at rate B, and the link layer leaves reset two edges after that. The
+block takes receive flits at the latest from the 12th rising edge of ``clk_ra`` (rate A)
+or the 9th of ``clk_rb`` (rate B) after ``rst_ll_n`` rises, and the ARB/MUX sends none
+before. An AHB access to a link-layer register ends with ERROR while the link layer is
+in reset. ``rst_fab_n`` may come while ``clk_ll`` is stopped for a rate switch. The
+link-layer side of the register handshake then clears on the first edges after the
+restart.
 
 The host's link layer must be reset with ours and leave reset with it, since both ends
 start at sequence 0. ``phy_rate_sel`` may change while ``rst_ll_n`` is low, and the link

@@ -793,6 +793,9 @@ synchronizers, two ``clk_fab`` edges for the AHB side to see the reset, and a fu
 ``clk_fab`` edges. After release the mux needs two edges for its reset synchronizer and its opening
 window, so the first ``clk_ll`` edge comes about 7.2 ns (rate A) or 9 to 10.4 ns
 (rate B) after release, and two ``clk_ll`` edges later the link layer leaves reset.
+The block takes receive flits at the latest from the 12th rising edge of ``clk_ra``
+(rate A) or the 9th of ``clk_rb`` (rate B) after ``rst_ll_n`` rises, and the ARB/MUX
+sends none before.
 ``rst_fab_n`` may come while ``clk_ll`` is stopped for a switch (up to 9.6 ns); the
 link-layer side of the handshake then clears on the first edges after the restart, and
 the AHB side stays busy until it does, so no access is served after the reset. The AHB side's copy of the link reset is taken from the link layer's own
@@ -817,9 +820,12 @@ Register access
 The AHB slave decodes ``ahb_haddr[11:0]``. The ID register is answered in ``clk_fab``.
 Every other register lives in ``clk_ll`` and is reached by a four-phase request and
 acknowledge, during which ``ahb_hreadyout`` is low. A read returns the value at the
-cycle the request is served. Both sides of the handshake are reset by either reset, and
-a waiting access ends with ERROR while the link layer is in reset. An access takes about
-four ``clk_fab`` cycles plus four ``clk_ll`` cycles.
+cycle the request is served. Both sides of the handshake are reset by either reset. An
+access to a link-layer register ends with ERROR if ``rst_ll_n`` falls before the AHB side
+has seen its acknowledge, even when the link layer has served it, and so does one begun
+before the AHB side sees the link layer leave reset, two ``clk_fab`` edges after it
+does; the link layer does not serve that one. An access takes about four ``clk_fab``
+cycles plus four ``clk_ll`` cycles.
 
 Floorplan
 ---------

@@ -79,7 +79,7 @@ transmit path runs from the east pins to the west pins and owns all nine macros.
    * - ``clock_mux``
      - clk_ra, clk_rb, clk_scan
      - glitch-free rate mux and test mux at the root of ``clk_ll``, test mux at the root of ``clk_fab``
-   * - ``reset_sync``, ``port_enable``, ``sync_2ff``, ``clock_gate``, ``cdc_handshake``, ``replay_ram``, ``staging_ram``
+   * - ``reset_sync``, ``reset_copy``, ``port_enable``, ``sync_2ff``, ``clock_gate``, ``cdc_handshake``, ``replay_ram``, ``staging_ram``
      - any
      - cell and macro wrappers, crossings, port enables
 
@@ -436,10 +436,12 @@ Credits
 ~~~~~~~
 
 The host grants S2M NDR credits in RspCrd and S2M DRS credits in DataCrd. We start with
-none and use one per message sent. We grant M2S Req credits in ReqCrd and M2S RwD credits
-in DataCrd, ``RX_CREDITS`` per channel, all owed to the host at reset. A credit is owed
-again in the cycle after its message leaves the east port. A credit returned in cycle ``t`` can be
-used from cycle ``t+1``. A credit used and one returned in the same cycle both count.
+none and use one per message sent. We hold at most 255 credits of each S2M channel, and
+the host must not grant more than that beyond those used. We grant M2S Req credits in
+ReqCrd and M2S RwD credits in DataCrd, ``RX_CREDITS`` per channel, all owed to the host
+at reset. A credit is owed again in the cycle after its message leaves the east port. A
+credit returned in cycle ``t`` can be used from cycle ``t+1``. A credit used and one
+returned in the same cycle both count.
 
 Sizing ``RX_CREDITS``
 ~~~~~~~~~~~~~~~~~~~~~
@@ -525,18 +527,22 @@ Each cycle the packer picks, in this order:
 
 #. the next committed all-data flit, while any remain;
 #. a header flit with ``d`` DRS and ``n`` NDR, where ``d`` is the least of the DRS queue
-   count, the DRS credits, ``HDR_QUEUE_DEPTH`` and the free replay entries less 3, and
+   count, the DRS credits, ``HDR_QUEUE_DEPTH`` and what the replay room below allows, and
    ``n`` the least of the NDR queue count and the NDR credits; at least one of them is
-   not zero. It carries the acks and M2S credits owed, up to 15 each;
-#. an LLCRD, when M2S credits are owed or 8 or more acks are owed, and a replay entry is
-   free;
+   not zero, and the replay room allows the flit. It carries the acks and M2S credits
+   owed, up to 15 each;
+#. an LLCRD, when M2S credits are owed or 8 or more acks are owed, and the replay room
+   allows it;
 #. nothing (``tx_flit_valid`` stays low).
 
-A header flit with ``d`` DRS reserves ``1 + d`` replay entries, and two entries are kept
-for LLCRDs, so acks still flow when the buffer is otherwise full. Any header flit, an
-NDR-only one too, therefore needs at least ``3 + d`` free entries. The LLCRD threshold
-of 8 owed acks must stay below the 253 flits that header flits may leave unacknowledged,
-or leftover owed acks would block header flits.
+Replay room: a header flit with ``d`` DRS, an NDR-only one too, is decided only while at
+most ``250 - d`` flits are unacknowledged, and an LLCRD only while at most 252 are,
+because up to two flits already decided are not yet counted. A header flit and its
+all-data flits therefore leave at most 253 flits unacknowledged, and the last two
+entries stay for LLCRDs, so acks still flow when the buffer is otherwise full and no
+more than 255 are ever unacknowledged. The LLCRD threshold of 8 owed acks must stay
+below the 253 flits that header flits may leave unacknowledged, or leftover owed acks
+would block header flits.
 
 ``tx_flit_ready`` is used directly only by the west port register and its one-entry
 skid. Every other stage stalls on a registered copy, so it moves one step more after
@@ -582,11 +588,13 @@ Retry
 **Local retry.** A flit with a bad CRC, in the normal state, moves the receiver to
 retry-wait and asks for a RETRY.Req carrying ``eseq``. In retry-wait every flit but a
 RETRY flit is dropped. Every good RETRY.Ack, in either state, sets ``inseq`` to its
-sequence number, and in retry-wait it also returns the receiver to normal. A stale
-RETRY.Ack after a resent RETRY.Req is followed by a second replay, whose copies the
-``inseq`` rule then drops. If no RETRY.Ack comes within 256 cycles the RETRY.Req is sent
-again. After 4 sends without one the link is down: ``STATUS.LINK_DOWN`` is set, nothing
-more is sent or accepted, and only ``rst_ll_n`` restores it.
+sequence number, and in retry-wait it also returns the receiver to normal. If no
+RETRY.Ack comes within 256 cycles of the RETRY.Req passing the transmit mux, the
+RETRY.Req is sent again. A RETRY.Req that has passed the transmit mux is sent even if
+its RETRY.Ack arrives meanwhile; the far end then replays again, and the ``inseq`` rule
+drops the copies. After 4 sends without one the link is down: ``STATUS.LINK_DOWN`` is
+set, nothing new is sent or accepted (a flit already offered at the west port stays
+until it is taken), and only ``rst_ll_n`` restores it.
 
 **Remote retry.** A RETRY.Req for sequence ``s`` within the unacknowledged flits, or
 equal to the next number, is honoured in every state. The packer stops, even between
@@ -609,7 +617,10 @@ The RETRY.Req is decided in R3, in the third cycle after it reaches the west pin
 last flit decided before the stop is written by the seventh. The read then takes
 address, macro read, capture with syndrome and correction, and the transmit mux, so the
 first replayed flit leaves by the twelfth cycle. With committed all-data flits the stop
-is immediate, so this holds for any flit that the request meets. The bound is 14.
+is immediate, so this holds for any flit that the request meets. The bound is 14,
+counted like the receive latency, from the edge that samples the RETRY.Req at the west
+pins to the edge at which the ARB/MUX first sees the replayed flit, with
+``tx_flit_ready`` high.
 
 Rate switch
 -----------
@@ -779,15 +790,21 @@ follow their pins directly.
 The 16 ns of ``rst_ll_n`` covers two edges of ``clk_rb`` for the branch reset
 synchronizers, two ``clk_fab`` edges for the AHB side to see the reset, and a full
 ``clk_rb`` period of margin. The 8 ns of ``rst_fab_n`` covers two edges of the slower
-``clk_ll`` (rate B), which the handshake's link-layer side needs to see it, and two
-``clk_fab`` edges. After release the mux needs two edges for its reset synchronizer and its opening
+``clk_ll`` (rate B) and two ``clk_fab`` edges. After release the mux needs two edges for its reset synchronizer and its opening
 window, so the first ``clk_ll`` edge comes about 7.2 ns (rate A) or 9 to 10.4 ns
 (rate B) after release, and two ``clk_ll`` edges later the link layer leaves reset.
-``rst_fab_n`` may come while ``clk_ll`` is stopped for a switch (up to 9.6 ns); the
-link-layer side of the handshake then clears on the first edges after the restart, and
-the AHB side stays busy until it does, so no access is served after the reset. The AHB side's copy of the link reset is taken from the link layer's own
-reset synchronizer, so it ends only after ``clk_ll`` has run and cleared the
-handshake.
+The block takes receive flits at the latest from the 12th rising edge of ``clk_ra``
+(rate A) or the 9th of ``clk_rb`` (rate B) after ``rst_ll_n`` rises, and the ARB/MUX
+sends none before.
+Each domain's copy of the other's reset (``reset_copy``) passes two more flops after
+its reset synchronizer, so that it is asserted as well as released on an edge of its
+own clock, because the logic that reads it (the AHB slave's state, the handshake's
+strobes) is not cleared by it. The AHB side's copy of the link reset is taken from the
+link layer's own reset synchronizer, so it ends only after ``clk_ll`` has run and
+cleared the handshake. No access starts on the link-layer side while the ports are
+closed for a switch, so none is pending while ``clk_ll`` is stopped (up to 9.6 ns). A
+``rst_fab_n`` in that time is kept by the link-layer side's copy and clears that side
+a few edges after the restart.
 
 Every valid and ready at the ports is forced low by its domain's synchronized reset
 through one gate after its register, so no port offers or accepts a transfer while
@@ -807,9 +824,13 @@ Register access
 The AHB slave decodes ``ahb_haddr[11:0]``. The ID register is answered in ``clk_fab``.
 Every other register lives in ``clk_ll`` and is reached by a four-phase request and
 acknowledge, during which ``ahb_hreadyout`` is low. A read returns the value at the
-cycle the request is served. Both sides of the handshake are reset by either reset, and
-a waiting access ends with ERROR while the link layer is in reset. An access takes about
-four ``clk_fab`` cycles plus four ``clk_ll`` cycles.
+cycle the request is served. Both sides of the handshake are reset by either reset. The
+AHB side sees ``rst_ll_n`` two ``clk_fab`` edges after it falls, and a waiting access to
+a link-layer register whose acknowledge it has not seen by then ends with ERROR, even
+when the link layer has served it. So does one begun before the AHB side sees the link
+layer leave reset, four ``clk_fab`` edges after it does, and the link layer does not
+serve that one. An access takes about four ``clk_fab``
+cycles plus four ``clk_ll`` cycles.
 
 Floorplan
 ---------

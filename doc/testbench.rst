@@ -219,12 +219,17 @@ Test plan
      - ERROR.PROTOCOL, none of the flit's messages at the east port, its Ak and credits
        counted, RX_FLITS counts it; the MemWr completes with its chunk sent next, and
        traffic runs on without a reset, the host short of the credits lost
-   * - no RETRY.Ack ever, S2M traffic until 20 cycles before the link goes down, with
-       ``tx_flit_ready`` low from then on
+   * - no RETRY.Ack ever; NDR offered from 220 cycles after the fourth RETRY.Req, and
+       ``tx_flit_ready`` low from 10 cycles later (about 25 before the link goes down)
+       until about 45 after, STATUS read over and over meanwhile
      - ``reset_ll``
-     - four RETRY.Req 250 to 300 cycles apart, STATUS.LINK_DOWN and ERROR.LINK_DOWN,
-       nothing sent after (not even S2M messages offered then), every register the same
-       before and after ``tx_flit_ready`` rises again, ``rst_ll_n`` brings the link back
+     - four RETRY.Req 250 to 300 cycles apart; a header flit held at the west port with
+       ``tx_flit_ready`` low from before the last STATUS read that shows the link up to
+       after the first that shows it down, or the run fails; that flit valid and
+       unchanged until ``tx_flit_ready`` rises, then taken, and no flit after it (not
+       even S2M messages offered then); STATUS.LINK_DOWN and ERROR.LINK_DOWN, STATUS as
+       when the link was seen down, every register the same before and after new S2M
+       messages are offered; ``rst_ll_n`` brings the link back
    * - ``rst_ll_n`` alone in mid-traffic, 16 ns
      - ``reset_ll``
      - ports closed at once and throughout, the link restarts at sequence 0 with every
@@ -236,11 +241,21 @@ Test plan
        ERROR in the first cycle after it, ID answered
    * - ``rst_fab_n`` alone in mid-traffic, 8 ns
      - ``reset_fab``
-     - AHB outputs idle in reset, link traffic unaffected, counters and CTRL kept
+     - AHB outputs idle in reset, link traffic unaffected, counters and CTRL kept; ID,
+       and CTRL with INJECT_CRC pending, read in the first cycle after it
    * - ``rst_fab_n`` in each cycle of an LL register read, accesses from the first
        cycle after it ends (R12)
      - ``reset_fab``
-     - no hang, the next read returns its own register's value
+     - no hang, the ID read in the first cycle after it OKAY with the ID, the next read
+       returns its own register's value
+   * - an RX_FLITS read, a write of 0 to TX_FLITS and an unmapped read, each driven at
+       the first ``clk_fab`` edge after ``rst_fab_n`` of 8, 12 and 40 ns, released 0.25,
+       0.5 or 0.75 of a period after an edge, at a quiet link at rate A
+     - ``reset_fab``
+     - each served like any other access: the read after wait states with the bench's
+       RX_FLITS count, the write OKAY after wait states and TX_FLITS 0 after it, the
+       two-cycle ERROR; both counters are not 0 before and the read data before is the
+       ID, so stale data or a lost write shows
    * - both resets from a random start state, both in mid-traffic across an access
      - ``reset_both``
      - clean link start, ID read just after ``rst_fab_n``, ERROR while the link layer
@@ -331,11 +346,38 @@ faults were planted by hand in a scratch copy and are not kept in ``tests/cases`
    * - ``!link_down`` stuck at 1 in ``advance`` (Surviving mutants below)
      - ``reset_ll``
      - ``register 008 reads 300d2303 with the link down and tx_flit_ready high again,
-       300d2103 before``
+       300d2103 before`` (the link-down case as it was then)
    * - no reset bypass, ``reset_sync`` released from its second stage in ``test_mode`` too
      - ``reset_both``
      - ``unmapped read at the first clk_scan edge after rst_fab_n in test_mode ended with
        AHB_OKAY``, then the first LLCRD after edge 8 at each of the three releases
+
+The accesses in the first cycle after ``rst_fab_n`` and the flit held at the west port
+when the link goes down were added for two faults of the RTL before its mend in commit
+c809b14. On that RTL ``reset_fab`` failed 14 checks and ``reset_ll`` two, with the lines
+below; on the mended RTL all twelve runs pass.
+
+.. list-table::
+   :header-rows: 1
+
+   * - fault
+     - run
+     - failing lines
+   * - an access whose address phase is sampled at the second ``clk_fab`` edge after
+       ``rst_fab_n`` rises ends OKAY with no wait state and is not done
+     - ``reset_fab``
+     - ``CTRL.INJECT_CRC read in the first cycle after rst_fab_n reads 00000000, expected
+       00000001``; then at each length ``RX_FLITS read in the first clk_fab cycle after
+       rst_fab_n of 8 ns (released 0.25 period after an edge) ended AHB_OKAY after 0 wait
+       states with 53544c4c, expected OKAY after wait states with 000002c0``, ``TX_FLITS
+       write of 0 ... ended AHB_OKAY after 0 wait states``, ``... not done: TX_FLITS
+       reads 647 after it`` and ``unmapped read ... ended AHB_OKAY, expected the two-cycle
+       ERROR``
+   * - ``tx_flit_valid`` falls at the edge where the link goes down, ``tx_flit_ready`` low
+     - ``reset_ll``
+     - ``tx_flit_valid fell or its data changed before the transfer`` at that edge, then
+       ``the flit held at the west port when the link went down was not taken when
+       tx_flit_ready rose``
 
 The checks of the credit saturation, the withdrawn rate change, ``phy_rate_ack`` and the
 two protocol errors have their planted faults in ``tests/cases``, each a patch of ``rtl/``.
@@ -381,15 +423,18 @@ either outcome where the ports cannot tell them apart.
 * An uncorrectable entry is sent with the body as read, so only its inverted CRC is
   checked.
 * REPLAYS may or may not count a RETRY.Ack with Empty set.
-* An access whose address phase falls in the two ``clk_fab`` edges in which the AHB
-  slave is still in its reset synchronizer may end with any data. Only the next access
-  is judged.
+* The AHB master is reset by ``rst_fab_n`` too and drives its first transfer after the
+  first ``clk_fab`` edge after the release, so the slave samples it at the second edge,
+  while its reset synchronizer may still be releasing. That access is judged like any
+  other, in ``reset_fab`` after every ``rst_fab_n``.
 * The controller lets its pending S2M offers go before the PHY changes
   ``phy_rate_sel``, so that no S2M transfer is pending while the bench moves to the
   other rate clock. The DUT's own traffic is in flight at every switch.
-* The specification says that nothing more is sent once the link is down. The bench
-  takes this to mean that no flit takes a sequence number or is counted in TX_FLITS
-  after that, so every register keeps its value until ``rst_ll_n``.
+* The specification says that nothing new is sent or accepted once the link is down,
+  and that a flit already offered at the west port stays until it is taken. The bench
+  takes this to mean that no flit takes a sequence number after that. It reads the
+  registers after that flit has been taken, so TX_FLITS may count it at either point,
+  and from then every register must keep its value until ``rst_ll_n``.
 * The PHY rule does not allow ``phy_rate_sel`` to return before ``phy_rate_ack``
   follows, but the specification gives the outcome when it does, so the rate run tests
   it. The ARB/MUX and controller hold their side from the change until 16 cycles after
@@ -491,11 +536,14 @@ survived.
 
 With ``advance`` free after the link goes down, the port register is still held empty,
 so the ports show no difference, and with ``tx_flit_ready`` high up to the link going
-down the transmit pipeline is already empty. The link-down case of ``reset_ll`` now
-stops ``tx_flit_ready`` 20 cycles before the link goes down, with S2M traffic running,
-and reads every register before and after ``tx_flit_ready`` rises again. On the mutant
-the held flits drain into the replay buffer: STATUS goes from ``300d2103`` to
-``300d2303`` (two more unacknowledged flits) and TX_FLITS from 390 to 394.
+down the transmit pipeline is already empty. The link-down case of ``reset_ll`` then
+stopped ``tx_flit_ready`` 20 cycles before the link went down, with S2M traffic running,
+and read every register before and after ``tx_flit_ready`` rose again. On the mutant
+the held flits drained into the replay buffer: STATUS went from ``300d2103`` to
+``300d2303`` (two more unacknowledged flits) and TX_FLITS from 390 to 394. The case now
+lets the one flit held at the port go about 45 cycles after the link goes down, and
+flits drained behind it would fail its checks of the flits sent after that and of
+STATUS, but the mutant has not been run on it or on the mended ``tx_output.v``.
 
 The instance of the clock gate was not recorded, so each of the 68 ``clock_gate``
 instances was planted alone, as an ``ICGx2`` cell clocked from the inverted clock, in

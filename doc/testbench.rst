@@ -352,35 +352,10 @@ faults were planted by hand in a scratch copy and are not kept in ``tests/cases`
      - ``unmapped read at the first clk_scan edge after rst_fab_n in test_mode ended with
        AHB_OKAY``, then the first LLCRD after edge 8 at each of the three releases
 
-The accesses in the first cycle after ``rst_fab_n`` and the flit held at the west port
-when the link goes down were added for two faults of the RTL before its mend in commit
-c809b14. On that RTL ``reset_fab`` failed 14 checks and ``reset_ll`` two, with the lines
-below; on the mended RTL all twelve runs pass.
-
-.. list-table::
-   :header-rows: 1
-
-   * - fault
-     - run
-     - failing lines
-   * - an access whose address phase is sampled at the second ``clk_fab`` edge after
-       ``rst_fab_n`` rises ends OKAY with no wait state and is not done
-     - ``reset_fab``
-     - ``CTRL.INJECT_CRC read in the first cycle after rst_fab_n reads 00000000, expected
-       00000001``; then at each length ``RX_FLITS read in the first clk_fab cycle after
-       rst_fab_n of 8 ns (released 0.25 period after an edge) ended AHB_OKAY after 0 wait
-       states with 53544c4c, expected OKAY after wait states with 000002c0``, ``TX_FLITS
-       write of 0 ... ended AHB_OKAY after 0 wait states``, ``... not done: TX_FLITS
-       reads 647 after it`` and ``unmapped read ... ended AHB_OKAY, expected the two-cycle
-       ERROR``
-   * - ``tx_flit_valid`` falls at the edge where the link goes down, ``tx_flit_ready`` low
-     - ``reset_ll``
-     - ``tx_flit_valid fell or its data changed before the transfer`` at that edge, then
-       ``the flit held at the west port when the link went down was not taken when
-       tx_flit_ready rose``
-
-The checks of the credit saturation, the withdrawn rate change, ``phy_rate_ack`` and the
-two protocol errors have their planted faults in ``tests/cases``, each a patch of ``rtl/``.
+The checks of the credit saturation, the withdrawn rate change, ``phy_rate_ack``, the
+two protocol errors, the access in the first cycle after ``rst_fab_n`` and the flit held
+at link down have their planted faults in ``tests/cases``, each a patch of ``rtl/``. The
+last two patches give back the RTL before commit c809b14.
 The two protocol-error lines below are from the bench with the errors placed after a
 MemWr that still owes a chunk. The other three were not run again after that change.
 ``tests/cases/bench_fault.sh PATCH +test=RUN`` applies one to a copy of ``rtl/`` under
@@ -408,6 +383,13 @@ when the run fails (with ``none`` for the patch it expects a pass instead).
    * - ``bench_rate_ack_before_running``
      - ``rate``
      - ``phy_rate_ack high at rate A with no switch under way``
+   * - ``bench_ahb_reset_edge_dropped``
+     - ``reset_fab``
+     - ``CTRL.INJECT_CRC read in the first cycle after rst_fab_n reads 00000000, expected
+       00000001``
+   * - ``bench_link_down_drops_offered``
+     - ``reset_ll``
+     - ``tx_flit_valid fell or its data changed before the transfer``
 
 Readings of the specification
 -----------------------------

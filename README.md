@@ -150,6 +150,12 @@ floorplan check. The closing line is `N passed, N failed`.
   It ran on r15's final database (the swap stage of 49c600d), on r15c's and on r17's
   (release 1.1, 10.4 min, all 102 view checks pass).
 
+Two ECO scripts that the current layout does not use stay in the tree, outside
+`make final` and CI: `make eco` (flow/eco.tcl, the buffering ECO stage, last run on
+run r13 at commit 963a533, where it stopped in its setup repair) and
+`scripts/study/fix_pass2.sh` (the second hold pass of run r17, release 1.1's
+database, run at commit 842dd1e).
+
 ## Open items
 
 Each failing check stands in `signoff/pending` with its figure (the command takes one
@@ -199,13 +205,18 @@ list, so the testbench rows stand there too). Each row names the run whose figur
 
 ## RTL freeze
 
-The RTL is frozen at commit 55debad (the copied read selects of the east output
-stage, the last change that a run called for). A later RTL change needs a reason from
-a report, a review or a failing test, given in its commit. The east output stage
-(placed slack) and the clock gates' share of the tree (insertion) are the places
-where such a reason may still come from.
+The RTL is frozen at commit c809b14. It changed after the freeze of 55debad (the
+copied read selects of the east output stage) for four faults at resets and link
+down, each given in that commit: an AHB access at the clk_fab edge that ends the AHB
+slave's reset, the two domains' copies of each other's reset read as data without
+a synchronizer on their assertion (new unit `reset_copy`), and `tx_flit_valid`
+falling at link down with no transfer. A later RTL change needs a reason from a
+report, a review or a failing test, given in its commit.
 
 ## Release
+
+Both releases carry the RTL before commit c809b14, with its four faults at resets
+and link down; no views have been built from a later run.
 
 Release 1.1 is commit 416a970 (tag `release-1.1`). It hands out routed run r17 after its
 second hold pass (RTL 55debad), whose complete sign-off run gave SIGNOFF PASS (28

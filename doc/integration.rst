@@ -326,8 +326,8 @@ block. Either may come alone, at any time, or both together.
 
 The 16 ns cover two ``clk_rb`` edges for the mux's branch reset synchronizers, two
 ``clk_fab`` edges for the AHB side, and one ``clk_rb`` period of margin. After
-``rst_ll_n`` rises, the first ``clk_ll`` edge comes about 7.2 ns later at rate A and
-9 to 10.4 ns later at rate B, and the link layer leaves reset two edges after that. The
+``rst_ll_n`` rises, the first ``clk_ll`` edge comes 7.1 to 8.0 ns later at rate A and
+8.9 to 10.7 ns later at rate B, and the link layer leaves reset two edges after that. The
 block takes receive flits at the latest from the 12th rising edge of ``clk_ra`` (rate A)
 or the 9th of ``clk_rb`` (rate B) after ``rst_ll_n`` rises, and the ARB/MUX sends none
 before. An AHB access to a link-layer register ends with ERROR while the link layer is

@@ -790,9 +790,9 @@ follow their pins directly.
 The 16 ns of ``rst_ll_n`` covers two edges of ``clk_rb`` for the branch reset
 synchronizers, two ``clk_fab`` edges for the AHB side to see the reset, and a full
 ``clk_rb`` period of margin. The 8 ns of ``rst_fab_n`` covers two edges of the slower
-``clk_ll`` (rate B) and two ``clk_fab`` edges. After release the mux needs two edges for its reset synchronizer and its opening
-window, so the first ``clk_ll`` edge comes about 7.2 ns (rate A) or 9 to 10.4 ns
-(rate B) after release, and two ``clk_ll`` edges later the link layer leaves reset.
+``clk_ll`` (rate B) and two ``clk_fab`` edges. After release the mux needs two edges of the rate clock for its reset synchronizer
+and six (rate A) or three (rate B) for its opening window, so the first ``clk_ll``
+edge comes 7.1 to 8.0 ns (rate A) or 8.9 to 10.7 ns (rate B) after release, and two ``clk_ll`` edges later the link layer leaves reset.
 The block takes receive flits at the latest from the 12th rising edge of ``clk_ra``
 (rate A) or the 9th of ``clk_rb`` (rate B) after ``rst_ll_n`` rises, and the ARB/MUX
 sends none before.

@@ -250,6 +250,16 @@ records beside this file give the paths and the pictures.
      - r19's wires; the routing check passes
      - 92,463 standard cells (r19's); the project's scripts pass 6 of 6 (insertion 349.7 ps at SS, skew 63.7 ps)
      - run-r20.rst; electrical open on 33 pins of net16412 (338.1 ps at SS); two touch-up attempts with routed edits kept 65 and 27 router markers
+   * - run r21 (``make final`` from an empty build folder, then the sign-off run and the scripts side by side)
+     - c809b14 (flow c2b6703)
+     - routed to GDS in 3 h 22 min; complete sign-off run SIGNOFF FAIL on ``slack``, ``rtl`` and ``goals`` with ``electrical`` open; the project's scripts 5 of 6
+     - -48.7 after global routing's repairs; -74.5 after detailed routing, -12.0 after the swap stage, +3.2 after the fix stage (flow view); sign-off +0.1 at SS ``rate_a`` (output), -40.5 in ``scan_shift`` at SS (21 endpoints, the reset bypass)
+     - 0 in ``rate_a``, -0.24 in ``scan_shift`` at SS (sign-off)
+     - 7,149 in the tree stage, 632 for scan_shift, 1,184 at global routing; fix stage 28 delay cells; sign-off +2.7 ps at FF
+     - 0 after global routing
+     - 0 after the router's 8th round; the fix stage's route of the whole block 0 after its 8th; the routing check passes
+     - 93,073 standard cells, cell area 17,598 um2, die 51,905 um2 (over 51,900); insertion 353.4 ps at SS (fails), skew 61.7 ps
+     - run-r21.rst; electrical open on 149 pins (610.8 ps at SS, nets weakened by the fix stage's drive edits); ``rtl`` fails on the re-encoded AHB slave state
 
 The floorplan and power grid studies on a development netlist are in
 ``2026-12-23-channels.rst`` and ``2026-12-23-grid-drop.rst``, the clock tree
@@ -375,7 +385,9 @@ min to the routed database, 4 h 10 min to the GDS (the fix stage, which now rout
 whole block again, 77 min), then the sign-off run (72.4 min at 14 jobs) and the scripts (26 min, one after another);
 its stage table is in ``run-r19.rst``. Run r20's touch-up stage took 11.2 min and its final stage 7.9 min,
 and its sign-off run 106 min at 14 jobs (two SS timing audits on one thread each for
-about 50 min). Before it, the sum of the stages read about
+about 50 min). Run r21 reached the GDS in 3 h 22 min from an empty folder with little
+else on the machine (stage table in ``run-r21.rst``), and its sign-off run took 63 min
+at 13 jobs. Before it, the sum of the stages read about
 3 h 25 min to the GDS.
 
 On the earlier machine, up to global routing the flow took about 2 h 15 min. On run r13 detailed routing

@@ -49,6 +49,23 @@ driver. The project's scripts on r20's final database: four-state reset, scan fl
 latency bounds, clock scripts (`clk_ll` insertion 349.7 ps at SS, r19's wires and
 clock cells unchanged; skew 63.7 ps; SLVT 11.58%) and floorplan rules pass, 6 of 6.
 
+Run r21 (runs/run-r21.rst) lays out the RTL of commit c809b14, mended for four faults
+at resets and link down, with the flow of r20, from an empty build folder: 3 h 22 min
+to the GDS, then the complete sign-off run (63 min) with the project's scripts beside
+it. Its verdict is SIGNOFF FAIL: 24 checks pass (crossings with the narrowed reset
+waiver, equivalence, LVS, DRC, routing, gate simulation among them), and four do not.
+`slack` fails on 21 endpoints in `scan_shift` at SS, up to -40.5 ps, on the reset
+pin's bypass into the link layer's reset tree, which no flow stage times (r19 read
++121.3 ps there); every `rate_a` and `rate_b` item passes (setup +0.1 ps at SS, hold
++2.7 ps at FF). `electrical` is open, 149 slew pins at SS up to 610.8 ps, on nets that
+the fix stage's drive edits weakened. `rtl` fails because synthesis re-encoded the
+AHB slave's state, and `goals` because the searched floorplan came out at 51,905 um2
+against 51,900. The last two are mended in the flow after the run (the kept state
+encoding, checked with `--only rtl` on a floorplan database, and a fixed outline),
+and no routed run has them yet. The project's scripts pass 5 of 6: the clock scripts
+fail on `clk_ll` insertion, 353.4 ps at SS against 350 (r19 349.7). No views were
+built from r21.
+
 Run r18 (runs/run-r18.rst) reshaped the `clk_ll` tree's last two levels for the
 insertion limit (17.9 ps off the latest sink in the tree stage's view), but routed it
 reads 363.8 ps at SS, 5.3 ps over r17, and its fix stage left 187 router markers, so
@@ -141,7 +158,9 @@ floorplan check. The closing line is `N passed, N failed`.
   the scripts), in a worktree. For run r17's second hold pass the target's sign-off and
   script steps ran on the final database (66 min at `-j 14`, the scripts beside it). Run r19
   is the first run of the whole target from an empty build folder (`make signoff
-  SIGNOFF_CORES=14 SIGNOFF_FLAGS=--record`, 13:35 to 19:25; the scripts, one after another, took 26 min).
+  SIGNOFF_CORES=14 SIGNOFF_FLAGS=--record`, 13:35 to 19:25; the scripts, one after another, took 26 min). Run r21
+  ran `make final` from an empty folder (3 h 22 min) and then the target's later steps
+  by hand, the scripts beside the sign-off run (63 min at `-j 13`; the scripts 17 min).
 - `make handoff [HANDOFF_DIR=...]`: from the database and GDS that sign-off reads, the
   GDS, the netlist with and without supplies, the LEF abstract, the pin order file, the
   SPEF, one SDC per mode with the clocks at the pins, and a Liberty model for SS, TT and
@@ -161,6 +180,12 @@ database, run at commit 842dd1e).
 Each failing check stands in `signoff/pending` with its figure (the command takes one
 list, so the testbench rows stand there too). Each row names the run whose figure it gives.
 
+- Run r21, the mended RTL's only layout, fails sign-off on `slack` (`scan_shift`
+  at SS, the reset bypass), `rtl` and `goals` (both mended in the flow since, not yet
+  run) with `electrical` open, and the clock scripts on insertion (353.4 ps); each
+  stands in `signoff/pending` with its cause. The next step is one run from an empty
+  folder with the two flow changes, a `scan_shift` setup session for the reset tree
+  and a drive edit that never weakens a net's driver.
 - Sign-off passes on run r17's second hold pass (SIGNOFF PASS), but that pass ran as a
   study script on the fix stage's database. The single `make signoff` of run r19 gave
   SIGNOFF FAIL on `slack` (-0.25 ps hold at FF in `scan_shift`) and `electrical`. Run
@@ -173,8 +198,9 @@ list, so the testbench rows stand there too). Each row names the run whose figur
 - `clk_ll` insertion: 358.5 ps at SS on run r17's final database (release 1.1) against
   350, after three attempts that missed (the clock network of r13 to r15, the leaf
   twins of r15c, the tree reshape of r18 at 363.8 ps). Run r19, with r18's reshape,
-  reads 349.7 ps at SS, under the limit by 0.3 ps, so the figure depends on the
-  route; its row left `signoff/pending`, and r19 is not signed off.
+  read 349.7 ps at SS, under the limit by 0.3 ps, and run r21 353.4 ps on a new
+  placement, so the figure moves with each placement and route (`clk_ll_insertion`
+  in `signoff/pending`).
 - The fix stage's incremental router left markers: r17's 515 went to 0 in a marker
   round, r18's 187 stayed through both rounds, on long halves of nets that the stage's
   new cells split, which global routing put in corridors one gcell wide. Since

@@ -52,6 +52,11 @@ export PRE_FLOORPLAN_TCL     = $(PROJECT_DIR)/flow/floorplan.tcl
 export FLOORPLAN_UTILIZATION = 53
 export FLOORPLAN_ASPECT      = 1.4
 export FLOORPLAN_MARGIN      = 2.16
+# The outline is fixed at the core that the search gave the frozen RTL (die
+# 193.536 x 267.840 um, 51,837 um2, under the specification's 51,900). On the
+# mended RTL's 0.1% more cell area the search took 187.920 x 265.680 (run r21,
+# die 51,905 um2), so the shape is no longer searched.
+export FLOORPLAN_CORE_UM     = 189.216 263.520
 export IO_CONSTRAINTS        = $(PROJECT_DIR)/flow/pins.tcl
 export PRE_GLOBAL_PLACE_TCL  = $(PROJECT_DIR)/flow/clock_root.tcl
 export IO_PLACER_H           = M4 M6

@@ -55,19 +55,31 @@ set width_guess [expr {sqrt($core_target / $aspect)}]
 
 set best {}
 set best_score 1e9
-for {set steps [expr {int(0.85 * $width_guess / $step_x)}]} \
-    {$steps <= int(1.15 * $width_guess / $step_x) + 1} {incr steps} {
-  set width [expr {$steps * $step_x}]
-  set height [expr {round($core_target / $width / $step_y) * $step_y}]
-  set shape [expr {double($height) / $width}]
-  if {$shape < 1.3 || $shape > 1.5} {
-    continue
+if {[info exists ::env(FLOORPLAN_CORE_UM)] && $::env(FLOORPLAN_CORE_UM) ne ""} {
+  lassign $::env(FLOORPLAN_CORE_UM) width_um height_um
+  set width [expr {round($width_um * $dbu)}]
+  set height [expr {round($height_um * $dbu)}]
+  if {$width % $step_x != 0 || $height % $step_y != 0} {
+    utl::error FLW 902 "FLOORPLAN_CORE_UM $::env(FLOORPLAN_CORE_UM) is off the placement grid"
   }
   set reached [expr {$synth_area * $dbu * $dbu / (double($width) * $height)}]
-  set score [expr {abs($reached - $utilization) / 0.002 + abs($shape - $aspect) / 0.1}]
-  if {$score < $best_score} {
-    set best_score $score
-    set best [list $width $height $reached $shape]
+  set best [list $width $height $reached [expr {double($height) / $width}]]
+}
+if {$best eq {}} {
+  for {set steps [expr {int(0.85 * $width_guess / $step_x)}]} \
+      {$steps <= int(1.15 * $width_guess / $step_x) + 1} {incr steps} {
+    set width [expr {$steps * $step_x}]
+    set height [expr {round($core_target / $width / $step_y) * $step_y}]
+    set shape [expr {double($height) / $width}]
+    if {$shape < 1.3 || $shape > 1.5} {
+      continue
+    }
+    set reached [expr {$synth_area * $dbu * $dbu / (double($width) * $height)}]
+    set score [expr {abs($reached - $utilization) / 0.002 + abs($shape - $aspect) / 0.1}]
+    if {$score < $best_score} {
+      set best_score $score
+      set best [list $width $height $reached $shape]
+    }
   }
 }
 if {$best eq {}} {

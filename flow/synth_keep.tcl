@@ -16,9 +16,12 @@ foreach module {reset_sync port_enable select_copy} {
 # of the netlist has its partner in the RTL: in run r5 synthesis re-encoded
 # u_rate_ctrl.state into four registers, and signoff's rtl check could not
 # match it or the registers whose next state depends on it (13 in all).
-yosys proc rate_ctrl
-set wires [tee -q -s result.string select -list "rate_ctrl/w:state"]
-if {[string trim $wires] eq ""} {
-    error "synth_keep: no state register in rate_ctrl"
+# Run r21 showed the same for the AHB slave's state (four registers for two).
+foreach module {rate_ctrl ahb_regs} {
+    yosys proc $module
+    set wires [tee -q -s result.string select -list "$module/w:state"]
+    if {[string trim $wires] eq ""} {
+        error "synth_keep: no state register in $module"
+    }
+    setattr -set fsm_encoding {"none"} "$module/w:state"
 }
-setattr -set fsm_encoding {"none"} "rate_ctrl/w:state"

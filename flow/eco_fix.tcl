@@ -6,7 +6,8 @@
 #   early   a register's clock pin moves from its leaf stage buffer's output
 #           to the stage's input, when its own input paths keep the setup
 #           margin and its output paths the hold margin at FF in both modes;
-#   drive   a BUFx4f beside the net's driver (a port, or a cell's output);
+#   drive   a buffer beside the net's driver (a port, or a cell's output),
+#           at least twice the driver's strength;
 #   hold    a delay cell ahead of the endpoint pin, when its setup slack at
 #           SS under the flow SDC leaves room for it;
 #   unhold  a hold buffer out of a setup path from a port, when the hold
@@ -260,9 +261,23 @@ dict for {net_name slew} $drives {
         set box [$bterm getBBox]
         set place [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
     }
+    # The new buffer drives the net's loads, so it is at least twice as
+    # strong as the driver it follows (run r21: a BUFx4f after a larger
+    # buffer took net19721's 112 scan-enable pins from 461.7 to 610.8 ps at
+    # SS); after a port, a BUFx8
+    set strength 4
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} {
             set place [location_of [$iterm getInst]]
+            set strength 0
+            regexp {x(\d+)} [[[$iterm getInst] getMaster] getName] -> strength
+        }
+    }
+    set cell BUFx16f_ASAP7_75t_L
+    foreach {size master} {4 BUFx4f 6 BUFx6f 8 BUFx8 10 BUFx10 12 BUFx12f 16 BUFx16f} {
+        if {$size >= 2 * $strength} {
+            set cell ${master}_ASAP7_75t_L
+            break
         }
     }
     # Inside the core
@@ -272,9 +287,9 @@ dict for {net_name slew} $drives {
     set y [expr {min(max($y, [$core yMin]), [$core yMax] - $dbu)}]
     set name eco_fix_drive_$count
     touch $net
-    eco_insert_buffer $name BUFx4f_ASAP7_75t_L $x $y -net $net_name
+    eco_insert_buffer $name $cell $x $y -net $net_name
     incr count
-    puts "eco_fix: drive $net_name ($slew ps) by $name at [format %.2f,%.2f [um $x] [um $y]]"
+    puts "eco_fix: drive $net_name ($slew ps) by $name ($cell) at [format %.2f,%.2f [um $x] [um $y]]"
 }
 puts "eco_fix: $count nets driven by a new buffer"
 

@@ -21,13 +21,16 @@
 # router's rounds kept both times (runs/run-r20.rst). 'early' and 'unhold'
 # lines (setup within the margin) are left to the flavour swap after the stage.
 #
+# With TOUCHUP_SPEEDUP=1 the session first moves the paths within the setup
+# margin to SLVT (see below: the SS scan_shift session).
+#
 # With TOUCHUP_SETUP_PLANS naming earlier sessions' plans, the session (SS,
 # rate_a) reads the setup slack of every hold endpoint in them and stops if
 # one misses.
 #
 #   openroad -exit flow/eco_touchup_swap.tcl, with TOUCHUP_IN TOUCHUP_OUT
 #   TOUCHUP_SPEF TOUCHUP_CORNER TOUCHUP_MODE TOUCHUP_PLAN FLOW_HOME set
-#   [TOUCHUP_SETUP_PLANS]
+#   [TOUCHUP_SETUP_PLANS] [TOUCHUP_SPEEDUP]
 
 foreach name {TOUCHUP_IN TOUCHUP_OUT TOUCHUP_SPEF TOUCHUP_CORNER TOUCHUP_MODE TOUCHUP_PLAN} {
     if {![info exists ::env($name)] || $::env($name) eq ""} {
@@ -124,6 +127,110 @@ proc hold_path {pin_name} {
         lappend chain $inst
     }
     return [list [expr {[$end slack] * 1e12}] $chain]
+}
+
+# With TOUCHUP_SPEEDUP=1 (the SS scan_shift session, which runs first), setup
+# ahead of hold: every endpoint within the plan's setup margin has the cells
+# on its worst path (registers, clock gates and the clock network left alone)
+# moved to SLVT, three rounds at most. Setup in scan_shift is bounded only on
+# the asynchronous inputs' paths (one rate-A period), which no earlier stage
+# times, since the flow SDC holds test_mode at 0 (run r21: rst_ll_n through
+# the reset synchronizers' scan bypass and the link layer's reset tree, -40.5
+# ps at SS in sign-off). A swapped cell on the path of an endpoint whose hold
+# fails here after the swap and did not before is taken back; the hold
+# sessions after this one (FF scan_shift, FF rate_a) read the result.
+proc setup_ends {margin} {
+    return [sta::find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 \
+                -slack_max [expr {$margin * [sta::time_sta_ui 1e-12]}]]
+}
+proc hold_failures {} {
+    set result [dict create]
+    foreach end [sta::find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 -slack_max -1e-13] {
+        set cells {}
+        foreach pin [[$end path] pins] {
+            if {![$pin is_top_level_port]} {
+                lappend cells [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+            }
+        }
+        dict set result [get_full_name [sta::get_property $end endpoint]] [list [$end slack] $cells]
+    }
+    return $result
+}
+proc worst_setup {} {
+    set ends [sta::find_timing_paths -path_delay max -group_path_count 1 -endpoint_path_count 1]
+    return [expr {[llength $ends] ? [format %.1f [expr {[[lindex $ends 0] slack] * 1e12}]] : "none"}]
+}
+if {[info exists ::env(TOUCHUP_SPEEDUP)] && $::env(TOUCHUP_SPEEDUP) eq "1"} {
+    set faster 0
+    set taken_back 0
+    set setup_before [worst_setup]
+    set count_before [llength [setup_ends 0]]
+    for {set round 1} {$round <= 3} {incr round} {
+        set ends [setup_ends $setup_margin]
+        set batch [dict create]
+        foreach end $ends {
+            foreach pin [[$end path] pins] {
+                if {[$pin is_top_level_port]} {
+                    continue
+                }
+                set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+                set master [[$inst getMaster] getName]
+                set parts [flavour_of $master]
+                if {$parts eq "" || [lindex $parts 1] eq "SL" || [[$inst getMaster] isSequential]
+                    || [string match ICG* $master] || [dict exists $batch $inst]} {
+                    continue
+                }
+                set on_clock 0
+                foreach iterm [$inst getITerms] {
+                    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+                        set on_clock 1
+                    }
+                }
+                if {!$on_clock} {
+                    dict set batch $inst [list $master [lindex $parts 0]SL]
+                }
+            }
+        }
+        puts "eco_touchup_swap: $label setup round $round: [llength $ends] endpoints within $setup_margin ps, [dict size $batch] cells to SLVT"
+        if {![dict size $batch]} {
+            break
+        }
+        set holds_before [hold_failures]
+        dict for {inst pair} $batch {
+            set master [[ord::get_db] findMaster [lindex $pair 1]]
+            if {$master eq "NULL"} {
+                stop "no master [lindex $pair 1]"
+            }
+            puts "eco_touchup_swap: $label setup round $round: [$inst getName] [lindex $pair 0] to [lindex $pair 1]"
+            $inst swapMaster $master
+        }
+        read_spef $::env(TOUCHUP_SPEF)
+        set undo [dict create]
+        dict for {end info} [hold_failures] {
+            lassign $info slack cells
+            if {[dict exists $holds_before $end] && $slack >= [lindex [dict get $holds_before $end] 0] - 1e-13} {
+                continue
+            }
+            foreach inst $cells {
+                if {[dict exists $batch $inst]} {
+                    dict set undo $inst [dict get $batch $inst]
+                }
+            }
+        }
+        dict for {inst pair} $undo {
+            puts "eco_touchup_swap: $label setup round $round: [$inst getName] back to [lindex $pair 0] (a hold miss)"
+            $inst swapMaster [[ord::get_db] findMaster [lindex $pair 0]]
+        }
+        if {[dict size $undo]} {
+            read_spef $::env(TOUCHUP_SPEF)
+        }
+        incr faster [expr {[dict size $batch] - [dict size $undo]}]
+        incr taken_back [dict size $undo]
+        if {[dict size $undo] == [dict size $batch]} {
+            break
+        }
+    }
+    puts "eco_touchup_swap: $label setup $setup_before ps on $count_before failing endpoints before, [worst_setup] ps on [llength [setup_ends 0]] after; $faster cells to SLVT, $taken_back taken back"
 }
 
 set slower [dict create SL L L R]

@@ -180,14 +180,18 @@ $(WORK_HOME)/fixed.odb: $(STAMPS)/fix.hash
 # of the whole block, which moves what it planned from (run r19). The same
 # plans again on the extraction of its wires, one corner and one mode a
 # session, each session acting on its own plan in its own view and handing
-# its database to the next (flow/eco_touchup_swap.tcl): hold at FF in
-# scan_shift and rate_a and at SS in scan_shift by slower flavours on each
-# planned endpoint's path; then SS rate_a, which reads setup at those
-# endpoints and reports its slow nets (left: run r20). No wire changes, so the
+# its database to the next (flow/eco_touchup_swap.tcl): first SS scan_shift,
+# which moves the paths within the setup margin to SLVT (the asynchronous
+# inputs' paths through the reset bypass, which no earlier stage times: run
+# r21) and then mends hold; hold at FF in scan_shift and rate_a, after the
+# faster cells; all three by slower flavours on each planned hold endpoint's
+# path; then SS rate_a, which reads setup at those endpoints and reports its
+# slow nets (left: run r20). No wire changes, so the
 # flavour swap that follows reads the same extraction (files 5_7_*, 5_8_*).
 TOUCHUP_DIR = $(WORK_HOME)/touchup
-# $(1) corner, $(2) mode, $(3) input database, $(4) output database, $(5) plans read for setup
-touchup_swap = cd $(TOUCHUP_DIR) && TOUCHUP_CORNER=$(1) TOUCHUP_MODE=$(2) TOUCHUP_PLAN=$(TOUCHUP_DIR)/$(1)_$(2).plan \
+# $(1) corner, $(2) mode, $(3) input database, $(4) output database, $(5) plans read for setup,
+# $(6) 1 to move the paths within the setup margin to SLVT first
+touchup_swap = cd $(TOUCHUP_DIR) && TOUCHUP_CORNER=$(1) TOUCHUP_MODE=$(2) TOUCHUP_PLAN=$(TOUCHUP_DIR)/$(1)_$(2).plan TOUCHUP_SPEEDUP=$(6) \
 	TOUCHUP_IN=$(3) TOUCHUP_OUT=$(4) TOUCHUP_SPEF=$(RESULTS)/5_6_reswap_before.spef TOUCHUP_SETUP_PLANS='$(5)' FLOW_HOME=$(FLOW_HOME) \
 	openroad -no_splash -threads 8 -exit $(PROJECT_DIR)/flow/eco_touchup_swap.tcl > $(TOUCHUP_DIR)/$(1)_$(2).log 2>&1
 TOUCHUP_HOLD_PLANS = $(TOUCHUP_DIR)/FF_scan_shift.plan $(TOUCHUP_DIR)/FF_rate_a.plan $(TOUCHUP_DIR)/SS_scan_shift.plan
@@ -198,9 +202,9 @@ $(eval $(call stage_hash,touchup,$(STAMPS)/fix.hash $(PROJECT_DIR)/flow/eco_fix_
 
 $(WORK_HOME)/touched.odb: $(STAMPS)/touchup.hash
 	rm -rf $(TOUCHUP_DIR) && mkdir -p $(TOUCHUP_DIR)
-	$(call touchup_swap,FF,scan_shift,$(WORK_HOME)/fixed.odb,$(TOUCHUP_DIR)/1.odb,)
-	$(call touchup_swap,FF,rate_a,$(TOUCHUP_DIR)/1.odb,$(TOUCHUP_DIR)/2.odb,)
-	$(call touchup_swap,SS,scan_shift,$(TOUCHUP_DIR)/2.odb,$(TOUCHUP_DIR)/3.odb,)
+	$(call touchup_swap,SS,scan_shift,$(WORK_HOME)/fixed.odb,$(TOUCHUP_DIR)/1.odb,,1)
+	$(call touchup_swap,FF,scan_shift,$(TOUCHUP_DIR)/1.odb,$(TOUCHUP_DIR)/2.odb,)
+	$(call touchup_swap,FF,rate_a,$(TOUCHUP_DIR)/2.odb,$(TOUCHUP_DIR)/3.odb,)
 	$(call touchup_swap,SS,rate_a,$(TOUCHUP_DIR)/3.odb,$(TOUCHUP_DIR)/4.odb,$(TOUCHUP_HOLD_PLANS))
 	grep -h '^eco_fix_plan:\|^eco_touchup_swap:' $(TOUCHUP_DIR)/*.log
 	cp $(TOUCHUP_DIR)/4.odb $(RESULTS)/5_7_touchup.odb

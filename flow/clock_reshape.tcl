@@ -118,7 +118,9 @@ proc clock_reshape {} {
     set block [ord::get_db_block]
     set level4 {}
     foreach inst [$block getInsts] {
-        if {[regexp {^clkbuf_4_\d+__f_clk_ll_root_clk$} [$inst getName]]} {
+        # The builder names them clkbuf_4_N__f_... or clkbuf_4_N_0_... (runs
+        # r17 to r21 and run r22, with the same OpenROAD build)
+        if {[regexp {^clkbuf_4_\d+_(_f|0)_clk_ll_root_clk$} [$inst getName]]} {
             lappend level4 $inst
         }
     }

@@ -140,10 +140,13 @@ floorplan check. The closing line is `N passed, N failed`.
   the repair ECO stage (`fix`: a register on an output setup miss clocked one tree
   stage earlier, a hold buffer taken out of an input's setup path where the fast
   corner keeps the hold margin, buffers beside the drivers of slow nets, delay cells at
-  hold endpoints, planned one corner and one mode a session; then the whole block
+  hold endpoints, planned one corner and one mode a session; a slow net's new buffer
+  is at least twice as strong as its driver; then the whole block
   routed again inside its guides and the flavour swap run once more), the touch-up
-  stage (`touchup`: the same plans on the extraction of that route, hold endpoints'
-  paths one flavour slower, no wire changed, then the flavour swap) and the GDS, each
+  stage (`touchup`: the same plans on the extraction of that route; first, at SS in
+  `scan_shift`, the paths within the setup margin moved to SLVT, since no earlier
+  stage times the asynchronous inputs through the reset bypass; then hold endpoints'
+  paths one flavour slower; no wire changed; then the flavour swap) and the GDS, each
   stage saved and redone only when its inputs' content changes.
 - `make signoff`: `make final`, then the full `signoff run` and the project's own
   scripts (`scripts/own_checks.sh`: four-state reset, scan flush, rate switch and

@@ -260,6 +260,16 @@ records beside this file give the paths and the pictures.
      - 0 after the router's 8th round; the fix stage's route of the whole block 0 after its 8th; the routing check passes
      - 93,073 standard cells, cell area 17,598 um2, die 51,905 um2 (over 51,900); insertion 353.4 ps at SS (fails), skew 61.7 ps
      - run-r21.rst; electrical open on 149 pins (610.8 ps at SS, nets weakened by the fix stage's drive edits); ``rtl`` fails on the re-encoded AHB slave state
+   * - run r22 (``make final`` from an empty build folder, then the sign-off run and the scripts side by side)
+     - c809b14 (flow 732527c)
+     - routed to GDS in 3 h 51 min of stages; complete sign-off run SIGNOFF FAIL on ``clocks`` (port skew, 46.1 ps against 44.4) with ``slack`` open (-7.8 ps, one endpoint); the project's scripts 5 of 6
+     - -146.3 and -30.8 at placement; -180.1 after global routing's repairs (two-corner view); -157.6 after detailed routing, -17.7 after the swap stage, -2.8 after the fix stage (flow view); sign-off -7.8 at SS ``rate_a`` (``m2s_req_ready``, the pending row), +84.7 in ``scan_shift`` at SS
+     - -7.8 ps (one endpoint, sign-off)
+     - 7,871 in the tree stage, 171 for scan_shift, 1,519 at global routing; fix stage 10 delay cells, 24 taken out; sign-off +0.3 ps at FF
+     - 0 after global routing
+     - 0 after the router's last round; the fix stage's route of the whole block 0 after 12 rounds; the routing check passes
+     - 93,454 standard cells, die 51,837 um2; insertion 372.5 ps at SS (fails), skew 86.6 ps (fails)
+     - run-r22.rst; ``rtl``, ``goals``, ``electrical`` and ``scan_shift`` setup, r21's misses, pass
 
 The floorplan and power grid studies on a development netlist are in
 ``2026-12-23-channels.rst`` and ``2026-12-23-grid-drop.rst``, the clock tree
@@ -387,7 +397,8 @@ its stage table is in ``run-r19.rst``. Run r20's touch-up stage took 11.2 min an
 and its sign-off run 106 min at 14 jobs (two SS timing audits on one thread each for
 about 50 min). Run r21 reached the GDS in 3 h 22 min from an empty folder with little
 else on the machine (stage table in ``run-r21.rst``), and its sign-off run took 63 min
-at 13 jobs. Before it, the sum of the stages read about
+at 13 jobs. Run r22's stages took 3 h 51 min (global routing 52.9 min, 19.5 more than
+r21's, in its hold repair; table in ``run-r22.rst``). Before r21, the sum of the stages read about
 3 h 25 min to the GDS.
 
 On the earlier machine, up to global routing the flow took about 2 h 15 min. On run r13 detailed routing

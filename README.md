@@ -66,6 +66,22 @@ and no routed run has them yet. The project's scripts pass 5 of 6: the clock scr
 fail on `clk_ll` insertion, 353.4 ps at SS against 350 (r19 349.7). No views were
 built from r21.
 
+Run r22 (runs/run-r22.rst) lays out the same RTL from an empty build folder with the
+flow changes that r21 called for: the kept AHB state encoding, the fixed core outline,
+a touch-up session that moves paths within the setup margin to SLVT at SS in
+`scan_shift` before any hold session, and a fix-stage drive buffer at least twice as
+strong as the driver it follows. Its stages took 3 h 51 min (the first tree stage
+stopped on a new name of the tree's level-4 buffers, mended in 732527c), then the
+complete sign-off run (-j 13) with the project's scripts beside it. Its verdict is SIGNOFF FAIL: 26 checks pass,
+among them `rtl`, `goals`, `electrical` and every `scan_shift` item, r21's misses;
+`slack` is open on one endpoint, -7.8 ps at SS in `rate_a` from the input
+`m2s_req_ready`, whose path is all SLVT (the pending row was set before the run from
+a one-corner session that read the same figure); `clocks` fails on `clk_ll` port skew
+at SS (46.1 ps against 44.4, three input registers under one late leaf). Hold passes
+everywhere, by +0.3 ps at FF. The project's scripts pass 5 of 6; the clock scripts
+fail on insertion, 372.5 ps at SS, and skew, 86.6 ps against 80, at the same leaf.
+No views were built from r22.
+
 Run r18 (runs/run-r18.rst) reshaped the `clk_ll` tree's last two levels for the
 insertion limit (17.9 ps off the latest sink in the tree stage's view), but routed it
 reads 363.8 ps at SS, 5.3 ps over r17, and its fix stage left 187 router markers, so
@@ -183,12 +199,13 @@ database, run at commit 842dd1e).
 Each failing check stands in `signoff/pending` with its figure (the command takes one
 list, so the testbench rows stand there too). Each row names the run whose figure it gives.
 
-- Run r21, the mended RTL's only layout, fails sign-off on `slack` (`scan_shift`
-  at SS, the reset bypass), `rtl` and `goals` (both mended in the flow since, not yet
-  run) with `electrical` open, and the clock scripts on insertion (353.4 ps); each
-  stands in `signoff/pending` with its cause. The next step is one run from an empty
-  folder with the two flow changes, a `scan_shift` setup session for the reset tree
-  and a drive edit that never weakens a net's driver.
+- Run r22, the latest layout of the mended RTL (runs/run-r22.rst), fails sign-off on
+  `clocks` (port skew of `clk_ll` at SS, 46.1 ps against 44.4) with `slack` open (one
+  setup endpoint from `m2s_req_ready`, -7.8 ps at SS in `rate_a`, every cell already
+  SLVT; the fix stage has no edit for a port path without a hold buffer), and the
+  clock scripts fail on insertion (372.5 ps) and skew (86.6 ps) at one late leaf. What
+  is left: an input buffer at the pin or a later leaf for that register, a tree that
+  keeps insertion and skew on this floorplan, and one more run.
 - Sign-off passes on run r17's second hold pass (SIGNOFF PASS), but that pass ran as a
   study script on the fix stage's database. The single `make signoff` of run r19 gave
   SIGNOFF FAIL on `slack` (-0.25 ps hold at FF in `scan_shift`) and `electrical`. Run

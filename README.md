@@ -62,7 +62,7 @@ the fix stage's drive edits weakened. `rtl` fails because synthesis re-encoded t
 AHB slave's state, and `goals` because the searched floorplan came out at 51,905 um2
 against 51,900. The last two are mended in the flow after the run (the kept state
 encoding, checked with `--only rtl` on a floorplan database, and a fixed outline),
-and no routed run has them yet. The project's scripts pass 5 of 6: the clock scripts
+which run r22 has. The project's scripts pass 5 of 6: the clock scripts
 fail on `clk_ll` insertion, 353.4 ps at SS against 350 (r19 349.7). No views were
 built from r21.
 
@@ -77,7 +77,7 @@ among them `rtl`, `goals`, `electrical` and every `scan_shift` item, r21's misse
 `slack` is open on one endpoint, -7.8 ps at SS in `rate_a` from the input
 `m2s_req_ready`, whose path is all SLVT (the pending row was set before the run from
 a one-corner session that read the same figure); `clocks` fails on `clk_ll` port skew
-at SS (46.1 ps against 44.4, three input registers under one late leaf). Hold passes
+at SS (46.1 ps against 44.4, three port registers over, the latest under one late leaf). Hold passes
 everywhere, by +0.3 ps at FF. The project's scripts pass 5 of 6; the clock scripts
 fail on insertion, 372.5 ps at SS, and skew, 86.6 ps against 80, at the same leaf.
 No views were built from r22.

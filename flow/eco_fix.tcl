@@ -11,7 +11,10 @@
 #   hold    a delay cell ahead of the endpoint pin, when its setup slack at
 #           SS under the flow SDC leaves room for it;
 #   unhold  a hold buffer out of a setup path from a port, when the hold
-#           slack at FF in both modes keeps the margin without it.
+#           slack at FF in both modes keeps the margin without it;
+#   pin     a port's one buffer, far from the pin on a setup path within the
+#           margin, moved beside the pin, when the hold slack from the port at
+#           FF in both modes exceeds the port net's delay at SS and the margin.
 # Run through ORFS's "run" target, with FIX_PLANS naming the plan files.
 source $::env(SCRIPTS_DIR)/load.tcl
 # The swap stage's database and parasitics, or (FIX_INPUT, FIX_INPUT_SPEF) a
@@ -39,6 +42,8 @@ set drives {}
 set holds {}
 set unholds {}
 set hold_at {}
+set pin_buffers {}
+set pin_holds {}
 foreach file $::env(FIX_PLANS) {
     set channel [open $file]
     foreach line [split [read $channel] \n] {
@@ -62,6 +67,14 @@ foreach file $::env(FIX_PLANS) {
             unhold {
                 lassign $fields - pin buffer slack delay
                 dict set unholds $pin [list $buffer $slack $delay]
+            }
+            pin_buffer {
+                lassign $fields - port buffer distance slack delay
+                dict set pin_buffers $port [list $buffer $distance $slack $delay]
+            }
+            pin_hold {
+                lassign $fields - port slack
+                dict lappend pin_holds $port $slack
             }
             hold_at {
                 lassign $fields - pin buffer slack delay
@@ -251,6 +264,52 @@ dict for {pin_name figures} $unholds {
     puts "eco_fix: unhold $pin_name: $buffer taken out ($reasons)"
 }
 puts "eco_fix: $count hold buffers taken out"
+
+# A port's far buffer beside its pin: the buffer then drives the long wire
+# in place of the port's driving cell. The move takes at most the port net's
+# delay at SS off the path (less at FF), so the hold slack from the port at
+# FF in both modes must exceed that delay and the margin.
+set count 0
+dict for {port figures} $pin_buffers {
+    lassign $figures buffer distance setup delay
+    set ok 1
+    set reasons "setup $setup ps at SS, $buffer $distance um from the pin, $delay ps on the port's net"
+    set fast [expr {[dict exists $pin_holds $port] ? [dict get $pin_holds $port] : {}}]
+    if {[llength $fast] < 2} {
+        set ok 0
+        append reasons ", [llength $fast] FF figures"
+    }
+    foreach slack $fast {
+        append reasons ", hold $slack ps at FF"
+        if {$slack eq "none" || $slack - $delay < $hold_margin} {
+            set ok 0
+        }
+    }
+    if {!$ok} {
+        puts "eco_fix: pin $port left: $reasons"
+        continue
+    }
+    set bterm [$block findBTerm $port]
+    set inst [$block findInst $buffer]
+    if {$bterm eq "NULL" || $inst eq "NULL"} {
+        utl::error FLW 969 "eco_fix: no port $port or no instance $buffer"
+    }
+    set box [[lindex [$bterm getBPins] 0] getBBox]
+    set core [$block getCoreArea]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set x [expr {min(max($x, [$core xMin] + $dbu), [$core xMax] - 3 * $dbu)}]
+    set y [expr {min(max($y, [$core yMin] + $dbu), [$core yMax] - 2 * $dbu)}]
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    lappend added $inst
+    foreach iterm [$inst getITerms] {
+        touch [$iterm getNet]
+    }
+    incr count
+    puts "eco_fix: pin $port: $buffer moved beside the pin at [format %.2f,%.2f [um $x] [um $y]] ($reasons)"
+}
+puts "eco_fix: $count port buffers moved beside their pins"
 
 # Drivers beside the driver of a net with a slow pin
 set count 0

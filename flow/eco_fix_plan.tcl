@@ -24,6 +24,14 @@
 #   unhold PIN BUFFER slack delay (SS) an endpoint within the setup margin on
 #                             a path from a port, and a hold buffer inside that
 #                             path that could be taken out, with its delay here
+#   pin_buffer PORT BUFFER distance slack delay (SS) a port on a path within
+#                             the setup margin with no hold buffer inside it,
+#                             whose net drives one buffer far from the pin:
+#                             that buffer moves beside the pin; with its
+#                             distance (um), the slack and the port net's
+#                             delay here
+#   pin_hold PORT slack       (FF) for each 'pin_buffer' line of FIX_EARLY:
+#                             the worst hold slack of the paths from the port
 #   hold_at PIN BUFFER slack delay (FF) for each 'unhold' line of FIX_EARLY:
 #                             the hold slack at the endpoint and the buffer's
 #                             delay on that hold path ("none" if not on it)
@@ -174,6 +182,39 @@ proc path_cell_delays {end} {
     }
     return $delays
 }
+# The one buffer that a port's net drives, when it stands more than 30 um
+# from the pin (run r22: m2s_req_ready's pin on the east edge and its input
+# buffer 141 um away beside its loads, 104.6 ps on the port's net at SS on a
+# path 7.8 ps short with every cell SLVT). Returns {name distance} or "".
+proc far_pin_buffer {port_name} {
+    set block [ord::get_db_block]
+    set bterm [$block findBTerm $port_name]
+    if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+        return ""
+    }
+    set loads [[$bterm getNet] getITerms]
+    if {[llength $loads] != 1} {
+        return ""
+    }
+    set inst [[lindex $loads 0] getInst]
+    if {![string match BUF* [[$inst getMaster] getName]] || [[lindex $loads 0] getMTerm] ne [[$inst getMaster] findMTerm A]} {
+        return ""
+    }
+    set box [[lindex [$bterm getBPins] 0] getBBox]
+    set cell [$inst getBBox]
+    set dbu [$block getDbUnitsPerMicron]
+    set distance [expr {(abs(([$box xMin] + [$box xMax]) - ([$cell xMin] + [$cell xMax]))
+                         + abs(([$box yMin] + [$box yMax]) - ([$cell yMin] + [$cell yMax]))) / (2.0 * $dbu)}]
+    if {$distance <= 30.0} {
+        return ""
+    }
+    return [list [$inst getName] [format %.1f $distance]]
+}
+# The delay from the path's first point (a port) to its second, ps
+proc first_hop {end} {
+    set points [sta::get_property $end points]
+    return [format %.1f [expr {[path_time [sta::get_property [lindex $points 1] arrival]] - [path_time [sta::get_property [lindex $points 0] arrival]]}]]
+}
 # A hold buffer (named hold* by the resizer's hold repair) inside a path from
 # a port: not driven by the port itself and driving one pin, which is not a
 # port; the one with the smallest delay of at least 20 ps (the gain that a
@@ -210,18 +251,26 @@ if {$corner eq "SS" && $mode ne "scan_shift"} {
         set pin [sta::get_property $end startpoint]
         set port [$pin is_top_level_port]
         set buffer ""
+        set hop ""
         if {$port} {
             set buffer [hold_buffer_on $end]
+            set hop [first_hop $end]
         }
         lappend misses [list [get_full_name $pin] $port [expr {$port ? "" : [get_full_name [$pin instance]]}] [$end slack] \
-                            [get_full_name [sta::get_property $end endpoint]] $buffer]
+                            [get_full_name [sta::get_property $end endpoint]] $buffer $hop]
     }
     set seen {}
     foreach miss $misses {
-        lassign $miss pin_name port inst slack end_name buffer
+        lassign $miss pin_name port inst slack end_name buffer hop
         if {$port} {
             if {$buffer eq ""} {
-                emit note "setup [ps $slack] ps from port $pin_name, no hold buffer inside the path; left"
+                set far [far_pin_buffer $pin_name]
+                if {$far eq ""} {
+                    emit note "setup [ps $slack] ps from port $pin_name, no hold buffer inside the path and no far pin buffer; left"
+                } elseif {![dict exists $seen $pin_name]} {
+                    dict set seen $pin_name 1
+                    emit pin_buffer $pin_name [lindex $far 0] [lindex $far 1] [ps $slack] $hop
+                }
             } else {
                 emit unhold $end_name [lindex $buffer 0] [ps $slack] [lindex $buffer 1]
             }
@@ -297,6 +346,13 @@ if {$corner eq "SS" && $mode ne "scan_shift"} {
         close $early
         foreach line $lines {
             lassign [split $line \t] action reg stage
+            if {$action eq "pin_buffer"} {
+                # The worst hold slack from the port whose pin buffer the SS
+                # plan would move beside the pin
+                set ends [sta::find_timing_paths -path_delay min -from [get_ports $reg] -group_path_count 1 -endpoint_path_count 1]
+                emit pin_hold $reg [expr {[llength $ends] ? [ps [[lindex $ends 0] slack]] : "none"}]
+                continue
+            }
             if {$action eq "unhold"} {
                 # The hold slack here at the endpoint whose setup path the
                 # SS plan would take a hold buffer out of, and that buffer's

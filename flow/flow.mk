@@ -36,7 +36,7 @@ $(STAMPS)/$(1).hash: FORCE
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "$(1): inputs changed"; fi
 endef
 
-.PHONY: synth floorplan place cts grt route swap fix touchup final early fpcheck fpcheck-case FORCE
+.PHONY: synth floorplan place cts grt route tune swap fix touchup final early fpcheck fpcheck-case FORCE
 FORCE:
 
 synth: $(WORK_HOME)/synth.odb
@@ -45,6 +45,7 @@ place: $(WORK_HOME)/placed.odb
 cts: $(WORK_HOME)/cts.odb
 grt: $(WORK_HOME)/grt.odb
 route: $(WORK_HOME)/routed.odb
+tune: $(WORK_HOME)/tuned.odb
 swap: $(WORK_HOME)/swapped.odb
 fix: $(WORK_HOME)/fixed.odb
 touchup: $(WORK_HOME)/touched.odb
@@ -126,15 +127,44 @@ $(WORK_HOME)/routed.odb: $(STAMPS)/route.hash
 	cp $(RESULTS)/5_route.sdc $(WORK_HOME)/routed.sdc
 	cp $(RESULTS)/5_route.odb $@
 
-# ECO by flavour swaps on the routed database, against its extracted
-# parasitics (flow/eco_extract.tcl writes them in a session of its own, then
-# flow/eco_swap.tcl): no cell moves and no wire changes
-$(STAMPS)/swap.hash: $(WORK_HOME)/routed.odb
-$(eval $(call stage_hash,swap,$(STAMPS)/route.hash $(PROJECT_DIR)/flow/eco_extract.tcl $(PROJECT_DIR)/flow/eco_swap.tcl,$(BLOCK_DONT_USE_CELLS)))
+# Clock tune on the routed database: the tree stage's reshape rounds again,
+# with a split of a level-4 buffer in two as a further try, and the changed
+# clock nets routed again (flow/clock_tune.tcl). Run r22's insertion at SS
+# was 372.5 ps against 350, under four level-4 buffers whose nets carried up
+# to 18 leaves over up to 80 um.
+# The same stage moves the buffer of a port on a setup path within the margin
+# beside its pin, when the port's net drives only that buffer from more than
+# 30 um away (the 'pin_buffer' lines of flow/eco_fix_plan.tcl at SS in rate_a
+# on the routed database's extraction).
+TUNE_DIR = $(WORK_HOME)/tune
+$(STAMPS)/tune.hash: $(WORK_HOME)/routed.odb
+$(eval $(call stage_hash,tune,$(STAMPS)/route.hash $(PROJECT_DIR)/flow/clock_tune.tcl $(PROJECT_DIR)/flow/clock_reshape.tcl $(PROJECT_DIR)/flow/eco_route.tcl \
+	$(PROJECT_DIR)/flow/eco_extract.tcl $(PROJECT_DIR)/flow/eco_fix_plan.tcl $(PROJECT_DIR)/scripts/clock/corner_libraries.tcl \
+	$(PROJECT_DIR)/constraints/rate_a.sdc $(PROJECT_DIR)/constraints/common.tcl,$(BLOCK_DONT_USE_CELLS) $(ROUTE_THREADS)))
 
-$(WORK_HOME)/swapped.odb: $(STAMPS)/swap.hash
+$(WORK_HOME)/tuned.odb: $(STAMPS)/tune.hash
+	rm -rf $(TUNE_DIR) && mkdir -p $(TUNE_DIR)
 	cp $(WORK_HOME)/routed.odb $(RESULTS)/5_route.odb
 	cp $(WORK_HOME)/routed.sdc $(RESULTS)/5_route.sdc
+	$(ORFS) SWAP_INPUT=5_route SWAP_SPEF=5_2_tune_before.spef RUN_SCRIPT=$(PROJECT_DIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_2_tune_extract run
+	cd $(TUNE_DIR) && FIX_CORNER=SS FIX_MODE=rate_a FIX_PLAN=$(TUNE_DIR)/SS_rate_a.plan \
+		FIX_ODB=$(WORK_HOME)/routed.odb FIX_SPEF=$(RESULTS)/5_2_tune_before.spef FLOW_HOME=$(FLOW_HOME) \
+		openroad -no_splash -threads 4 -exit $(PROJECT_DIR)/flow/eco_fix_plan.tcl > $(TUNE_DIR)/SS_rate_a.log 2>&1
+	grep -h '^eco_fix_plan:' $(TUNE_DIR)/SS_rate_a.log
+	$(ORFS) NUM_CORES=$(ROUTE_THREADS) TUNE_PLAN=$(TUNE_DIR)/SS_rate_a.plan RUN_SCRIPT=$(PROJECT_DIR)/flow/clock_tune.tcl RUN_LOG_NAME_STEM=5_2_tune run
+	grep -h '^clock_tune:' $(WORK_HOME)/logs/asap7/steatite_ll/base/5_2_tune.log
+	cp $(RESULTS)/5_2_tune.sdc $(WORK_HOME)/tuned.sdc
+	cp $(RESULTS)/5_2_tune.odb $@
+
+# ECO by flavour swaps on the tuned database, against its extracted
+# parasitics (flow/eco_extract.tcl writes them in a session of its own, then
+# flow/eco_swap.tcl): no cell moves and no wire changes
+$(STAMPS)/swap.hash: $(WORK_HOME)/tuned.odb
+$(eval $(call stage_hash,swap,$(STAMPS)/tune.hash $(PROJECT_DIR)/flow/eco_extract.tcl $(PROJECT_DIR)/flow/eco_swap.tcl,$(BLOCK_DONT_USE_CELLS)))
+
+$(WORK_HOME)/swapped.odb: $(STAMPS)/swap.hash
+	cp $(WORK_HOME)/tuned.odb $(RESULTS)/5_route.odb
+	cp $(WORK_HOME)/tuned.sdc $(RESULTS)/5_route.sdc
 	$(ORFS) RUN_SCRIPT=$(PROJECT_DIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_extract run
 	$(ORFS) RUN_SCRIPT=$(PROJECT_DIR)/flow/eco_swap.tcl RUN_LOG_NAME_STEM=5_4_swap run
 	cp $(RESULTS)/5_4_swap.sdc $(WORK_HOME)/swapped.sdc

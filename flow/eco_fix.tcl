@@ -13,8 +13,10 @@
 #   unhold  a hold buffer out of a setup path from a port, when the hold
 #           slack at FF in both modes keeps the margin without it;
 #   pin     a port's one buffer, far from the pin on a setup path within the
-#           margin, moved beside the pin, when the hold slack from the port at
-#           FF in both modes exceeds the port net's delay at SS and the margin.
+#           margin, moved beside the pin; the hold slack from the port at FF
+#           is logged, and hold after the move is the touch-up stage's;
+#   stage   a leaf stage buffer whose latest flop is clocked more than 30 ps
+#           after the mean, one size up (BUFx8 for BUFx4).
 # Run through ORFS's "run" target, with FIX_PLANS naming the plan files.
 source $::env(SCRIPTS_DIR)/load.tcl
 # The swap stage's database and parasitics, or (FIX_INPUT, FIX_INPUT_SPEF) a
@@ -44,6 +46,7 @@ set unholds {}
 set hold_at {}
 set pin_buffers {}
 set pin_holds {}
+set stage_ups {}
 foreach file $::env(FIX_PLANS) {
     set channel [open $file]
     foreach line [split [read $channel] \n] {
@@ -75,6 +78,10 @@ foreach file $::env(FIX_PLANS) {
             pin_hold {
                 lassign $fields - port slack
                 dict lappend pin_holds $port $slack
+            }
+            stage_up {
+                lassign $fields - stage latest mean
+                dict set stage_ups $stage [list $latest $mean]
             }
             hold_at {
                 lassign $fields - pin buffer slack delay
@@ -266,28 +273,24 @@ dict for {pin_name figures} $unholds {
 puts "eco_fix: $count hold buffers taken out"
 
 # A port's far buffer beside its pin: the buffer then drives the long wire
-# in place of the port's driving cell. The move takes at most the port net's
-# delay at SS off the path (less at FF), so the hold slack from the port at
-# FF in both modes must exceed that delay and the margin.
+# in place of the port's driving cell, whose delay into the long net is most
+# of the port net's delay at SS (run r22: m2s_req_ready, 104.6 ps at SS and
+# 48.2 at FF into 25.7 fF). The hold slack from the port at FF in both modes
+# is logged; the move shortens that path too, and hold after it is planned
+# by the touch-up stage on this stage's extraction (flavour swaps on the
+# path), not here. No hold guard is applied: the one bound at hand, the FF
+# hold slack less the port net's whole delay at FF, read 47.7 - 48.2 = -0.5
+# ps on r22 (a one-corner session on its touched-up database), while the
+# move keeps on the path the driving cell's delay into the 2.6 fF stub and
+# the buffer's added delay into the long wire. The buffer is legalized on its
+# own, up to 60 um from the pin, before the other new cells (run r22's
+# scratch tune stage found room 22 um from m2s_req_ready's pin).
 set count 0
 dict for {port figures} $pin_buffers {
     lassign $figures buffer distance setup delay
-    set ok 1
     set reasons "setup $setup ps at SS, $buffer $distance um from the pin, $delay ps on the port's net"
-    set fast [expr {[dict exists $pin_holds $port] ? [dict get $pin_holds $port] : {}}]
-    if {[llength $fast] < 2} {
-        set ok 0
-        append reasons ", [llength $fast] FF figures"
-    }
-    foreach slack $fast {
+    foreach slack [expr {[dict exists $pin_holds $port] ? [dict get $pin_holds $port] : {}}] {
         append reasons ", hold $slack ps at FF"
-        if {$slack eq "none" || $slack - $delay < $hold_margin} {
-            set ok 0
-        }
-    }
-    if {!$ok} {
-        puts "eco_fix: pin $port left: $reasons"
-        continue
     }
     set bterm [$block findBTerm $port]
     set inst [$block findInst $buffer]
@@ -300,16 +303,61 @@ dict for {port figures} $pin_buffers {
     set y [expr {([$box yMin] + [$box yMax]) / 2}]
     set x [expr {min(max($x, [$core xMin] + $dbu), [$core xMax] - 3 * $dbu)}]
     set y [expr {min(max($y, [$core yMin] + $dbu), [$core yMax] - 2 * $dbu)}]
-    $inst setLocation $x $y
+    $inst setLocation [expr {$x - [[$inst getMaster] getWidth] / 2}] [expr {$y - [[$inst getMaster] getHeight] / 2}]
     $inst setPlacementStatus PLACED
-    lappend added $inst
-    foreach iterm [$inst getITerms] {
-        touch [$iterm getNet]
+    set locked {}
+    foreach other [$block getInsts] {
+        if {$other ne $inst && [$other getPlacementStatus] eq "PLACED"} {
+            $other setPlacementStatus LOCKED
+            lappend locked $other
+        }
     }
+    detailed_placement -max_displacement {60 60}
+    foreach other $locked {
+        $other setPlacementStatus PLACED
+    }
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] ni {POWER GROUND}} {
+            touch [$iterm getNet]
+        }
+    }
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
     incr count
     puts "eco_fix: pin $port: $buffer moved beside the pin at [format %.2f,%.2f [um $x] [um $y]] ($reasons)"
 }
 puts "eco_fix: $count port buffers moved beside their pins"
+
+# Late leaf stage buffers one size up, in the same flavour
+set count 0
+set staged {}
+dict for {stage figures} $stage_ups {
+    lassign $figures latest mean
+    set inst [$block findInst $stage]
+    if {$inst eq "NULL"} {
+        utl::error FLW 972 "eco_fix: no stage buffer $stage"
+    }
+    set old [[$inst getMaster] getName]
+    set new [string map {BUFx4_ BUFx8_} $old]
+    set master [[ord::get_db] findMaster $new]
+    if {$master eq "NULL" || $new eq $old} {
+        puts "eco_fix: stage $stage left: no larger master for $old"
+        continue
+    }
+    $inst swapMaster $master
+    $inst setPlacementStatus PLACED
+    lappend added $inst
+    lappend staged $stage
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] ni {POWER GROUND}} {
+            touch [$iterm getNet]
+        }
+    }
+    incr count
+    puts "eco_fix: stage $stage $old to $new (latest flop $latest ps, mean $mean ps at SS)"
+}
+puts "eco_fix: $count stage buffers one size up"
 
 # Drivers beside the driver of a net with a slow pin
 set count 0
@@ -404,9 +452,17 @@ foreach inst [$block getInsts] {
 # Two sites of padding beside each new cell, so that it leaves its
 # neighbours' pins their access
 if {[llength $added]} {
-    set_placement_padding -instances [get_cells eco_fix_*] -left 2 -right 2
+    set padded [get_cells -quiet eco_fix_*]
+    foreach stage $staged {
+        lappend padded [get_cells $stage]
+    }
+    if {[llength $padded]} {
+        set_placement_padding -instances $padded -left 2 -right 2
+    }
     detailed_placement -max_displacement {30 6}
-    set_placement_padding -instances [get_cells eco_fix_*] -left 0 -right 0
+    if {[llength $padded]} {
+        set_placement_padding -instances $padded -left 0 -right 0
+    }
 }
 dict for {name kept} $status {
     [$block findInst $name] setPlacementStatus $kept

@@ -32,6 +32,10 @@
 #                             delay here
 #   pin_hold PORT slack       (FF) for each 'pin_buffer' line of FIX_EARLY:
 #                             the worst hold slack of the paths from the port
+#   stage_up STAGE latest mean (SS) a leaf stage buffer (BUFx4) whose latest
+#                             flop is clocked more than 30 ps after the mean
+#                             of clk_ll's register clock pins (nominal
+#                             arrivals): the stage one size up, BUFx8
 #   hold_at PIN BUFFER slack delay (FF) for each 'unhold' line of FIX_EARLY:
 #                             the hold slack at the endpoint and the buffer's
 #                             delay on that hold path ("none" if not on it)
@@ -289,6 +293,41 @@ if {$corner eq "SS" && $mode ne "scan_shift"} {
         set into [expr {[llength $into] ? [ps [[lindex $into 0] slack]] : "none"}]
         set delay [format %.1f [expr {[nominal_arrival $stage/Y] - [nominal_arrival $stage/A]}]]
         emit early $inst $stage [ps $slack] $into $delay
+    }
+
+    # Late stage buffers. Sign-off's port skew limit is 5% of the rate-A
+    # period (44.4 ps) from the mean of the port registers, and the clock
+    # scripts' skew limit is 80 ps. On run r22 every clk_ll sink more than
+    # 32 ps after the mean of all sinks (406 of 26,758) hung on one of 34
+    # leaf stage buffers (BUFx4, 49.2 ps at SS to 13 flops, where the gates
+    # beside them took 29 to 30 ps), and sign-off's port skew miss was one of
+    # them (u_rx/u_frontend/r1_flit[285], 46.1 ps after the port registers'
+    # mean, which was the mean of all sinks within 0.1 ps).
+    set sum 0.0
+    set count 0
+    set stage_latest {}
+    foreach pin [all_registers -clock clk_ll -clock_pins] {
+        set name [get_full_name $pin]
+        set time [nominal_arrival $name]
+        if {$time eq ""} {
+            continue
+        }
+        set sum [expr {$sum + $time}]
+        incr count
+        set stage [driver_of [get_full_name [$pin instance]] [get_name $pin]]
+        if {[string match clk_ll_stage_* $stage]
+            && (![dict exists $stage_latest $stage] || [dict get $stage_latest $stage] < $time)} {
+            dict set stage_latest $stage $time
+        }
+    }
+    if {$count == 0} {
+        stop "no clock arrival at any clk_ll register"
+    }
+    set mean [expr {$sum / $count}]
+    dict for {stage time} $stage_latest {
+        if {$time > $mean + 30.0 && [string match BUFx4_* [[[db_inst $stage] getMaster] getName]]} {
+            emit stage_up $stage [format %.1f $time] [format %.1f $mean]
+        }
     }
 
     # Slew: the timer's report at the tighter limit

@@ -18,8 +18,9 @@
 # would need new cells and wires: on run r19's fixed database, delay cells at
 # the hold endpoints and twin buffers on the two slow nets, routed on the
 # changed nets only, left 65 router markers, and the twins alone 27, which the
-# router's rounds kept both times (runs/run-r20.rst). 'early' and 'unhold'
-# lines (setup within the margin) are left to the flavour swap after the stage.
+# router's rounds kept both times (runs/run-r20.rst). 'early', 'unhold' and
+# 'pin_buffer' lines (setup within the margin) are left to the flavour swap
+# after the stage, and 'stage_up' lines (late clock stages) are reported.
 #
 # With TOUCHUP_SPEEDUP=1 the session first moves the paths within the setup
 # margin to SLVT (see below: the SS scan_shift session).
@@ -60,7 +61,7 @@ foreach line [split [read $channel] \n] {
             lassign $fields - pin slack start
             dict set holds $pin [expr {[get_ports -quiet $start] ne ""}]
         }
-        drive - early - unhold - note {
+        drive - early - unhold - pin_buffer - stage_up - note {
             puts "eco_touchup_swap: $label left: [join $fields { }]"
         }
         "" {}

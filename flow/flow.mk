@@ -127,11 +127,16 @@ $(WORK_HOME)/routed.odb: $(STAMPS)/route.hash
 	cp $(RESULTS)/5_route.sdc $(WORK_HOME)/routed.sdc
 	cp $(RESULTS)/5_route.odb $@
 
-# Clock tune on the routed database: the tree stage's reshape rounds again,
-# with a split of a level-4 buffer in two as a further try, and the changed
-# clock nets routed again (flow/clock_tune.tcl). Run r22's insertion at SS
-# was 372.5 ps against 350, under four level-4 buffers whose nets carried up
-# to 18 leaves over up to 80 um.
+# Clock tune on the routed database (flow/clock_tune.tcl), outside make final:
+# the stage buffers of free flops under late leaves one size up, then rounds
+# that move, resize or split a late subtree's buffers by the tree stage's
+# measure, and the changed clock nets routed again. Run r22's insertion at SS
+# was 372.5 ps against 350. On r22's routed database (commit 5428af4) its
+# view went from 401.2 to 391.4 ps
+# in ten rounds, but its router on the 362 changed nets kept 2,498 markers
+# (shorts of the rerouted clock nets along the west edge) through 20
+# iterations and then stopped three times on pins without access (DRT-1231),
+# so the stage was stopped after 1 h 45 min and no database of it was used.
 # The same stage moves the buffer of a port on a setup path within the margin
 # beside its pin, when the port's net drives only that buffer from more than
 # 30 um away (the 'pin_buffer' lines of flow/eco_fix_plan.tcl at SS in rate_a
@@ -156,15 +161,15 @@ $(WORK_HOME)/tuned.odb: $(STAMPS)/tune.hash
 	cp $(RESULTS)/5_2_tune.sdc $(WORK_HOME)/tuned.sdc
 	cp $(RESULTS)/5_2_tune.odb $@
 
-# ECO by flavour swaps on the tuned database, against its extracted
+# ECO by flavour swaps on the routed database, against its extracted
 # parasitics (flow/eco_extract.tcl writes them in a session of its own, then
 # flow/eco_swap.tcl): no cell moves and no wire changes
-$(STAMPS)/swap.hash: $(WORK_HOME)/tuned.odb
-$(eval $(call stage_hash,swap,$(STAMPS)/tune.hash $(PROJECT_DIR)/flow/eco_extract.tcl $(PROJECT_DIR)/flow/eco_swap.tcl,$(BLOCK_DONT_USE_CELLS)))
+$(STAMPS)/swap.hash: $(WORK_HOME)/routed.odb
+$(eval $(call stage_hash,swap,$(STAMPS)/route.hash $(PROJECT_DIR)/flow/eco_extract.tcl $(PROJECT_DIR)/flow/eco_swap.tcl,$(BLOCK_DONT_USE_CELLS)))
 
 $(WORK_HOME)/swapped.odb: $(STAMPS)/swap.hash
-	cp $(WORK_HOME)/tuned.odb $(RESULTS)/5_route.odb
-	cp $(WORK_HOME)/tuned.sdc $(RESULTS)/5_route.sdc
+	cp $(WORK_HOME)/routed.odb $(RESULTS)/5_route.odb
+	cp $(WORK_HOME)/routed.sdc $(RESULTS)/5_route.sdc
 	$(ORFS) RUN_SCRIPT=$(PROJECT_DIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_extract run
 	$(ORFS) RUN_SCRIPT=$(PROJECT_DIR)/flow/eco_swap.tcl RUN_LOG_NAME_STEM=5_4_swap run
 	cp $(RESULTS)/5_4_swap.sdc $(WORK_HOME)/swapped.sdc

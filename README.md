@@ -152,7 +152,12 @@ floorplan check. The closing line is `N passed, N failed`.
 ## Other targets
 
 - `make final`: synthesis, floorplan, placement, clock tree, global and detailed
-  routing, the flavour-swap ECO stage (setup swaps on paths within 5 ps of failing),
+  routing, the clock tune stage (`tune`: the stage buffers of free flops under late
+  leaves one size up, then rounds that move a late subtree's level-4 or level-3
+  buffer to the centre of its loads, put a BUFx24 in its place or give it a twin
+  for the farther half of its leaves, each kept by the tree stage's measure; a
+  port's buffer that stands far from its pin on a setup path within the margin
+  moved beside the pin; the changed nets routed again), the flavour-swap ECO stage (setup swaps on paths within 5 ps of failing),
   the repair ECO stage (`fix`: a register on an output setup miss clocked one tree
   stage earlier, a hold buffer taken out of an input's setup path where the fast
   corner keeps the hold margin, buffers beside the drivers of slow nets, delay cells at

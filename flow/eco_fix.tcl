@@ -15,8 +15,8 @@
 #   pin     a port's one buffer, far from the pin on a setup path within the
 #           margin, moved beside the pin; the hold slack from the port at FF
 #           is logged, and hold after the move is the touch-up stage's;
-#   stage   a leaf stage buffer whose latest flop is clocked more than 30 ps
-#           after the mean, one size up (BUFx8 for BUFx4).
+#   stage   (reported only) a leaf stage buffer whose latest flop is clocked
+#           more than 30 ps after the mean.
 # Run through ORFS's "run" target, with FIX_PLANS naming the plan files.
 source $::env(SCRIPTS_DIR)/load.tcl
 # The swap stage's database and parasitics, or (FIX_INPUT, FIX_INPUT_SPEF) a
@@ -329,35 +329,19 @@ dict for {port figures} $pin_buffers {
 }
 puts "eco_fix: $count port buffers moved beside their pins"
 
-# Late leaf stage buffers one size up, in the same flavour
-set count 0
-set staged {}
+# Late leaf stage buffers are reported and left. Run r23 (commit 7a51a60)
+# made the 52 planned stages BUFx8 in place of BUFx4: the legalizer, with
+# two sites of padding, moved the ones beside the west port edge up to 14 um
+# away from their flops, whose clocks then came later: clk_ll_stage_184,
+# 11.9 um away, drove 21.3 fF in place of 8.3 and clocked
+# u_rx/u_frontend/r1_flit[505] at 325.7 ps at FF in place of 292.8 (one-corner
+# sessions on r22's and r23's touched-up databases), and hold from the
+# receive ports at FF fell to -16.7 ps there, with no cell left for the
+# touch-up to slow.
 dict for {stage figures} $stage_ups {
     lassign $figures latest mean
-    set inst [$block findInst $stage]
-    if {$inst eq "NULL"} {
-        utl::error FLW 972 "eco_fix: no stage buffer $stage"
-    }
-    set old [[$inst getMaster] getName]
-    set new [string map {BUFx4_ BUFx8_} $old]
-    set master [[ord::get_db] findMaster $new]
-    if {$master eq "NULL" || $new eq $old} {
-        puts "eco_fix: stage $stage left: no larger master for $old"
-        continue
-    }
-    $inst swapMaster $master
-    $inst setPlacementStatus PLACED
-    lappend added $inst
-    lappend staged $stage
-    foreach iterm [$inst getITerms] {
-        if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] ni {POWER GROUND}} {
-            touch [$iterm getNet]
-        }
-    }
-    incr count
-    puts "eco_fix: stage $stage $old to $new (latest flop $latest ps, mean $mean ps at SS)"
+    puts "eco_fix: stage $stage left (latest flop $latest ps, mean $mean ps at SS)"
 }
-puts "eco_fix: $count stage buffers one size up"
 
 # Drivers beside the driver of a net with a slow pin
 set count 0
@@ -452,17 +436,9 @@ foreach inst [$block getInsts] {
 # Two sites of padding beside each new cell, so that it leaves its
 # neighbours' pins their access
 if {[llength $added]} {
-    set padded [get_cells -quiet eco_fix_*]
-    foreach stage $staged {
-        lappend padded [get_cells $stage]
-    }
-    if {[llength $padded]} {
-        set_placement_padding -instances $padded -left 2 -right 2
-    }
+    set_placement_padding -instances [get_cells eco_fix_*] -left 2 -right 2
     detailed_placement -max_displacement {30 6}
-    if {[llength $padded]} {
-        set_placement_padding -instances $padded -left 0 -right 0
-    }
+    set_placement_padding -instances [get_cells eco_fix_*] -left 0 -right 0
 }
 dict for {name kept} $status {
     [$block findInst $name] setPlacementStatus $kept

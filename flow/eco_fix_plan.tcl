@@ -35,7 +35,7 @@
 #   stage_up STAGE latest mean (SS) a leaf stage buffer (BUFx4) whose latest
 #                             flop is clocked more than 30 ps after the mean
 #                             of clk_ll's register clock pins (nominal
-#                             arrivals): the stage one size up, BUFx8
+#                             arrivals), reported (flow/eco_fix.tcl)
 #   hold_at PIN BUFFER slack delay (FF) for each 'unhold' line of FIX_EARLY:
 #                             the hold slack at the endpoint and the buffer's
 #                             delay on that hold path ("none" if not on it)
@@ -298,7 +298,7 @@ if {$corner eq "SS" && $mode ne "scan_shift"} {
     # Late stage buffers. Sign-off's port skew limit is 5% of the rate-A
     # period (44.4 ps) from the mean of the port registers, and the clock
     # scripts' skew limit is 80 ps. On run r22 every clk_ll sink more than
-    # 32 ps after the mean of all sinks (406 of 26,758) hung on one of 34
+    # 36 ps after the mean of all sinks (406 of 26,758) hung on one of 34
     # leaf stage buffers (BUFx4, 49.2 ps at SS to 13 flops, where the gates
     # beside them took 29 to 30 ps), and sign-off's port skew miss was one of
     # them (u_rx/u_frontend/r1_flit[285], 46.1 ps after the port registers'

@@ -270,6 +270,16 @@ records beside this file give the paths and the pictures.
      - 0 after the router's last round; the fix stage's route of the whole block 0 after 12 rounds; the routing check passes
      - 93,454 standard cells, die 51,837 um2; insertion 372.5 ps at SS (fails), skew 86.6 ps (fails)
      - run-r22.rst; ``rtl``, ``goals``, ``electrical`` and ``scan_shift`` setup, r21's misses, pass
+   * - run r23 (an ECO: r22's build folder, the fix stage with a pin buffer move and larger leaf stage buffers, commit 7a51a60)
+     - c809b14 (flow 7a51a60)
+     - r22's routing; fix, touch-up and final stages again (1 h 24 min); complete sign-off run SIGNOFF FAIL on ``slack`` (hold at FF) and ``clocks`` (port skew 70.4 ps), and ``record`` (not written); the project's scripts 5 of 6
+     - touch-up views: SS ``rate_a`` setup +8.4 at ``m2s_req_ready`` (r22 -7.8), SS ``scan_shift`` +89.7
+     - 0 (setup passes in every mode and corner at sign-off)
+     - r22's, fix stage 10 delay cells, 24 taken out; sign-off -16.7 ps at FF in the rate modes (14 endpoints), -25.5 ps in ``scan_shift`` (53), at ``r1_flit[505]``
+     - 0 (r22's)
+     - the fix stage's route of the whole block 0 after 15 iterations
+     - 93,454 standard cells; insertion 396.9 ps at SS (fails), skew 110.7 ps (fails)
+     - run-r23.rst; the stage buffers' edit made hold fail at FF and is taken out after the run
 
 The floorplan and power grid studies on a development netlist are in
 ``2026-12-23-channels.rst`` and ``2026-12-23-grid-drop.rst``, the clock tree
@@ -398,7 +408,8 @@ and its sign-off run 106 min at 14 jobs (two SS timing audits on one thread each
 about 50 min). Run r21 reached the GDS in 3 h 22 min from an empty folder with little
 else on the machine (stage table in ``run-r21.rst``), and its sign-off run took 63 min
 at 13 jobs. Run r22's stages took 3 h 51 min (global routing 52.9 min, 19.5 more than
-r21's, in its hold repair; table in ``run-r22.rst``). Before r21, the sum of the stages read about
+r21's, in its hold repair; table in ``run-r22.rst``). Run r23's fix stage took 68.6 min, its
+touch-up 8.8 and its final stage 6.4. Before r21, the sum of the stages read about
 3 h 25 min to the GDS.
 
 On the earlier machine, up to global routing the flow took about 2 h 15 min. On run r13 detailed routing

@@ -82,6 +82,24 @@ everywhere, by +0.3 ps at FF. The project's scripts pass 5 of 6; the clock scrip
 fail on insertion, 372.5 ps at SS, and skew, 86.6 ps against 80, at the same leaf.
 No views were built from r22.
 
+Run r23 (runs/run-r23.rst) is an ECO from r22's routed database (a copy of its build
+folder; stages up to the swap stage taken over by their hashes) with two more fix-stage
+edits (commit 7a51a60): `m2s_req_ready`'s input buffer, which stood 141 um from its
+pin, moved beside it, and 52 leaf stage buffers of late free flops made BUFx8. The
+first mended r22's setup miss (+8.4 ps at SS in the touch-up's view, from -7.8). The
+second made hold fail at FF: the legalizer moved the larger stages beside the west
+port edge up to 14 um from their flops, whose clocks then came later (33 ps at FF
+at `r1_flit[505]`), and 46 hold endpoints at FF in `rate_a` stayed within the margin,
+the worst at -16.7 ps, with no cell left for the touch-up to slow; the clock scripts
+read insertion 396.9 ps and skew 110.7 ps at SS (r22 372.5 and 86.6). Its complete
+sign-off run gave SIGNOFF FAIL on `slack` (hold at FF, -16.7 ps in the rate modes and
+-25.5 ps in `scan_shift`; setup passed everywhere), `clocks` (port skew 70.4 ps at SS)
+and `record` (the run did not write its figures); 26 checks passed.
+The stage edit is taken out of the fix stage after the run (its plan lines are
+reported and left); `make final` at that commit has not been run. A clock tune stage
+between routing and the swap (`make tune`, below) was tried first and did not finish.
+r22 stays the layout with the fewest misses.
+
 Run r18 (runs/run-r18.rst) reshaped the `clk_ll` tree's last two levels for the
 insertion limit (17.9 ps off the latest sink in the tree stage's view), but routed it
 reads 363.8 ps at SS, 5.3 ps over r17, and its fix stage left 187 router markers, so
@@ -152,17 +170,15 @@ floorplan check. The closing line is `N passed, N failed`.
 ## Other targets
 
 - `make final`: synthesis, floorplan, placement, clock tree, global and detailed
-  routing, the clock tune stage (`tune`: the stage buffers of free flops under late
-  leaves one size up, then rounds that move a late subtree's level-4 or level-3
-  buffer to the centre of its loads, put a BUFx24 in its place or give it a twin
-  for the farther half of its leaves, each kept by the tree stage's measure; a
-  port's buffer that stands far from its pin on a setup path within the margin
-  moved beside the pin; the changed nets routed again), the flavour-swap ECO stage (setup swaps on paths within 5 ps of failing),
+  routing, the flavour-swap ECO stage (setup swaps on paths within 5 ps of failing),
   the repair ECO stage (`fix`: a register on an output setup miss clocked one tree
   stage earlier, a hold buffer taken out of an input's setup path where the fast
   corner keeps the hold margin, buffers beside the drivers of slow nets, delay cells at
-  hold endpoints, planned one corner and one mode a session; a slow net's new buffer
-  is at least twice as strong as its driver; then the whole block
+  hold endpoints, a port's far buffer on a setup path within the margin moved beside
+  its pin, planned one corner and one mode a session (leaf stage buffers clocking
+  flops more than 30 ps after the mean arrival are reported and left; run r23 made
+  them one size larger, which failed); a slow net's new buffer is at least twice as
+  strong as its driver; then the whole block
   routed again inside its guides and the flavour swap run once more), the touch-up
   stage (`touchup`: the same plans on the extraction of that route; first, at SS in
   `scan_shift`, the paths within the setup margin moved to SLVT, since no earlier
@@ -193,24 +209,29 @@ floorplan check. The closing line is `N passed, N failed`.
   It ran on r15's final database (the swap stage of 49c600d), on r15c's and on r17's
   (release 1.1, 10.4 min, all 102 view checks pass).
 
-Two ECO scripts that the current layout does not use stay in the tree, outside
+Three ECO scripts that the current layout does not use stay in the tree, outside
 `make final` and CI: `make eco` (flow/eco.tcl, the buffering ECO stage, last run on
-run r13 at commit 963a533, where it stopped in its setup repair) and
+run r13 at commit 963a533, where it stopped in its setup repair),
 `scripts/study/fix_pass2.sh` (the second hold pass of run r17, release 1.1's
-database, run at commit 842dd1e).
+database, run at commit 842dd1e) and `make tune` (flow/clock_tune.tcl, the clock
+tune stage, run on r22's routed database at commit 5428af4: its view went from 401.2
+to 391.4 ps, and its router on the changed clock nets kept 2,498 markers and was
+stopped; runs/run-r23.rst).
 
 ## Open items
 
 Each failing check stands in `signoff/pending` with its figure (the command takes one
 list, so the testbench rows stand there too). Each row names the run whose figure it gives.
 
-- Run r22, the latest layout of the mended RTL (runs/run-r22.rst), fails sign-off on
-  `clocks` (port skew of `clk_ll` at SS, 46.1 ps against 44.4) with `slack` open (one
-  setup endpoint from `m2s_req_ready`, -7.8 ps at SS in `rate_a`, every cell already
-  SLVT; the fix stage has no edit for a port path without a hold buffer), and the
-  clock scripts fail on insertion (372.5 ps) and skew (86.6 ps) at one late leaf. What
-  is left: an input buffer at the pin or a later leaf for that register, a tree that
-  keeps insertion and skew on this floorplan, and one more run.
+- Run r22, the layout of the mended RTL with the fewest misses (runs/run-r22.rst),
+  fails sign-off on `clocks` (port skew of `clk_ll` at SS, 46.1 ps against 44.4) with
+  `slack` open (one setup endpoint from `m2s_req_ready`, -7.8 ps at SS in `rate_a`,
+  every cell already SLVT), and the clock scripts fail on insertion (372.5 ps) and
+  skew (86.6 ps). Every sink more than 36 ps after the mean hangs on one of 34 leaf
+  stage buffers (BUFx4, 49.2 ps at SS where the gates beside them take 29 to 30 ps).
+  The fix stage's pin edit (run r23) mends the setup miss; larger stage buffers that
+  stay beside their flops, or a tree built with faster stages from the start, are
+  still to be found for the clock misses, then one more run.
 - Sign-off passes on run r17's second hold pass (SIGNOFF PASS), but that pass ran as a
   study script on the fix stage's database. The single `make signoff` of run r19 gave
   SIGNOFF FAIL on `slack` (-0.25 ps hold at FF in `scan_shift`) and `electrical`. Run

@@ -34,11 +34,14 @@ corner, placement parasitics), and the changed nets routed again.
   loads, 82.1 um, where clkbuf_4_8 had been 125 um from it; clkbuf_4_3, 4_1 and
   4_15 split). That is about 363 ps at SS nominal on r22's ratio of late to
   nominal, still over 350.
-- Its router on the 362 changed nets kept 2,498 markers from its 7th iteration
-  to its 20th (1,310 shorts, 771 end-of-line keep-outs and others, between the
-  rerouted clock nets, which keep the tree's double spacing, and signal nets
-  along the west port edge), and stopped three times on pins without access
-  (DRT-1231). The stage was stopped at 22:37 after 1 h 29 min, and no database
+- Its router on the 362 changed nets stopped twice on pins without access
+  (DRT-1231, scan-enable pins of untouched flops; their nets lost their wires
+  each time), then kept 2,498 markers from its 7th iteration to its 20th (1,310
+  shorts, 771 end-of-line keep-outs, 185 metal spacings and others; the first
+  ones in the report are shorts between rerouted clock nets and signal nets
+  along the west port edge). Its marker
+  round took the 964 named signal nets' wires and stopped once more on a pin
+  without access. The stage was stopped at 22:37 after 1 h 29 min, and no database
   of it was used. It stays outside ``make final`` (``make tune``).
 
 The fix stage with two more edits

@@ -801,8 +801,11 @@ its reset synchronizer, so that it is asserted as well as released on an edge of
 own clock, because the logic that reads it (the AHB slave's state, the handshake's
 strobes) is not cleared by it. The AHB side's copy of the link reset is taken from the
 link layer's own reset synchronizer, so it ends only after ``clk_ll`` has run and
-cleared the handshake. No access starts on the link-layer side while the ports are
-closed for a switch, so none is pending while ``clk_ll`` is stopped (up to 9.6 ns). A
+cleared the handshake. No access starts on the link-layer side in the last of the
+eight drain cycles of a switch, at whose end the mux select changes, nor from then until
+the new branch's enable has been seen after the restart, so none is pending while
+``clk_ll`` is stopped (up to 9.6 ns); in the rest of the closed time accesses are served
+as at any other time. A
 ``rst_fab_n`` in that time is kept by the link-layer side's copy and clears that side
 a few edges after the restart.
 

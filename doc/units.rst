@@ -153,7 +153,8 @@ Control group
 ``clock_mux``, ``rate_ctrl``, ``ll_regs``, ``ahb_regs``, ``cdc_handshake`` and the
 reset synchronizers. ``ll_regs`` takes every event and status above, ``rx_retry_wait``
 and the rate state, and gives ``inject_crc``. ``rate_ctrl`` gives ``ports_closed``,
-its next value ``closed_next``, ``phy_rate_ack`` and the mux select, and reads the mux's
+its next value ``closed_next``, ``phy_rate_ack``, the mux select and the register hold
+of ``cdc_handshake``, and reads the mux's
 branch state. Five ``port_enable`` instances (``u_port_req``, ``u_port_rwd``,
 ``u_port_ndr``, ``u_port_drs``, ``u_port_tx``) give each port group's ``port_open``, which
 ``rx_queue``, ``tx_hdr_queue`` and ``tx_output`` use for both the port gate and the

@@ -67,9 +67,10 @@ module cdc_handshake #(
         .q   (request_seen)
     );
 
-    // No access starts while the ports are closed for a rate switch, so none is pending
-    // when clk_ll stops, and request_seen has been sampled again after the restart
-    // before the next one starts. A fabric reset in the stop is then seen in time.
+    // No access starts while ll_hold is high, around the clock stop of a rate switch, so
+    // none is pending when clk_ll stops, and request_seen has been sampled again after
+    // the restart before the next one starts. A fabric reset in the stop is then seen
+    // in time.
     assign ll_start = request_seen & ~pending_reg & ~acknowledge_reg & ~ll_hold;
 
     always @(posedge clk_ll) begin

@@ -2,7 +2,8 @@
 // the current selection, the ports close for 8 cycles so that the receive pipeline drains,
 // then the mux select changes. Once the new branch's enable has been seen in clk_ll and
 // 4 more cycles have passed, phy_rate_ack takes the new value and the ports open again.
-// The closed flag's next value goes out as well, for the port enables' local copies.
+// The closed flag's next value goes out as well, for the port enables' local copies, and
+// the register hold, for the link side of the register handshake.
 module rate_ctrl (
     input  wire clk,
     input  wire rst_n,
@@ -14,6 +15,7 @@ module rate_ctrl (
     output wire phy_rate_ack,
     output reg  ports_closed,
     output reg  closed_next,
+    output wire access_hold,
     output wire rate
 );
 
@@ -129,6 +131,12 @@ module rate_ctrl (
     // The mux follows the pin while the link layer is in reset, clk_ll stopped or not,
     // so that it starts on the rate that the PHY selects.
     assign mux_select = (rst_n & running) ? select_reg : phy_rate_sel;
+
+    // No register access starts in the last DRAIN cycle, at whose end the mux select
+    // changes, nor in SWITCH, which lasts until the new branch's enable has been seen
+    // after the restart. None is then pending while clk_ll is stopped, and the
+    // handshake's request has been sampled again before the next one starts.
+    assign access_hold = (state == SWITCH) | ((state == DRAIN) & (count == 3'd7));
 
     // ports
     // The ack's reset gate comes from a synchronizer of its own beside the pin.

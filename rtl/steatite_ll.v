@@ -78,6 +78,7 @@ module steatite_ll #(
     wire        rate;
     wire        ports_closed;
     wire        closed_next;
+    wire        register_hold;
     wire        rst_ack_n;
     wire        req_port_open;
     wire        rwd_port_open;
@@ -287,6 +288,7 @@ module steatite_ll #(
         .phy_rate_ack (phy_rate_ack),
         .ports_closed (ports_closed),
         .closed_next  (closed_next),
+        .access_hold  (register_hold),
         .rate         (rate)
     );
 
@@ -327,7 +329,7 @@ module steatite_ll #(
         .clk_ll         (clk_ll),
         .ll_rst_n       (rst_ll_sync_n),
         .ll_fab_rst_n   (rst_fab_ll_n),
-        .ll_hold        (ports_closed),
+        .ll_hold        (register_hold),
         .ll_access      (register_access),
         .ll_request     ({register_write, register_index, register_wdata}),
         .ll_response    (register_read_data)

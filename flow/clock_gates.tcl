@@ -135,7 +135,9 @@ puts "clock_gates: [llength $gates] gates and $copies copies, at most $cluster_l
 
 # Free flops and macros
 # They get one buffer per cluster, a stage that matches the gates' own, and
-# each macro a buffer of its own.
+# each macro a buffer of its own. BUFx4f takes 28 to 31 ps into 8 fF at SS, as
+# the ICGx5 copies take 30 to 33; BUFx4 took 37 to 41, and every clk_ll sink
+# more than 36 ps after the mean in run r22 hung on one of them.
 set root [[$block findInst [string map {/ \\/} u_clock_mux/u_test_mux_ll]] findITerm Y]
 set root_net [$root getNet]
 set flops {}
@@ -152,7 +154,7 @@ foreach iterm [$root_net getITerms] {
     }
 }
 set index 0
-foreach {master clusters} [list BUFx4_ASAP7_75t_SL [gates_split $flops $cluster_limit $cluster_span] BUFx12f_ASAP7_75t_SL $macros] {
+foreach {master clusters} [list BUFx4f_ASAP7_75t_SL [gates_split $flops $cluster_limit $cluster_span] BUFx12f_ASAP7_75t_SL $macros] {
     foreach cluster $clusters {
         set stage [gates_drive [$db findMaster $master] clk_ll_stage_$index $root_net $cluster]
         lappend ::clock_gates_quiet [[$stage findITerm Y] getNet]

@@ -325,7 +325,7 @@ if {$corner eq "SS" && $mode ne "scan_shift"} {
     }
     set mean [expr {$sum / $count}]
     dict for {stage time} $stage_latest {
-        if {$time > $mean + 30.0 && [string match BUFx4_* [[[db_inst $stage] getMaster] getName]]} {
+        if {$time > $mean + 30.0 && [string match BUFx4* [[[db_inst $stage] getMaster] getName]]} {
             emit stage_up $stage [format %.1f $time] [format %.1f $mean]
         }
     }

@@ -269,6 +269,12 @@ Test plan
    * - ``phy_rate_sel`` taken back after 3 and after 6 cycles at rate A, with traffic
      - ``rate``
      - no switch, ``phy_rate_ack`` never moves, no flit lost or repeated, STATUS.RATE
+   * - twelve STATUS reads back to back across each of ten switches (A to B and back)
+       with traffic, the first driven 0.5 to 9 ns before ``phy_rate_sel`` changes
+     - ``rate``
+     - at least one read of each switch shows STATUS.SWITCHING, none that ends before
+       the change or starts after ``phy_rate_ack`` follows it; a read in flight during
+       the switch ends within 4 ``clk_fab`` plus 4 new ``clk_ll`` cycles of the ack
    * - ``test_mode`` raised and lowered with every clock stopped, ``clk_scan`` running
        with ``scan_en`` low in between, each reset asserted and released in it
      - ``reset_both``, at its end
@@ -352,10 +358,20 @@ faults were planted by hand in a scratch copy and are not kept in ``tests/cases`
      - ``unmapped read at the first clk_scan edge after rst_fab_n in test_mode ended with
        AHB_OKAY``, then the first LLCRD after edge 8 at each of the three releases
 
+The wait bound and the check of SWITCHING outside a switch in the rate run failed in
+the same way on a scratch copy of ``rtl/`` in which the register hold, or SWITCHING
+itself, stayed high for 16 ``clk_ll`` cycles after the ports opened. The first lines were
+``switch 0 to rate B: STATUS read 0 driven -0.53 ns after the change took 54 wait states
+(bound 36)`` and ``switch 0 to rate B: STATUS read 2 driven 34.47 ns after the change
+shows SWITCHING outside the switch``.
+
 The checks of the credit saturation, the withdrawn rate change, ``phy_rate_ack``, the
-two protocol errors, the access in the first cycle after ``rst_fab_n`` and the flit held
-at link down have their planted faults in ``tests/cases``, each a patch of ``rtl/``. The
-last two patches give back the RTL before commit c809b14.
+two protocol errors, the access in the first cycle after ``rst_fab_n``, the flit held
+at link down and the STATUS reads across a switch have their planted faults in
+``tests/cases``, each a patch of ``rtl/``. The ``bench_ahb_reset_edge_dropped`` and
+``bench_link_down_drops_offered`` patches give back the RTL before commit c809b14, and
+``bench_switch_status_held`` gives back the earlier register hold, which lasted as long
+as the ports were closed.
 The two protocol-error lines below are from the bench with the errors placed after a
 MemWr that still owes a chunk. The other three were not run again after that change.
 ``tests/cases/bench_fault.sh PATCH +test=RUN`` applies one to a copy of ``rtl/`` under
@@ -390,6 +406,10 @@ when the run fails (with ``none`` for the patch it expects a pass instead).
    * - ``bench_link_down_drops_offered``
      - ``reset_ll``
      - ``tx_flit_valid fell or its data changed before the transfer``
+   * - ``bench_switch_status_held``
+     - ``rate``
+     - ``switch 0 to rate B: no STATUS read showed SWITCHING``, and the same at 8 of
+       the other 9 switches
 
 Readings of the specification
 -----------------------------
@@ -421,6 +441,12 @@ either outcome where the ports cannot tell them apart.
   follows, but the specification gives the outcome when it does, so the rate run tests
   it. The ARB/MUX and controller hold their side from the change until 16 cycles after
   the return, as for a switch.
+* The specification lets the link layer hold a register access from the last drain
+  cycle of a switch until the new branch's enable has been seen, 4 ``clk_ll`` cycles
+  before ``phy_rate_ack`` follows. The bench takes that as the longest hold, so a read in
+  flight during a switch must end within one access (4 ``clk_fab`` plus 4 ``clk_ll``
+  cycles at the new rate) of the ack. Such a read may wait about 35 wait states, where
+  one outside a switch takes 6 (rate A) to 11 (rate B).
 * The specification does not say whether the S2M credits held stop at 255 or only
   their STATUS fields do. The credits run reads STATUS with more than 255 of each held
   and then resets the link, so either reading passes.
@@ -815,7 +841,8 @@ Rate switch
 wrapper that instantiates ``steatite_ll_tb`` unchanged and reads it by hierarchical
 reference. The rate test switches from A to B to A to B to A with traffic both ways
 (the second switch during a replay, the third during a local retry). It then takes back
-two changes of ``phy_rate_sel`` before the mux select moves, and changes
+two changes of ``phy_rate_sel`` before the mux select moves, makes ten more switches
+(B, A and so on) with STATUS read back to back across each, and changes
 ``phy_rate_sel`` during ``rst_ll_n``. The bench's own scoreboards check every flit and
 message on the way, in order, and the run must end with ``BENCH PASS``.
 
@@ -837,7 +864,7 @@ the other two the OR of both branches shows only as pulses that are not whole.
      - every high pulse, and every low pulse up to two ``clk_rb`` periods, is half a
        period of one rate clock to within 1 ps; a longer low time is a stop
    * - switches
-     - four, to B, A, B and A in that order, each ending with ``phy_rate_ack`` equal to
+     - fourteen, to B and A in turn starting with B, each ending with ``phy_rate_ack`` equal to
        ``phy_rate_sel`` and ``clk_ll`` at the new rate's period to within 1 ps
    * - traffic
      - flits in the outside loop both ways at every change of ``phy_rate_sel``
@@ -906,6 +933,13 @@ says otherwise.
 The flit and message counts cover the rate test up to the first ``rst_ll_n`` after the
 switches. They are the same for every offset and every netlist, since the bench's
 stimulus depends only on its seed.
+
+These results are from the rate test before the ten switches with STATUS reads were
+added, when it made four switches. The wrapper and ``rate_switch.sh`` now expect
+fourteen, and no netlist has been run since. A scratch copy of the wrapper, with the
+mux pin named by its RTL path, passed on the RTL at the 97.3 and 533.1 ps offsets.
+There the flit counts differed between the two offsets (3899 and 3905 new host flits),
+so the stimulus no longer depends on the seed alone.
 
 Bad inputs
 ~~~~~~~~~~

@@ -1261,6 +1261,89 @@ module steatite_ll_tb;
         s2m_hold = 0;
     endtask
 
+    // STATUS read back to back across a rate switch, the first read driven lead_ns before
+    // the switch is requested. phy_rate_sel changes at the drive point after the request.
+    localparam int STATUS_READS_PER_SWITCH = 12;
+    int switch_reads_shown = 0;
+    int switch_reads_total = 0;
+    int switch_read_waits_worst = 0;
+    int other_read_waits_worst = 0;
+
+    task automatic status_reads_across_switch(input bit rate_b, input real lead_ns, input int number);
+        real    new_period = rate_b ? period_b : period_a;
+        real    change_ns = -1.0;
+        real    ack_ns = -1.0;
+        real    issued_ns [STATUS_READS_PER_SWITCH];
+        real    ended_ns [STATUS_READS_PER_SWITCH];
+        int     waits [STATUS_READS_PER_SWITCH];
+        bit     shown [STATUS_READS_PER_SWITCH];
+        int     shown_count = 0;
+        string  where = $sformatf("switch %0d to rate %s", number, rate_b ? "B" : "A");
+        longint start = steatite_host_pkg::cycle;
+
+        // S2M offers go first, so that rate_switch requests the change at once
+        s2m_hold = 1;
+        while (ndr_offered || drs_offered) begin
+            @(cycle_done);
+            if (steatite_host_pkg::cycle - start > 500) begin
+                fail("S2M offers not taken before the rate switch");
+                break;
+            end
+        end
+        @(cycle_done);
+
+        fork
+            for (int i = 0; i < STATUS_READS_PER_SWITCH; i++) begin
+                bit [31:0] value;
+                reg_read(REG_STATUS, value);
+                issued_ns[i] = ahb_drive_time;
+                ended_ns[i] = $realtime;
+                waits[i] = ahb_data_waits;
+                shown[i] = value[4];
+            end
+            begin
+                #(lead_ns);
+                @(cycle_done);
+                rate_switch(rate_b);
+            end
+            begin
+                @(phy_rate_sel);
+                change_ns = $realtime;
+                wait (phy_rate_ack == phy_rate_sel);
+                ack_ns = $realtime;
+            end
+        join
+
+        // A read in flight during the switch may wait out the hold around the clock stop,
+        // which ends 4 clk_ll cycles before phy_rate_ack, and then takes one access of
+        // 4 clk_fab plus 4 clk_ll cycles. So its data phase must end within 4 clk_fab
+        // plus 4 new clk_ll cycles of the ack, counted in whole clk_fab cycles from its
+        // address phase, which allows about 35 wait states for a read driven at the change.
+        for (int i = 0; i < STATUS_READS_PER_SWITCH; i++) begin
+            bit in_switch = ended_ns[i] > change_ns && issued_ns[i] < ack_ns;
+            int limit = int'($floor((ack_ns + 4.0 * FAB_PERIOD + 4.0 * new_period - issued_ns[i]) / FAB_PERIOD));
+            if (in_switch) begin
+                if (waits[i] > limit)
+                    fail($sformatf("%s: STATUS read %0d driven %0.2f ns after the change took %0d wait states (bound %0d)",
+                                   where, i, issued_ns[i] - change_ns, waits[i], limit));
+                if (waits[i] > switch_read_waits_worst)
+                    switch_read_waits_worst = waits[i];
+            end else begin
+                if (shown[i])
+                    fail($sformatf("%s: STATUS read %0d driven %0.2f ns after the change shows SWITCHING outside the switch",
+                                   where, i, issued_ns[i] - change_ns));
+                if (waits[i] > other_read_waits_worst)
+                    other_read_waits_worst = waits[i];
+            end
+            if (shown[i])
+                shown_count++;
+        end
+        switch_reads_shown += shown_count;
+        switch_reads_total += STATUS_READS_PER_SWITCH;
+        if (shown_count == 0)
+            fail($sformatf("%s: no STATUS read showed SWITCHING", where));
+    endtask
+
     // STATUS read over and over in the background until it shows LINK_DOWN. The link went
     // down after the start of the last read that showed it up (poll_up_start, the cycle
     // before that read was driven) and before the end of the first that showed it down.
@@ -2476,6 +2559,14 @@ module steatite_ll_tb;
         wait_cycles(100);
         rate_change_withdrawn(6);
         wait_cycles(200);
+
+        // STATUS reads across ten switches, A to B and back
+        for (int i = 0; i < 10; i++) begin
+            status_reads_across_switch(i % 2 == 0, 0.8 * i, i);
+            wait_cycles(100);
+        end
+        $display("INFO switch STATUS reads: SWITCHING 1 in %0d of %0d, longest wait %0d in a switch and %0d outside",
+                 switch_reads_shown, switch_reads_total, switch_read_waits_worst, other_read_waits_worst);
         traffic_on = 0;
         wait_quiet();
         check_credits_home("after the rate switches");

@@ -137,7 +137,7 @@ for offset in $offsets; do
     grep -q "^MONITOR PASS$" "$log" || problems+=("no MONITOR PASS")
     [ -n "$switches" ] && [ -n "$high" ] && [ -n "$low" ] && [ -n "$short" ] && [ -n "$broken" ] \
         || problems+=("figures missing")
-    [ "${switches:-0}" = 4 ] || problems+=("$switches switches")
+    [ "${switches:-0}" = 14 ] || problems+=("$switches switches")
     [ "${broken:-1}" = 0 ] || problems+=("${broken:-?} pulses not whole")
     if [ -n "$high" ] && [ -n "$low" ]; then
         awk -v high="$high" -v low="$low" 'BEGIN { exit !(high >= 444 && low >= 444) }' \

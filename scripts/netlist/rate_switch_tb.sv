@@ -6,7 +6,7 @@ module rate_switch_tb;
     localparam real PERIOD_A  = 888.9;
     localparam real PERIOD_B  = 1777.8;
     localparam real MIN_PULSE = 444.0;
-    localparam int  SWITCHES  = 4;
+    localparam int  SWITCHES  = 14;
 
     steatite_ll_tb bench ();
 

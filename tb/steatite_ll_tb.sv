@@ -1214,18 +1214,23 @@ module steatite_ll_tb;
         wait_link_up();
     endtask
 
-    // Rate switch. The controller first lets its pending S2M offers go, then the PHY
-    // changes phy_rate_sel and the ARB/MUX and controller hold their side until phy_rate_ack follows.
-    task automatic rate_switch(bit rate_b);
+    // S2M offers held, and those already offered taken, ahead of a rate change
+    task automatic hold_s2m_offers(string what);
         longint start = steatite_host_pkg::cycle;
         s2m_hold = 1;
         while (ndr_offered || drs_offered) begin
             @(cycle_done);
             if (steatite_host_pkg::cycle - start > 500) begin
-                fail("S2M offers not taken before the rate switch");
+                fail($sformatf("S2M offers not taken before the %s", what));
                 break;
             end
         end
+    endtask
+
+    // Rate switch. The controller first lets its pending S2M offers go, then the PHY
+    // changes phy_rate_sel and the ARB/MUX and controller hold their side until phy_rate_ack follows.
+    task automatic rate_switch(bit rate_b);
+        hold_s2m_offers("rate switch");
         // Taken at the next drive point, where every bench-side valid and ready goes low
         switch_target = rate_b;
         switch_request = 1;
@@ -1240,16 +1245,8 @@ module steatite_ll_tb;
     // switch, so phy_rate_ack never moves. The ARB/MUX and controller hold their side
     // from the change until 16 cycles after the return, as they would for a switch.
     task automatic rate_change_withdrawn(int high_cycles);
-        longint start = steatite_host_pkg::cycle;
         bit     rate = bench_rate_b;
-        s2m_hold = 1;
-        while (ndr_offered || drs_offered) begin
-            @(cycle_done);
-            if (steatite_host_pkg::cycle - start > 500) begin
-                fail("S2M offers not taken before the withdrawn rate change");
-                break;
-            end
-        end
+        hold_s2m_offers("withdrawn rate change");
         rate_hold = 1;
         @(cycle_done);
         phy_rate_sel = !rate;
@@ -1279,17 +1276,9 @@ module steatite_ll_tb;
         bit     shown [STATUS_READS_PER_SWITCH];
         int     shown_count = 0;
         string  where = $sformatf("switch %0d to rate %s", number, rate_b ? "B" : "A");
-        longint start = steatite_host_pkg::cycle;
 
         // S2M offers go first, so that rate_switch requests the change at once
-        s2m_hold = 1;
-        while (ndr_offered || drs_offered) begin
-            @(cycle_done);
-            if (steatite_host_pkg::cycle - start > 500) begin
-                fail("S2M offers not taken before the rate switch");
-                break;
-            end
-        end
+        hold_s2m_offers("rate switch");
         @(cycle_done);
 
         fork

@@ -277,13 +277,16 @@ list, so the testbench rows stand there too). Each row names the run whose figur
 
 ## RTL freeze
 
-The RTL is frozen at commit c809b14. It changed after the freeze of 55debad (the
+The RTL is frozen at commit a050daf. It changed after the freeze of 55debad (the
 copied read selects of the east output stage) for four faults at resets and link
-down, each given in that commit: an AHB access at the clk_fab edge that ends the AHB
+down, each given in commit c809b14: an AHB access at the clk_fab edge that ends the AHB
 slave's reset, the two domains' copies of each other's reset read as data without
 a synchronizer on their assertion (new unit `reset_copy`), and `tx_flit_valid`
-falling at link down with no transfer. A later RTL change needs a reason from a
-report, a review or a failing test, given in its commit.
+falling at link down with no transfer. It changed once more in a050daf, for a fault
+of that mend: the register hold lasted as long as the ports were closed, so a STATUS
+read during a rate switch waited until they reopened and read SWITCHING 0; it now
+covers only the last drain cycle and the wait for the new clock. A later RTL change
+needs a reason from a report, a review or a failing test, given in its commit.
 
 ## Release
 

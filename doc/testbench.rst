@@ -935,11 +935,10 @@ switches. They are the same for every offset and every netlist, since the bench'
 stimulus depends only on its seed.
 
 These results are from the rate test before the ten switches with STATUS reads were
-added, when it made four switches. The wrapper and ``rate_switch.sh`` now expect
-fourteen, and no netlist has been run since. A scratch copy of the wrapper, with the
-mux pin named by its RTL path, passed on the RTL at the 97.3 and 533.1 ps offsets.
-There the flit counts differed between the two offsets (3899 and 3905 new host flits),
-so the stimulus no longer depends on the seed alone.
+added, when it made four switches. With fourteen, ``rate_switch.sh`` passed on the final
+netlist of run r24 at every offset (14 switches, shortest pulses 444.45 ps, none
+broken). Its flit counts then differ by offset (3905 and 3885 new host flits at the
+533.1 and 771.9 ps offsets), so the stimulus no longer depends on the seed alone.
 
 Bad inputs
 ~~~~~~~~~~

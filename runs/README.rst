@@ -280,6 +280,16 @@ records beside this file give the paths and the pictures.
      - the fix stage's route of the whole block 0 after 15 iterations
      - 93,454 standard cells; insertion 396.9 ps at SS (fails), skew 110.7 ps (fails)
      - run-r23.rst; the stage buffers' edit made hold fail at FF and is taken out after the run
+   * - run r24 (``make final`` from an empty build folder, then the sign-off run and the scripts side by side)
+     - a050daf (flow 4ae3a06)
+     - routed to GDS in 3 h 24 min of stages; complete sign-off run SIGNOFF PASS (28 checks); the project's scripts 5 of 6 (insertion)
+     - -162.1 and -7.1 at placement; -26.1 after detailed routing, -5.3 after the swap stage, +9.0 after the fix stage (flow view); sign-off +9.0 at SS ``rate_a``, +27.3 in ``scan_shift`` at SS
+     - 0 (sign-off)
+     - 6,876 in the tree stage, 340 for scan_shift, 1,137 at global routing; fix stage 132 delay cells, 2 taken out; sign-off +1.1 ps at SS in ``scan_shift``, +2.2 at FF
+     - 0 after global routing
+     - 0 after the router's last round; the fix stage's route of the whole block 0 after 12 rounds; the routing check passes
+     - 92,613 standard cells, cell area 17,588 um2, die 51,837 um2; insertion 353.3 ps at SS (fails), skew 63.5 ps
+     - run-r24.rst; leaf stage buffers BUFx4f; port skew 40.3 ps at SS (r22 46.1)
 
 The floorplan and power grid studies on a development netlist are in
 ``2026-12-23-channels.rst`` and ``2026-12-23-grid-drop.rst``, the clock tree
@@ -409,7 +419,9 @@ about 50 min). Run r21 reached the GDS in 3 h 22 min from an empty folder with l
 else on the machine (stage table in ``run-r21.rst``), and its sign-off run took 63 min
 at 13 jobs. Run r22's stages took 3 h 51 min (global routing 52.9 min, 19.5 more than
 r21's, in its hold repair; table in ``run-r22.rst``). Run r23's fix stage took 68.6 min, its
-touch-up 8.8 and its final stage 6.4. Before r21, the sum of the stages read about
+touch-up 8.8 and its final stage 6.4. Run r24's stages took 3 h 24 min from an empty folder
+(global routing 28.8 min, the fix stage 58.7; table in ``run-r24.rst``), and its sign-off
+run 68 min at 13 jobs. Before r21, the sum of the stages read about
 3 h 25 min to the GDS.
 
 On the earlier machine, up to global routing the flow took about 2 h 15 min. On run r13 detailed routing

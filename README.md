@@ -8,7 +8,20 @@ flat ASAP7 block, `steatite_ll`, with nine SRAM macros (five `fakeram_256x128` f
 replay, four `fakeram7_64x256` for DRS staging), in modes `rate_a`, `rate_b` and
 `scan_shift`.
 
-![routed layout of run r17, release 1.1](runs/run-r17-final.png)
+![routed layout of run r24](runs/run-r24-final.png)
+
+Run r24 (runs/run-r24.rst) lays out the RTL of commit a050daf with the flow of commit
+4ae3a06 by `make final` from an empty build folder (3 h 24 min), then the complete
+`signoff run` (`-j 13 --record`, 68 min) with the project's scripts beside it. Its
+verdict is **SIGNOFF PASS**: 28 checks passed, among them setup and hold in every mode
+and corner (worst setup +9.0 ps at SS in `rate_a`, worst hold +1.1 ps at SS in
+`scan_shift`), clocks (`clk_ll` port skew 40.3 ps at SS against 44.4), electrical,
+routing with 0 markers, DRC, LVS, gate simulation, equivalence, the RTL match and
+crossings. The project's scripts pass the four-state reset, the scan flush, the rate
+switch, the latency bounds, the floorplan rules, skew (63.5 ps) and the SLVT share,
+and fail on `clk_ll` insertion: 353.3 ps at SS against the specification's 350 (release
+1.1 read 358.5). So the design is not yet signed off in the requirements' sense, and no
+views have been built from r24.
 
 Release 1.1 (commit 416a970, tag `release-1.1`) hands out routed run r17 after its second hold pass
 (RTL 55debad, runs/run-r17.rst). Its complete `signoff run` (`-j 14`, 66 min) gave
@@ -96,9 +109,17 @@ sign-off run gave SIGNOFF FAIL on `slack` (hold at FF, -16.7 ps in the rate mode
 -25.5 ps in `scan_shift`; setup passed everywhere), `clocks` (port skew 70.4 ps at SS)
 and `record` (the run did not write its figures); 26 checks passed.
 The stage edit is taken out of the fix stage after the run (its plan lines are
-reported and left); `make final` at that commit has not been run. A clock tune stage
-between routing and the swap (`make tune`, below) was tried first and did not finish.
-r22 stays the layout with the fewest misses.
+reported and left), and run r24 is the first `make final` with that stage. A clock
+tune stage between routing and the swap (`make tune`, below) was tried first and did
+not finish.
+
+Run r24 takes the RTL of a050daf (the register hold of a rate switch now covers only
+the last drain cycle and the wait for the new clock, so STATUS.SWITCHING shows a
+switch again) and one flow change: the free flops' leaf stage buffers are BUFx4f,
+which take 28 to 31 ps at SS where the ICGx5 gate copies take 30 to 33 and BUFx4 took
+37 to 41. Insertion went from 372.5 to 353.3 ps, skew from 86.6 to 63.5 ps and the
+port skew from 46.1 to 40.3 ps, and the fix stage's pin edit had nothing to do (setup
++9.0 ps at SS). Its latest sink now hangs on a leaf buffer of the tree, not on a stage.
 
 Run r18 (runs/run-r18.rst) reshaped the `clk_ll` tree's last two levels for the
 insertion limit (17.9 ps off the latest sink in the tree stage's view), but routed it
@@ -108,27 +129,27 @@ it was not taken to sign-off. Release 1.0 (run r5) stays as the first hand-off. 
 
 ## Targets and results
 
-| target | limit | release 1.0 (run r5) | run r15c (r15 and the fix stage) | release 1.1, run r17 (second hold pass, SIGNOFF PASS) | from |
-|---|---|---|---|---|---|
-| protocol flits per 1000 cycles, transmit and receive | at least 990 | 1000 and 1000 | same RTL | same RTL | bench workload run, commit 55debad |
-| receive latency | at most 7 cycles | 4 (workload), 7 bound asserted in every run | same RTL; 7 and 14 bounds pass on the final netlist | same RTL; 7 and 14 bounds pass on the second pass's final netlist | bench, latency script |
-| first replayed flit after a RETRY.Req | at most 14 cycles | 12 | same RTL | same RTL | bench |
-| `clk_ll` insertion from the rate pin, SS | at most 350 ps, modes within 20 ps | 711 ps (open) | 359.2 ps (open; r15 355.5); TT 298.7, FF 269.9; modes 0.8 ps apart | 358.5 ps at SS (`rate_a`; `rate_b` 357.6), TT 295.6, FF 264.4, modes 0.9 ps apart (open), second pass's final database | clock scripts on the final database with its SPEF |
-| `clk_ll` skew, SS | at most 80 ps | 232 ps (open) | 71.0 ps (r15 67.2) | 68.2 ps, second pass's final database | clock scripts |
-| `clk_fab` skew, SS | at most 80 ps | passes | 10.8 ps | 2.3 ps | clock scripts |
-| setup slack, sign-off, SS `rate_a` | 0 | -118.8 ps (open) | -4.3 ps on 7 east outputs (open; r15 -14.5 on 12); `rate_b` +272.8 | +1.3 ps (`rx_flit_data[478]` into the receive front end), outputs +3.1 ps; passes in every mode and corner | sign-off timing |
-| hold slack, sign-off | 0 | -191.8 ps at SS, -195.5 at FF (open) | -6.3 ps at FF in `rate_a` and `rate_b`, -10.0 ps in `scan_shift`, 11 endpoints each (open; r15 +1.9 in the rate modes and -2.5 on one `scan_shift` endpoint) | +2.4 ps at FF, +9.7 ps at SS in `scan_shift`; passes in every mode and corner (the first pass: -3.4 ps at SS in `scan_shift`, 1 endpoint) | sign-off timing |
-| slew | Liberty's and the SDC's | 311 pins over at SS (open) | none over (r15: 4 pins, worst 336 ps against 320) | none over (electrical passes on both) | sign-off electrical |
-| routing markers after the router | 0 | 22 (open) | 2 (open; the routing check fails on them), the upper staging macros' rdata[0], as on r13 and r15; run r17 (banks apart): 0 after the router, not yet through sign-off | 0 after the router on both passes (515 after the fix stage's first router, 0 after its marker round); the routing check passes on both | router's last round, routing check |
-| DRC deck, LVS | clean | DRC clean, 6 LVS shorts (open) | both clean | both clean on both passes | sign-off decks |
-| final netlist equal to the synthesized one, RTL match | proved | equal; RTL match open | both pass | both pass on both passes | sign-off equiv, rtl |
-| global routing overflow | 0 | 756 | 0 | 0 | global routing |
-| SLVT share | at most 32% | 6.07% | 11.52% of 92,605 standard cells | 11.42% of 93,235 standard cells | clock scripts |
-| cells | at most 100,000 | 75,342 synthesized | 92,605 standard cells in the final database (r15's 8,875 hold buffers and the fix stage's 20 cells) | 93,235 standard cells in the second pass's final database | clock scripts, stage logs |
-| die area | at most 51,900 um2 | 51,837 um2 (193.5 x 267.8 um), core 49,862 um2, 53.0% starting utilization | same floorplan | same die; staging banks 2.16 um apart | floorplan |
-| macro area | at least 13,000 um2 | 13,247 um2 | same | same | LEF sizes |
-| static drop at TT | 2.4% by design, 3% limit | 1.76% VDD, 1.43% VSS | 1.23% VDD, 1.30% VSS (the ir check passes) | 1.10% VDD, 1.18% VSS on both passes (ir passes) | sign-off ir |
-| power at TT, workload | none set | 140.7 mW, 80.0 of it in the macros (estimate: the macros have only a typical view) | 146.9 mW (estimate, as for r5) | 147.1 mW, 79.2 of it in the macros (estimate, as for r5) | sign-off power |
+| target | limit | release 1.0 (run r5) | run r15c (r15 and the fix stage) | release 1.1, run r17 (second hold pass, SIGNOFF PASS) | run r24 (RTL a050daf, SIGNOFF PASS) | from |
+|---|---|---|---|---|---|---|
+| protocol flits per 1000 cycles, transmit and receive | at least 990 | 1000 and 1000 | same RTL | same RTL | 1000 and 1000 (RTL a050daf) | bench workload run, commit 55debad |
+| receive latency | at most 7 cycles | 4 (workload), 7 bound asserted in every run | same RTL; 7 and 14 bounds pass on the final netlist | same RTL; 7 and 14 bounds pass on the second pass's final netlist | 4 (workload); 7 and 14 bounds pass on the final netlist | bench, latency script |
+| first replayed flit after a RETRY.Req | at most 14 cycles | 12 | same RTL | same RTL | 12 | bench |
+| `clk_ll` insertion from the rate pin, SS | at most 350 ps, modes within 20 ps | 711 ps (open) | 359.2 ps (open; r15 355.5); TT 298.7, FF 269.9; modes 0.8 ps apart | 358.5 ps at SS (`rate_a`; `rate_b` 357.6), TT 295.6, FF 264.4, modes 0.9 ps apart (open), second pass's final database | 353.3 ps at SS (`rate_a`; `rate_b` 352.5), TT 289.2, FF 257.1, modes 0.8 ps apart (open) | clock scripts on the final database with its SPEF |
+| `clk_ll` skew, SS | at most 80 ps | 232 ps (open) | 71.0 ps (r15 67.2) | 68.2 ps, second pass's final database | 63.5 ps | clock scripts |
+| `clk_fab` skew, SS | at most 80 ps | passes | 10.8 ps | 2.3 ps | 1.9 ps | clock scripts |
+| setup slack, sign-off, SS `rate_a` | 0 | -118.8 ps (open) | -4.3 ps on 7 east outputs (open; r15 -14.5 on 12); `rate_b` +272.8 | +1.3 ps (`rx_flit_data[478]` into the receive front end), outputs +3.1 ps; passes in every mode and corner | +9.0 ps (a transmit clock gate's enable); passes in every mode and corner | sign-off timing |
+| hold slack, sign-off | 0 | -191.8 ps at SS, -195.5 at FF (open) | -6.3 ps at FF in `rate_a` and `rate_b`, -10.0 ps in `scan_shift`, 11 endpoints each (open; r15 +1.9 in the rate modes and -2.5 on one `scan_shift` endpoint) | +2.4 ps at FF, +9.7 ps at SS in `scan_shift`; passes in every mode and corner (the first pass: -3.4 ps at SS in `scan_shift`, 1 endpoint) | +1.1 ps at SS in `scan_shift`, +2.2 ps at FF; passes in every mode and corner | sign-off timing |
+| slew | Liberty's and the SDC's | 311 pins over at SS (open) | none over (r15: 4 pins, worst 336 ps against 320) | none over (electrical passes on both) | none over (electrical passes) | sign-off electrical |
+| routing markers after the router | 0 | 22 (open) | 2 (open; the routing check fails on them), the upper staging macros' rdata[0], as on r13 and r15; run r17 (banks apart): 0 after the router, not yet through sign-off | 0 after the router on both passes (515 after the fix stage's first router, 0 after its marker round); the routing check passes on both | 0 after the router and after the fix stage's route of the whole block; the routing check passes | router's last round, routing check |
+| DRC deck, LVS | clean | DRC clean, 6 LVS shorts (open) | both clean | both clean on both passes | both clean | sign-off decks |
+| final netlist equal to the synthesized one, RTL match | proved | equal; RTL match open | both pass | both pass on both passes | both pass | sign-off equiv, rtl |
+| global routing overflow | 0 | 756 | 0 | 0 | 0 | global routing |
+| SLVT share | at most 32% | 6.07% | 11.52% of 92,605 standard cells | 11.42% of 93,235 standard cells | 10.76% of 92,613 standard cells | clock scripts |
+| cells | at most 100,000 | 75,342 synthesized | 92,605 standard cells in the final database (r15's 8,875 hold buffers and the fix stage's 20 cells) | 93,235 standard cells in the second pass's final database | 92,613 standard cells in the final database | clock scripts, stage logs |
+| die area | at most 51,900 um2 | 51,837 um2 (193.5 x 267.8 um), core 49,862 um2, 53.0% starting utilization | same floorplan | same die; staging banks 2.16 um apart | same die | floorplan |
+| macro area | at least 13,000 um2 | 13,247 um2 | same | same | same | LEF sizes |
+| static drop at TT | 2.4% by design, 3% limit | 1.76% VDD, 1.43% VSS | 1.23% VDD, 1.30% VSS (the ir check passes) | 1.10% VDD, 1.18% VSS on both passes (ir passes) | 1.32% VDD, 1.32% VSS (ir passes) | sign-off ir |
+| power at TT, workload | none set | 140.7 mW, 80.0 of it in the macros (estimate: the macros have only a typical view) | 146.9 mW (estimate, as for r5) | 147.1 mW, 79.2 of it in the macros (estimate, as for r5) | 148.2 mW (estimate, as for r5) | sign-off power |
 
 The planned size was about 50,000 cells. The first synthesis gave 75,342 because the
 M2S RwD queue holds 24 lines of 663 bits (16,000 flops), sized from the credit loop
@@ -223,30 +244,17 @@ stopped; runs/run-r23.rst).
 Each failing check stands in `signoff/pending` with its figure (the command takes one
 list, so the testbench rows stand there too). Each row names the run whose figure it gives.
 
-- Run r22, the layout of the mended RTL with the fewest misses (runs/run-r22.rst),
-  fails sign-off on `clocks` (port skew of `clk_ll` at SS, 46.1 ps against 44.4) with
-  `slack` open (one setup endpoint from `m2s_req_ready`, -7.8 ps at SS in `rate_a`,
-  every cell already SLVT), and the clock scripts fail on insertion (372.5 ps) and
-  skew (86.6 ps). Every sink more than 36 ps after the mean hangs on one of 34 leaf
-  stage buffers (BUFx4, 49.2 ps at SS where the gates beside them take 29 to 30 ps).
-  The fix stage's pin edit (run r23) mends the setup miss; larger stage buffers that
-  stay beside their flops, or a tree built with faster stages from the start, are
-  still to be found for the clock misses, then one more run.
-- Sign-off passes on run r17's second hold pass (SIGNOFF PASS), but that pass ran as a
-  study script on the fix stage's database. The single `make signoff` of run r19 gave
-  SIGNOFF FAIL on `slack` (-0.25 ps hold at FF in `scan_shift`) and `electrical`. Run
-  r20's touch-up stage mends the hold (+6.0 ps there; every timing item passes) but
-  leaves the slow net: `net16412`, 92 loads of one `BUFx10`, 338.1 ps at SS against
-  320, from its wire. Twin buffers routed on the changed nets only kept 27 router
-  markers; what is left is to split such nets before detailed routing (a fanout or
-  slew margin in the repairs at placement or global routing), which needs a run from
-  the start. No single `make signoff` from an empty folder has given SIGNOFF PASS.
-- `clk_ll` insertion: 358.5 ps at SS on run r17's final database (release 1.1) against
-  350, after three attempts that missed (the clock network of r13 to r15, the leaf
-  twins of r15c, the tree reshape of r18 at 363.8 ps). Run r19, with r18's reshape,
-  read 349.7 ps at SS, under the limit by 0.3 ps, and run r21 353.4 ps on a new
-  placement, so the figure moves with each placement and route (`clk_ll_insertion`
-  in `signoff/pending`).
+- Run r24 (RTL a050daf) gives SIGNOFF PASS, and the clock scripts fail on `clk_ll`
+  insertion only: 353.3 ps at SS against 350, under the tree's leaf buffer
+  `clkbuf_leaf_23`. The stage buffers no longer set the latest sinks, so the next few
+  picoseconds must come from the tree above them. Its SS hold in `scan_shift` passes
+  by 1.1 ps at a scan input, which the touch-up stage had no cell left to slow.
+- Run r24 is the first layout from an empty build folder whose complete sign-off run
+  gave SIGNOFF PASS; its `make signoff` steps after `make final` ran by hand, with the
+  scripts beside the sign-off run (runs/run-r24.rst).
+- `clk_ll` insertion moves with each placement and route: 358.5 ps at SS on run r17
+  (release 1.1), 349.7 on r19 and r20, 353.4 on r21, 372.5 on r22 and 353.3 on r24
+  (`clk_ll_insertion` in `signoff/pending`).
 - The fix stage's incremental router left markers: r17's 515 went to 0 in a marker
   round, r18's 187 stayed through both rounds, on long halves of nets that the stage's
   new cells split, which global routing put in corridors one gcell wide. Since

@@ -28,8 +28,8 @@ Release 1.1 (commit 416a970, tag `release-1.1`) hands out routed run r17 after i
 **SIGNOFF PASS**: 28 checks passed, among them setup and hold in every mode and corner
 (worst setup +1.3 ps at SS in `rate_a`, worst hold +2.4 ps at FF), routing with 0
 markers, DRC, LVS, gate simulation, equivalence, the RTL match, crossings, clocks,
-electrical and drop (1.10% VDD, 1.18% VSS). The design is still not signed off in the
-requirements' sense, for two reasons.
+electrical and drop (1.10% VDD, 1.18% VSS). It was not signed off in the
+requirements' sense either, for two reasons.
 
 - The project's clock scripts fail on `clk_ll` insertion, 358.5 ps at SS against the
   specification's 350. Skew, the mode match, the SLVT share, the four-state reset,

@@ -199,6 +199,8 @@ What is left
   with little margin.
 - ``make ci`` ran beside the first stages in a clean worktree of 2591f9e and passed its
   function step (821 s); it was stopped in ``make place`` at 04:16 to leave the router
-  its memory. It ran again in a clean worktree of 8c00517 after the sign-off run.
+  its memory. It ran again in a clean worktree of 8c00517 after the sign-off run
+  (07:32 to 08:18) and passed 4 of 4: function checks (809 s), ``make place`` (1603 s),
+  ``make early`` (156 s), ``make fpcheck`` (147 s).
 - No views were built from r24; release 1.1 (r17, the RTL before c809b14) stays the
   hand-off.
